@@ -1,0 +1,185 @@
+=========================
+Gumweed-PRU design review
+=========================
+
+The plan was reviewed before design work by engineers who had only the
+requirements and the plan, and who reported only faults they could show
+with a concrete case. Every finding below was worked through the plan, and
+the plan was changed where it held. A second review then checked the fixed
+plan and found four more cases. The test or run column names the testbench
+runs (``+test=NAME``) and the sign-off checks that show each fix. The
+passing channel model runs in every bench run and counts every word end to
+end.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - 1
+     - The merger held one register per lane behind a registered credit loop
+       of four cycles, so each lane could send only every fourth cycle, 2
+       points per cycle at eight lanes. Adding the skid entries reached at
+       most 6.4, and the points held back then broke the 10-cycle latency.
+     - High
+     - A four-entry FIFO with bypass per lane in the merger, with a credit
+       returned as each point leaves it
+     - ``workload`` measures ``points_per_cycle`` against 0.95 per lane, with
+       the lane's latency assertions on. ``stalls`` checks that random
+       ``pt_ready`` loses and repeats no point.
+   * - 2
+     - A lane had one set of index registers. The next block row's index beat
+       overwrote it while the scan was still on row 16b+15 of the previous
+       block row. A lane taking stripe rows of several stripes also needed
+       each row's x origin.
+     - High
+     - A row header (16 index entries, stripe and row) for each line-buffer
+       half. A stripe row goes to the next lane with a free half.
+     - ``shapes``, with patch indices that change at every block-row
+       boundary (frame ``tall``) and eight-stripe rows that send each lane
+       rows of several stripes (frame ``wide``), compared point by point
+       with the model
+   * - 3
+     - The pass-bus valid bit sat behind the same clock gate as the data.
+       After one word and an idle cycle, stage 1 kept its valid 1 and
+       ``pass_out`` repeated the word on every idle cycle.
+     - High
+     - The valid flop of each stage is clocked every cycle and reset. Only
+       bits 598:0 are gated by the incoming valid.
+     - Every run sends single words after one idle cycle, bursts and long
+       gaps and counts them at ``pass_out``. ``reset_bus`` adds resets.
+   * - 4
+     - A bus reset alone with two words in the stages dropped words that the
+       sender counted as delivered. A ring reset alone dropped words meant
+       for other units.
+     - High
+     - Each domain's reset is also its interface's reset. The bus reset is
+       asserted at both ends of the channel, and the ring reset at the ring
+       master and every unit. The interface document states what each reset
+       alone does.
+     - ``reset_bus`` and ``reset_ring`` in mid-traffic, with words counted
+       at every port and traffic resumed at the first edge after release
+   * - 5
+     - With a synchronous reset behind a two-flop synchronizer,
+       ``axi_arvalid``, ``axi_rready`` and ``pt_valid`` stayed active for two
+       cycles after ``core_rst_n`` fell, which AXI and the requirements
+       forbid.
+     - Medium
+     - A synchronizer that asserts asynchronously and releases synchronously
+       gates the port handshakes at once. Its flops are off the scan chains.
+     - ``reset_core``, ``reset_bus``, ``reset_ring`` and ``reset_all`` assert
+       each pin at several phases of its clock and check the ports from the
+       moment it falls. Sign-off timing checks recovery and removal.
+   * - 6
+     - The far-differs compare ran on data registered two cycles after the
+       read, when two more pixels had been read. A replay of the far point
+       cost the near point its spare cycle of latency.
+     - Medium
+     - The fill sets an occupied and a far-differs flag per pixel. The scan
+       skips unoccupied pixels and issues a far pixel twice, with no replay.
+     - ``shapes`` (frames ``tall`` with alternating far points and
+       ``sparse``), with the lane's latency assertions on every point
+   * - 7
+     - The kit's SRAM models OR a write into the old word. Row 2 of a half
+       read back the OR of rows 0 and 2, and a second frame's patches read
+       back merged with the first.
+     - High
+     - The project's own SRAM models, which overwrite, are used by every
+       simulation it runs.
+     - ``workload`` and ``shapes`` (many rows per half), ``stalls`` and
+       ``config`` (several frames), and the scan shift and four-state
+       simulations on the same models
+   * - 8
+     - Stage to stage across the whole north row was about 424 um of M6
+       with no legal repeater site, and its far-end transition exceeded the
+       320 ps limit at SS even from the strongest driver.
+     - High
+     - The stages sit a quarter of the die width from each side edge, which
+       keeps the worst run near 320 um with a strong driver at each stage.
+       Top repeaters go only in the spine.
+     - Sign-off slew and capacitance checks on the top, and the top's
+       floorplan check of the stage positions
+   * - 9
+     - With every lane in step, all lanes freed a half at once and needed
+       392 beats at the full port rate, so throughput held only for a read
+       round trip under about 108 cycles.
+     - High
+     - The lanes start staggered, the fetcher serves halves in the order
+       they freed, the beat buffers cover their credit loop, and 256
+       outstanding reads cover the stated 128-cycle round trip.
+     - ``gaps`` at the 128-cycle round trip with random read-data and
+       ``axi_arready`` gaps, measuring ``gap_points_per_cycle``, and
+       ``workload``
+   * - 10
+     - Zero minimum input delay against the clock insertion at the spine's
+       middle was estimated to need 2,700 to 6,000 hold cells.
+     - Not accepted
+     - Port budgets count from the mean clock arrival at the port
+       registers, so the insertion delay cancels. The hold repair left is
+       small, and it is counted in the top's cells and utilization.
+     - The first routed top run reports the hold cells added at the ports.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - An armed frame that started as soon as the fetcher finished the
+       previous frame's reads would load its patch table and settings while
+       lanes were still scanning the previous frame's last rows, which then
+       took the new patches and coefficients.
+     - High
+     - A frame starts, loads its patches and copies the shadow to the active
+       settings only after every lane has drained and the previous
+       end-of-frame word has transferred. The lanes' settings come only from
+       the active copy.
+     - ``config``, which applies new settings during a frame and overwrites
+       an armed frame, and ``stalls``, which runs frames back to back under
+       output stalls
+   * - 2
+     - Setting ``pt_last`` on the last point word needs to know which word is
+       last while lanes finish at different times, and a frame without
+       points has no word to carry it.
+     - High
+     - A separate end-of-frame word with ``pt_last`` 1, ``pt_count`` 0 and
+       zero data, sent once every lane and the merger are empty
+     - Every run checks the end-of-frame word. ``shapes`` includes a frame
+       with no points (frame ``empty``).
+   * - 3
+     - Flops reset directly from the asynchronously asserted synchronizer
+       took an untimed reset edge. With the pin falling near a clock edge,
+       some flops of a domain left a cycle in reset and others did not, for
+       example a credit counter and the buffer it counts.
+     - High
+     - The domain's flops are reset from a second, plain two-flop
+       synchronizer, timed as an ordinary path. The asynchronous version only
+       gates the ports.
+     - ``reset_all`` asserts every reset at the minimum length from random
+       states and in each core cycle of an apply transfer. ``reset_core``
+       asserts at five phases of ``core_clk``.
+   * - 4
+     - A fill job that issued its 49 beats back to back held the read port,
+       and with one ID and ``axi_rready`` predicted from the oldest read, a
+       lane with full beat buffers stalled the whole read channel and
+       starved the other lanes.
+     - High
+     - Each job issues attribute beats at most one every 8 cycles and
+       geometry beats at most one every 16 cycles. Jobs take turns at one
+       request per cycle, with at most 6 open at once, started in the order
+       the halves freed.
+     - ``workload`` and ``gaps``, measuring the sustained points per cycle
