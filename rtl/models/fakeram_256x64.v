@@ -1,0 +1,32 @@
+// 256x64 SRAM simulation model
+
+module fakeram_256x64 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [63:0] rd_out;
+  input      [7:0]  addr_in;
+  input             we_in;
+  input      [63:0] wd_in;
+  input             clk;
+  input             ce_in;
+
+  reg [63:0] mem [0:255];
+
+  // A write replaces the stored word and the read returns the old word. The
+  // kit's own model ORs new data into the old word instead.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
