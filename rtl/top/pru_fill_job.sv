@@ -1,0 +1,119 @@
+// Stripe row fill job
+
+module pru_fill_job
+  import pru_pkg::*;
+#(
+  parameter int LANE_BITS = 3
+) (
+  input  logic                 clk,
+  input  logic                 reset_n,
+  input  logic                 scan_en,
+  input  logic                 start,
+  input  logic [LANE_BITS-1:0] start_lane,
+  input  logic [33:0]          start_geometry_address,
+  input  logic [33:0]          start_attribute_address,
+  input  logic                 grant,
+  output logic                 active,
+  output logic [LANE_BITS-1:0] lane,
+  output logic                 request,
+  output logic                 request_geometry,
+  output logic [33:0]          request_address
+);
+
+  // beat spacing in cycles
+  localparam int ATTRIBUTE_INTERVAL = 8;
+  localparam int GEOMETRY_INTERVAL = 16;
+
+  logic [$clog2(GEOMETRY_BEATS+1)-1:0]    geometry_left_q;
+  logic [$clog2(ATTRIBUTE_BEATS+1)-1:0]   attribute_left_q;
+  logic [$clog2(GEOMETRY_INTERVAL)-1:0]   geometry_wait_q;
+  logic [$clog2(ATTRIBUTE_INTERVAL)-1:0]  attribute_wait_q;
+  logic [33:0]                            geometry_address;
+  logic [33:0]                            attribute_address;
+  logic                                   geometry_ready;
+  logic                                   attribute_ready;
+  logic                                   geometry_grant;
+  logic                                   attribute_grant;
+
+  assign geometry_ready = geometry_left_q != '0 && geometry_wait_q == '0;
+  assign attribute_ready = attribute_left_q != '0 && attribute_wait_q == '0;
+
+  // Geometry goes first when both are ready, since its own pacing already
+  // leaves most slots to the attribute beats.
+  assign request = geometry_ready || attribute_ready;
+  assign request_geometry = geometry_ready;
+  assign request_address = geometry_ready ? geometry_address : attribute_address;
+  assign active = geometry_left_q != '0 || attribute_left_q != '0;
+
+  assign geometry_grant = grant && geometry_ready;
+  assign attribute_grant = grant && !geometry_ready;
+
+  // count and pace the beats
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      geometry_left_q <= '0;
+      attribute_left_q <= '0;
+      geometry_wait_q <= '0;
+      attribute_wait_q <= '0;
+    end else if (start) begin
+      geometry_left_q <= $bits(geometry_left_q)'(GEOMETRY_BEATS);
+      attribute_left_q <= $bits(attribute_left_q)'(ATTRIBUTE_BEATS);
+      geometry_wait_q <= '0;
+      attribute_wait_q <= '0;
+    end else begin
+      if (geometry_grant) begin
+        geometry_left_q <= geometry_left_q - 1'b1;
+        geometry_wait_q <= $bits(geometry_wait_q)'(GEOMETRY_INTERVAL - 1);
+      end else if (geometry_wait_q != '0) begin
+        geometry_wait_q <= geometry_wait_q - 1'b1;
+      end
+      if (attribute_grant) begin
+        attribute_left_q <= attribute_left_q - 1'b1;
+        attribute_wait_q <= $bits(attribute_wait_q)'(ATTRIBUTE_INTERVAL - 1);
+      end else if (attribute_wait_q != '0) begin
+        attribute_wait_q <= attribute_wait_q - 1'b1;
+      end
+    end
+  end
+
+  // hold the lane and running addresses
+  pru_gated_register #(
+    .WIDTH(LANE_BITS)
+  ) u_lane (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable(start),
+    .data_in(start_lane),
+    .data_out(lane)
+  );
+
+  pru_gated_register #(
+    .WIDTH(34)
+  ) u_geometry_address (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable(start || geometry_grant),
+    .data_in(start ? start_geometry_address : geometry_address + 34'd1),
+    .data_out(geometry_address)
+  );
+
+  pru_gated_register #(
+    .WIDTH(34)
+  ) u_attribute_address (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable(start || attribute_grant),
+    .data_in(start ? start_attribute_address : attribute_address + 34'd1),
+    .data_out(attribute_address)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(start && active))
+        else $error("fill job started while busy");
+      assert (!(grant && !request))
+        else $error("fill job granted without a request");
+    end
+  end
+
+endmodule

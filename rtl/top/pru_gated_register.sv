@@ -1,0 +1,26 @@
+// Clock-gated data register
+
+module pru_gated_register #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             scan_en,
+  input  logic             enable,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic gated_clk;
+
+  pru_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(enable),
+    .scan_en(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    data_out <= data_in;
+  end
+
+endmodule

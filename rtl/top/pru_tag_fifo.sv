@@ -1,0 +1,88 @@
+// Read tag FIFO with its two oldest entries in registers
+
+module pru_tag_fifo #(
+  parameter int WIDTH = 5,
+  parameter int DEPTH = 256
+) (
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic             scan_en,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_tag,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_tag,
+  output logic             second_valid,
+  output logic [WIDTH-1:0] second_tag
+);
+
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic [POINTER_BITS-1:0] write_pointer_q;
+  logic [POINTER_BITS-1:0] third_pointer_q;
+  logic [COUNT_BITS-1:0]   count_q;
+  logic [COUNT_BITS-1:0]   count_next;
+  logic                    third_valid_q;
+  logic [WIDTH-1:0]        entry_data [DEPTH];
+
+  // Every tag is written into storage, so a write never waits for the read
+  // side. The two oldest tags are copied into registers, from which
+  // axi_rready is predicted.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
+    pru_gated_register #(
+      .WIDTH(WIDTH)
+    ) u_entry (
+      .clk(clk),
+      .scan_en(scan_en),
+      .enable(push && write_pointer_q == POINTER_BITS'(entry)),
+      .data_in(push_tag),
+      .data_out(entry_data[entry])
+    );
+  end
+
+  assign count_next = count_q + COUNT_BITS'(push) - COUNT_BITS'(pop);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer_q <= '0;
+      third_pointer_q <= POINTER_BITS'(2);
+      count_q <= '0;
+      head_valid <= 1'b0;
+      second_valid <= 1'b0;
+      third_valid_q <= 1'b0;
+    end else begin
+      write_pointer_q <= write_pointer_q + POINTER_BITS'(push);
+      third_pointer_q <= third_pointer_q + POINTER_BITS'(pop);
+      count_q <= count_next;
+      head_valid <= count_next >= COUNT_BITS'(1);
+      second_valid <= count_next >= COUNT_BITS'(2);
+      third_valid_q <= count_next >= COUNT_BITS'(3);
+    end
+  end
+
+  // copy the two oldest tags
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      head_tag <= second_valid ? second_tag : push_tag;
+      second_tag <= third_valid_q ? entry_data[third_pointer_q] : push_tag;
+    end else begin
+      if (!head_valid) begin
+        head_tag <= push_tag;
+      end
+      if (!second_valid) begin
+        second_tag <= push_tag;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(pop && !head_valid))
+        else $error("tag popped from an empty FIFO");
+      assert (!(push && !pop && count_q == COUNT_BITS'(DEPTH)))
+        else $error("tag pushed into a full FIFO");
+    end
+  end
+
+endmodule
