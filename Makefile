@@ -1,0 +1,122 @@
+# Gumweed-PRU build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+ROOT := $(abspath .)
+BUILD := $(ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 4
+
+include $(wildcard mk/*.mk)
+
+# Tool settings shared by both levels
+# The platform sets its own DONT_USE_CELLS, so the list is given on make's
+# command line. DFFHQx4 has no scan twin, and ICG stays usable for the gates.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) PROJECT_ROOT=$(ROOT) \
+  DONT_USE_CELLS='$(DONT_USE)'
+
+# Content keys
+# A stage runs again only when the content of its inputs changes, since the
+# checkout is laid anew each time while build/ persists. Each key hashes the
+# files and settings of its stage and the key of the stage before it.
+key = $(shell { cat $(sort $(1)) /dev/null; printf '%s\n' '$(2)'; } | sha256sum | cut -c1-16)
+
+# Lane partition
+LANE := $(BUILD)/pru_lane
+LANE_RESULTS := $(LANE)/results/asap7/pru_lane/base
+LANE_RTL ?= rtl/common/pru_pkg.sv $(filter-out rtl/common/pru_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/lane/*.sv)
+LANE_SDC ?= constraints/pru_lane.func.sdc
+LANE_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/pru_lane/config.mk WORK_HOME=$(LANE) \
+  LANE_RTL='$(abspath $(LANE_RTL))' LANE_SDC=$(abspath $(LANE_SDC))
+
+LANE_SYNTH_KEY := $(call key,$(LANE_RTL) $(LANE_SDC) flow/pru_lane/config.mk flow/lib/count_cells.tcl,$(DONT_USE) $(LANE_RTL))
+LANE_FLOORPLAN_KEY := $(call key,$(addprefix flow/pru_lane/,setup.tcl outline.tcl floorplan.tcl pdn.tcl),$(LANE_SYNTH_KEY))
+LANE_PLACE_KEY := $(call key,flow/lib/connect_supplies.tcl flow/lib/judge_place.tcl,$(LANE_FLOORPLAN_KEY))
+LANE_ABSTRACT_KEY := $(call key,flow/lib/abstract.tcl,$(LANE_PLACE_KEY))
+
+# Top level
+TOP := $(BUILD)/pru_top
+TOP_RESULTS := $(TOP)/results/asap7/pru_top/base
+TOP_RTL ?= rtl/common/pru_pkg.sv $(filter-out rtl/common/pru_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/top/*.sv)
+TOP_SDC ?= constraints/pru_top.func.sdc
+LANE_VIEWS := $(LANE)/abstract
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/pru_top/config.mk WORK_HOME=$(TOP) \
+  TOP_RTL='$(abspath $(TOP_RTL))' TOP_SDC=$(abspath $(TOP_SDC)) LANE_VIEWS=$(LANE_VIEWS)
+
+TOP_SYNTH_KEY := $(call key,$(TOP_RTL) $(TOP_SDC) flow/pru_top/config.mk flow/lib/count_cells.tcl,$(DONT_USE) $(TOP_RTL) $(LANE_ABSTRACT_KEY))
+TOP_FLOORPLAN_KEY := $(call key,$(addprefix flow/pru_top/,setup.tcl outline.tcl floorplan.tcl pdn.tcl),$(TOP_SYNTH_KEY))
+TOP_PLACE_KEY := $(call key,flow/pru_top/place.tcl flow/lib/connect_supplies.tcl flow/lib/judge_place.tcl,$(TOP_FLOORPLAN_KEY))
+
+.PHONY: help synth-lane floorplan-lane place-lane abstract-lane synth-top floorplan-top place-top images
+help:
+	@echo "Flow targets: synth-lane floorplan-lane place-lane abstract-lane synth-top floorplan-top place-top images"
+
+# Lane stages
+synth-lane: $(LANE)/stamps/synth.$(LANE_SYNTH_KEY)
+floorplan-lane: $(LANE)/stamps/floorplan.$(LANE_FLOORPLAN_KEY)
+place-lane: $(LANE)/stamps/place.$(LANE_PLACE_KEY)
+abstract-lane: $(LANE)/stamps/abstract.$(LANE_ABSTRACT_KEY)
+
+$(LANE)/stamps/synth.$(LANE_SYNTH_KEY):
+	@echo "synth-lane: synthesizing pru_lane"
+	@rm -f $(LANE)/stamps/synth.*
+	$(LANE_FLOW) do-yosys-canonicalize do-yosys do-1_synth
+	$(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/lib/count_cells.tcl RUN_LOG_NAME_STEM=1_3_count
+	@mkdir -p $(@D) && touch $@
+
+$(LANE)/stamps/floorplan.$(LANE_FLOORPLAN_KEY): $(LANE)/stamps/synth.$(LANE_SYNTH_KEY)
+	@echo "floorplan-lane: outline, macros, pins, taps and power grid"
+	@rm -f $(LANE)/stamps/floorplan.*
+	$(LANE_FLOW) do-floorplan
+	@touch $@
+
+$(LANE)/stamps/place.$(LANE_PLACE_KEY): $(LANE)/stamps/floorplan.$(LANE_FLOORPLAN_KEY)
+	@echo "place-lane: global placement, repair and legalization"
+	@rm -f $(LANE)/stamps/place.*
+	$(LANE_FLOW) do-place
+	$(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/lib/judge_place.tcl RUN_LOG_NAME_STEM=3_6_judge
+	@touch $@
+
+$(LANE)/stamps/abstract.$(LANE_ABSTRACT_KEY): $(LANE)/stamps/place.$(LANE_PLACE_KEY)
+	@echo "abstract-lane: LEF and one timing view per corner"
+	@rm -f $(LANE)/stamps/abstract.*
+	for corner in slow typical fast; do \
+	  $(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=3_7_abstract_$$corner \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_SOURCE=3_place ABSTRACT_DIR=$(LANE_VIEWS) || exit 1; \
+	done
+	@touch $@
+
+# Top stages
+synth-top: $(TOP)/stamps/synth.$(TOP_SYNTH_KEY)
+floorplan-top: $(TOP)/stamps/floorplan.$(TOP_FLOORPLAN_KEY)
+place-top: $(TOP)/stamps/place.$(TOP_PLACE_KEY)
+
+$(TOP)/stamps/synth.$(TOP_SYNTH_KEY): $(LANE)/stamps/abstract.$(LANE_ABSTRACT_KEY)
+	@echo "synth-top: synthesizing pru_top on the lane abstract"
+	@rm -f $(TOP)/stamps/synth.*
+	$(TOP_FLOW) do-yosys-canonicalize do-yosys do-1_synth
+	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/lib/count_cells.tcl RUN_LOG_NAME_STEM=1_3_count
+	@mkdir -p $(@D) && touch $@
+
+$(TOP)/stamps/floorplan.$(TOP_FLOORPLAN_KEY): $(TOP)/stamps/synth.$(TOP_SYNTH_KEY)
+	@echo "floorplan-top: die, lanes, spine, pins and power grid"
+	@rm -f $(TOP)/stamps/floorplan.*
+	$(TOP_FLOW) do-floorplan
+	@touch $@
+
+$(TOP)/stamps/place.$(TOP_PLACE_KEY): $(TOP)/stamps/floorplan.$(TOP_FLOORPLAN_KEY)
+	@echo "place-top: global placement, repair and legalization"
+	@rm -f $(TOP)/stamps/place.*
+	$(TOP_FLOW) do-place
+	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/lib/judge_place.tcl RUN_LOG_NAME_STEM=3_6_judge
+	@touch $@
+
+# Layout pictures
+images: place-lane place-top
+	$(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/lib/image.tcl RUN_LOG_NAME_STEM=3_8_image
+	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/lib/image.tcl RUN_LOG_NAME_STEM=3_8_image

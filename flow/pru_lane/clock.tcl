@@ -1,0 +1,12 @@
+# Lane clock tree
+
+# Take the SRAM clock pins off the clock net before the tree is built
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well ahead of the flops. The step after the tree hangs each one on the
+# register tree.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    [$inst findITerm clk] disconnect
+    utl::report "Took [$inst getName] off the clock net"
+  }
+}

@@ -1,0 +1,65 @@
+# Lane partition settings
+
+export DESIGN_NAME = pru_lane
+export DESIGN_NICKNAME = pru_lane
+export PLATFORM = asap7
+export BLOCK_FLOW = $(PROJECT_ROOT)/flow/pru_lane
+
+# Sources and constraints
+export VERILOG_FILES = $(LANE_RTL)
+export SDC_FILE = $(LANE_SDC)
+export BLOCK_SDC = $(LANE_SDC)
+export SRAM_VIEWS = fakeram_256x64 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach ram,$(SRAM_VIEWS),$(PLATFORM_DIR)/lef/$(ram).lef)
+export ADDITIONAL_LIBS = $(foreach ram,$(SRAM_VIEWS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+
+# Libraries and corners
+# Synthesis and placement run at the slow corner, which is not the
+# platform's default. Each corner list carries the SRAM views too.
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(BLOCK_FLOW)/setup.tcl
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(BLOCK_FLOW)/outline.tcl
+export LANE_UTILIZATION = 54
+export MACRO_PLACE_HALO = 1.0 1.0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export MACRO_PLACEMENT_TCL = $(BLOCK_FLOW)/floorplan.tcl
+# The channel is the narrowest a facing SRAM pair may share. The aspect
+# ratio is the one at which eight lanes, 4 um channels and a spine at the
+# top's utilization make a 2:1 top.
+export LANE_PIN_CHANNEL = 6.0
+export LANE_ASPECT = 1.08
+export CORE_MARGIN = 1.08
+export IO_PLACER_V = M5
+export PDN_TCL = $(BLOCK_FLOW)/pdn.tcl
+export LANE_STRAP_PITCH = 2.88
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/connect_supplies.tcl
+export SKIP_REPORT_METRICS = 1
+export IMAGE_GRID = 1.08
+
+# Clock tree
+# The SRAM clock pins leave the clock net for the tree builder and join the
+# register tree after it, where the block's SDC is read again for repair.
+export PRE_CTS_TCL = $(BLOCK_FLOW)/clock.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/lib/after_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R

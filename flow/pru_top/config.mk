@@ -1,0 +1,64 @@
+# Top level settings
+
+export DESIGN_NAME = pru_top
+export DESIGN_NICKNAME = pru_top
+export PLATFORM = asap7
+export BLOCK_FLOW = $(PROJECT_ROOT)/flow/pru_top
+
+# Sources, constraints and the lane abstract
+export VERILOG_FILES = $(TOP_RTL)
+export SDC_FILE = $(TOP_SDC)
+export BLOCK_SDC = $(TOP_SDC)
+export ADDITIONAL_LEFS = $(LANE_VIEWS)/pru_lane.lef
+export ADDITIONAL_LIBS = $(LANE_VIEWS)/pru_lane_slow.lib
+
+# Libraries and corners
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/pru_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/pru_lane_fast.lib
+export LAYER_PARASITICS_FILE = $(BLOCK_FLOW)/setup.tcl
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+
+# Floorplan
+# Channels between lane columns start at 4 um and widen, up to 12 um, until
+# the spine holds the top's placed cells at 52%. Placement added 15% to the
+# synthesized cell area in the first full-size run. A lane halo of half the
+# widest channel leaves no row in a channel.
+export PRE_FLOORPLAN_TCL = $(BLOCK_FLOW)/outline.tcl
+export CORE_MARGIN = 1.08
+export TOP_LANE_CHANNEL = 4.0
+export TOP_LANE_CHANNEL_MAX = 12.0
+export TOP_UTILIZATION = 52
+export TOP_CELL_GROWTH = 1.15
+export MACRO_PLACE_HALO = 6.0 0.54
+export MACRO_ROWS_HALO_X = 6.0
+export MACRO_ROWS_HALO_Y = 0.54
+export MACRO_PLACEMENT_TCL = $(BLOCK_FLOW)/floorplan.tcl
+export TOP_PASS_REGION_WIDTH = 30.0
+export TOP_AXI_SPAN = 160.0
+export TOP_POINT_SPAN = 72.0
+export IO_PLACER_H = M6
+export IO_PLACER_V = M7
+export PDN_TCL = $(BLOCK_FLOW)/pdn.tcl
+export TOP_M8_PITCH = 10.8
+export TOP_M9_PITCH = 20.0
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.10
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/connect_supplies.tcl
+export SKIP_REPORT_METRICS = 1
+export IMAGE_GRID = 2.16
+
+# The lanes' scan outputs carry no timing arc until the chains are stitched
+export UNSTITCHED_SCAN_PORTS = scan_out

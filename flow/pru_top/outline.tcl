@@ -1,0 +1,58 @@
+# Top outline
+
+# Take the lane size from its abstract
+set lane [[ord::get_db] findMaster pru_lane]
+if {$lane eq "NULL"} {
+  utl::error FLW 920 "The lane abstract pru_lane is not loaded"
+}
+set lane_width [ord::dbu_to_microns [$lane getWidth]]
+set lane_height [ord::dbu_to_microns [$lane getHeight]]
+
+# Sum the top's own cell area
+set cell_area 0.0
+set lanes 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {$master eq $lane} {
+    incr lanes
+  } elseif {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+}
+set columns [expr {($lanes + 1) / 2}]
+
+# Set the die from the lane columns and make it a 2:1 rectangle
+# The lane rows stand against the north and south core edges, and the spine
+# between them takes the rest of the height. The channels between lane
+# columns start at their planned width and widen, up to their limit, until
+# the spine rows hold the top's cells at the target utilization, counting the
+# buffers and upsizing that placement adds. Two M5 tracks of slack let every
+# lane stand on the M5 track grid.
+set row_height 0.270
+set margin $::env(CORE_MARGIN)
+set halo [lindex $::env(MACRO_PLACE_HALO) 1]
+set target [expr {$::env(TOP_UTILIZATION) / 100.0}]
+set placed_area [expr {$cell_area * $::env(TOP_CELL_GROWTH)}]
+set step 0.192
+set track 0.048
+for {set channel $::env(TOP_LANE_CHANNEL)} {$channel <= $::env(TOP_LANE_CHANNEL_MAX) + 1e-6} {set channel [expr {$channel + $step}]} {
+  set core_width [expr {$columns * $lane_width + ($columns - 1) * $channel + 2 * $track}]
+  set die_width [expr {$core_width + 2 * $margin}]
+  set core_height [expr {round(($die_width / 2 - 2 * $margin) / $row_height) * $row_height}]
+  set spine [expr {$core_height - 2 * $lane_height}]
+  set utilization [expr {$placed_area / (($spine - 2 * $halo) * $core_width)}]
+  if {$spine > 2 * $halo && $utilization <= $target} {
+    break
+  }
+}
+if {$channel > $::env(TOP_LANE_CHANNEL_MAX) + 1e-6} {
+  utl::error FLW 921 [format "The spine reaches only %.1f%% utilization with %s um channels" \
+    [expr {100 * $utilization}] $::env(TOP_LANE_CHANNEL_MAX)]
+}
+set die_height [expr {$core_height + 2 * $margin}]
+set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
+utl::report [format "Top: %d lanes of %.3f x %.3f um in %d columns, channels %.3f um" \
+  $lanes $lane_width $lane_height $columns $channel]
+utl::report [format "Top die %.3f x %.3f um, spine %.3f um, cells %.1f um2 (%.1f um2 placed), spine utilization %.1f%%" \
+  $die_width $die_height $spine $cell_area $placed_area [expr {100 * $utilization}]]
