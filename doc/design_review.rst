@@ -11,6 +11,11 @@ runs (``+test=NAME``) and the sign-off checks that show each fix. The
 passing channel model runs in every bench run and counts every word end to
 end.
 
+Both reviews worked on the eight-lane plan, so the failing cases give their
+figures at eight lanes. After both reviews, the first synthesis set the lane
+count to six, and the lanes now stand in two rows of three. Every fix works
+per lane or scales with the die, so it holds at six lanes.
+
 First review
 ============
 
@@ -29,8 +34,9 @@ First review
        points per cycle at eight lanes. Adding the skid entries reached at
        most 6.4, and the points held back then broke the 10-cycle latency.
      - High
-     - A four-entry FIFO with bypass per lane in the merger, with a credit
-       returned as each point leaves it
+     - Four places per lane in the merger, an input register and a
+       three-entry FIFO with bypass, with a credit returned as each point
+       leaves
      - ``workload`` measures ``points_per_cycle`` against 0.95 per lane, with
        the lane's latency assertions on. ``stalls`` checks that random
        ``pt_ready`` loses and repeats no point.
@@ -102,8 +108,8 @@ First review
        320 ps limit at SS even from the strongest driver.
      - High
      - The stages sit a quarter of the die width from each side edge, which
-       keeps the worst run near 320 um with a strong driver at each stage.
-       Top repeaters go only in the spine.
+       keeps the worst run near half the die width, with a strong driver at
+       each stage. Top repeaters go only in the spine.
      - Sign-off slew and capacitance checks on the top, and the top's
        floorplan check of the stage positions
    * - 9

@@ -3,7 +3,7 @@ Gumweed-PRU notes
 =================
 
 Gumweed-PRU is the point reconstruction unit of a volumetric-video decoder,
-built on ASAP7 at 1.0 GHz as an eight-lane hardened block. Its documents are
+built on ASAP7 at 1.0 GHz as a six-lane hardened block. Its documents are
 these.
 
 * `Gumweed-PRU specification <plan.html>`_ describes the units, pipeline,

@@ -2,14 +2,16 @@
 Gumweed-PRU integration notes
 =============================
 
-Gumweed-PRU is delivered as one hard block, ``pru_top``, with its eight
+Gumweed-PRU is delivered as one hard block, ``pru_top``, with its six
 ``pru_lane`` partitions inside. The chip carries four of them. Each sits on
 the HBM fabric's read port to the north, feeds the renderer to the south,
 passes the video decoder's 600-bit write channel from west to east and hangs
-on the chip's register ring. The planned outline is 478 x 239 um and is
-fixed at RTL freeze. The Gumweed-PRU interface document specifies the
-behaviour at every port, and the Gumweed-PRU specification gives the
-floorplan, the port budgets and the estimates that these notes refer to.
+on the chip's register ring. The outline is a 2:1 rectangle. Its size
+follows from the measured lane and top areas, the run records give the
+current figures, and it is fixed at RTL freeze. The Gumweed-PRU interface
+document specifies the behaviour at every port, and the Gumweed-PRU
+specification gives the floorplan, the port budgets and the estimates that
+these notes refer to.
 
 Clocks
 ======
@@ -53,14 +55,17 @@ reset must be the reset of the interface on its side.
   them too.
 * ``ring_rst_n`` is shared by the ring master and every unit on the ring.
 
-Each domain takes its first transfer at the third rising edge of its clock
-after the pin rises. A neighbour that releases through its own two-flop
-synchronizer on the same pin and clock can start right away.
+The bus and ring domains take their first transfer at the third rising
+edge of their clock after the pin rises, so a neighbour that releases
+through its own two-flop synchronizer on the same pin and clock can start
+right away. The core domain leaves reset one edge later. That costs the
+fabric router and the renderer no transfer, because the block raises every
+core handshake itself.
 
 Scan
 ====
 
-Scan uses ``scan_en`` and ``SCAN_CHAINS`` chains (39 at eight lanes) on
+Scan uses ``scan_en`` and ``SCAN_CHAINS`` chains (31 at six lanes) on
 ``scan_in`` and ``scan_out``, all on the west edge. Chain c of lane i is
 bit 4*i+c, followed by four top core chains, two bus chains and one ring
 chain. For shift, drive ``scan_en`` high, hold every reset pin high and run
@@ -125,10 +130,10 @@ Power
 =====
 
 The block has one supply, VDD and VSS, with pins on its M9 straps. Place
-bumps on M9 at about 40 um pitch for each net over the whole block, about
-71 per net. The block's static IR drop is budgeted at 2% in the top and 1%
-in the lanes, counted from its bumps. The drop in the package and the bump
-network comes on top of that.
+bumps on M9 for each net on a grid of about 40 um over the whole block. The
+block's static IR drop is budgeted at 2% in the top and 1% in the lanes,
+counted from its bumps. The drop in the package and the bump network comes
+on top of that.
 
 Hand-off views
 ==============

@@ -4,7 +4,7 @@ Gumweed-PRU interface
 
 The point reconstruction unit (module ``pru_top``) reads the planes of a
 projected volumetric-video frame over a 512-bit AXI4 read port and returns
-the reconstructed points, up to eight per cycle, on a 512-bit valid/ready
+the reconstructed points, up to six per cycle, on a 512-bit valid/ready
 output. You configure it over a 34-bit register ring. It also carries a
 neighbour's 600-bit bus through two register stages. This document describes
 what you see at these ports and in the registers, in enough detail to verify
@@ -44,8 +44,8 @@ passing a register.
 Ports
 =====
 
-``LANES`` is 8 in the shipped design and may be 6 to 8. The scan width
-``SCAN_CHAINS`` is ``4*LANES + 7``, which is 39 at eight lanes.
+The unit has six lanes (``LANES`` in the RTL package). The scan width
+``SCAN_CHAINS`` is ``4*LANES + 7``, which is 31.
 
 .. list-table:: Ports of pru_top
    :header-rows: 1
@@ -176,7 +176,7 @@ Ports
      - out
      - 512
      - core
-     - Up to eight 64-bit points
+     - Up to ``LANES`` 64-bit points
    * - ``pt_count``
      - out
      - 4
@@ -279,8 +279,8 @@ STATUS are dropped, and reads of unmapped addresses return 0.
      - CTRL
      - RW
      - On a write, bit 0 is APPLY (1 requests an apply) and bit 1 is START
-       (taken with the apply). On a read, bit 0 is apply pending and bit 1
-       the START of the pending or last apply.
+       (taken only with APPLY set). On a read, bit 0 is apply pending and
+       bit 1 the START of the pending or last apply.
    * - 0x01
      - STATUS
      - R
@@ -339,9 +339,10 @@ STATUS are dropped, and reads of unmapped addresses return 0.
 
 A beat address is a byte address divided by 64. Values outside the ranges in
 the table (FRAME_STRIPES 0 or above 8, FRAME_ROWS 0 or above 2048,
-PATCH_COUNT above 512) are not supported. A frame started with them reads
-and computes undefined data and may never end, and a core reset recovers the
-unit.
+PATCH_COUNT above 512) are not supported. The unit treats FRAME_STRIPES
+above 8 as 8, FRAME_ROWS above 2048 as 2048 and PATCH_COUNT above 512 as
+512 (64 beats). A frame with FRAME_STRIPES or FRAME_ROWS 0 loads its patches
+and sends only the end-of-frame word.
 
 STATUS is a snapshot taken across the clock crossing. The frame count is
 held as a Gray code in the core domain and synchronized bit by bit, so a read
@@ -359,10 +360,10 @@ them, which you transfer with an apply.
 #. Poll CTRL until pending reads 0.
 
 A write of CTRL with APPLY set while pending is 0 sets pending to 1 and
-latches START. A CTRL read in the next ring cycle already returns pending 1.
-While pending is 1, writes to 0x02 to 0x1B and further CTRL writes are
-dropped, and the registers keep their values. A CTRL write with APPLY clear
-does nothing.
+latches START. Only a CTRL read in the next ring cycle is sure to return
+pending 1. While pending is 1, writes to 0x02 to 0x1B and further CTRL
+writes are dropped, and the registers keep their values. A CTRL write with
+APPLY clear does nothing.
 
 Behind pending is a four-phase handshake. The ring side raises a request,
 and the core synchronizes it and on its rising edge loads its shadow copy of
@@ -389,9 +390,10 @@ lane, and its points come out in the order given in `Point computation`_.
 
 When every stripe row has been read and every point has been transferred, the
 unit sends one end-of-frame word (``pt_last`` 1, ``pt_count`` 0, ``pt_data``
-0). A frame without points gives only this word. When the end-of-frame word
-transfers, STATUS frames completed increments and the next armed frame may
-start. Its reads begin only then.
+0). A frame without points gives only this word. The frame count in the
+core increments one ``core_clk`` cycle after the end-of-frame word
+transfers, and STATUS shows it after the crossing. The next armed frame may
+start once the word has transferred, and its reads begin only then.
 
 STATUS core busy reads 1 from the apply that arms a frame until the last
 frame's end-of-frame word has transferred and no frame is armed.
@@ -580,9 +582,10 @@ A frame issues its requests in this order:
    and then its attribute beats (b increasing) and geometry beats (b
    increasing).
 
-A job's attribute requests are at least 8 cycles apart and its geometry
-requests at least 16 cycles apart, counted between the first cycles in which
-each request is offered on the address channel. At most 6 jobs are open at
+Patch requests are not paced. A job's attribute requests are at least 8
+cycles apart and its geometry requests at least 16 cycles apart, counted
+between the first cycles in which each request is offered on the address
+channel. At most 6 jobs are open at
 once, a job being open from its index request to its last request. Open jobs
 take turns, with at most one request per cycle in all. Beyond these rules the
 interleaving is free. The same index beat is read again by every stripe row
@@ -602,7 +605,8 @@ points are in slots 0 to ``pt_count`` - 1, slot k at
 ``pt_data[64*k+63 : 64*k]``, and the other slots are undefined. The
 end-of-frame word has ``pt_last`` 1, ``pt_count`` 0 and ``pt_data`` 0.
 ``pt_last`` is never set on a word with points, and no word has
-``pt_count`` 0 without ``pt_last``.
+``pt_count`` 0 without ``pt_last``. While ``pt_valid`` is low, ``pt_last``
+and ``pt_count`` are 0.
 
 Each lane adds at most one point to a word, and the slots follow lane order.
 Points are never held back to fill a word. These ordering rules hold:
@@ -631,14 +635,25 @@ Throughput and latency
 A lane produces one point per cycle. With ``pt_ready`` held high,
 ``axi_arready`` high and the data of each read offered 128 ``core_clk``
 cycles after its address handshake, the unit sustains at least 0.95 points
-per lane per cycle over the steady part of a frame in which every pixel is
-occupied and has a far point. The unit holds this rate for any round trip up
+per lane per cycle in a frame in which every pixel is occupied and has a far
+point. The rate is taken over the steady part of the frame, from the
+transfer that completes the first eighth of the frame's points to the one
+that completes seven eighths. The unit holds this rate for any round trip up
 to 128 cycles.
 
 Inside a lane, a near point reaches ``pt_data`` 9 cycles after the lane's
 line-buffer read of its pixel, when the merger is empty and ``pt_ready`` is
 high. The bound is 10 cycles. The read is not visible at the ports, so the
 RTL checks this bound with assertions.
+
+At the ports, the first point of a stripe row transfers at most 52
+``core_clk`` cycles after the data handshake of the row's last beat, while
+``pt_ready`` is held high. This holds when the row's lane has no earlier row
+to finish. That is the case for the first ``LANES`` stripe rows of the first
+frame after a core reset, and for a row whose earlier rows in the frame have
+all left, counted from the later of its last beat and the last point of
+those rows. The bound covers the 10 cycles above, the beat's way into the
+lane, the beats buffered ahead of it and the hand-off to the scan.
 
 Resets
 ======
@@ -668,12 +683,18 @@ its domain stop transferring.
      - ``ring_out`` all zero (idle)
      - Words on ``ring_in`` dropped
 
-The domain's registers are reset from the third rising edge of its clock
-after the pin falls. After the pin rises, the domain takes its first
-transfer at the third rising edge of its clock, or at the fourth when the
-pin rises within the setup or hold window of the first edge. A neighbour on
-the same pin and clock that releases through its own two-flop synchronizer
-can therefore send right after its release.
+In the bus and ring domains the registers are reset from the third rising
+edge of the clock after the pin falls. After the pin rises, these domains
+take their first transfer at the third rising edge, or at the fourth when
+the pin rises within the setup or hold window of the first edge. A
+neighbour on the same pin and clock that releases through its own two-flop
+synchronizer can therefore send right after its release.
+
+The core domain's registers follow one edge later, from the fourth rising
+edge of ``core_clk`` in both directions (fifth within the window).
+``axi_arvalid``, ``axi_rready`` and ``pt_valid`` stay low up to and
+including that edge, so the first core transfer comes at the next edge at
+the earliest.
 
 .. list-table:: What each reset does alone
    :header-rows: 1
@@ -683,9 +704,9 @@ can therefore send right after its release.
      - Clears
      - Keeps
    * - ``core_rst_n``
-     - Fetcher, distributor, lanes, merger, shadow and active settings,
-       armed flag, frame count. The frame in progress is abandoned without
-       an end-of-frame word, and point words not yet transferred are lost.
+     - Fetcher, distributor, lanes, merger, armed flag, frame count. The
+       frame in progress is abandoned without an end-of-frame word, and
+       point words not yet transferred are lost.
        The AXI fabric is reset with it, so outstanding reads are dropped and
        their data never arrives.
      - Ring registers and CTRL. The passing bus.
@@ -701,8 +722,10 @@ can therefore send right after its release.
      - Shadow and active settings, armed flag, the frame in progress and
        the frame count
 
-Because a core reset clears the shadow, you must apply the settings again
-after one. STATUS reads 0 frames and not busy once the reset has crossed.
+A core reset leaves the shadow and active settings undefined. Every frame
+needs an apply, which loads the whole shadow, so you must apply the settings
+again after a core reset. STATUS reads 0 frames and not busy once the reset
+has crossed.
 
 Scan
 ====
@@ -764,7 +787,7 @@ Requests that meet
    * - Core reset while an apply is pending
      - If the ring side has not yet seen the acknowledge, the core takes the
        apply again after its reset. Otherwise the apply completes during the
-       reset and is lost with the shadow.
+       reset and is lost, because the reset clears the armed flag.
    * - Ring reset while an apply is pending
      - The request clears. If the core had already loaded the shadow, the
        settings and armed flag stay in the core. Otherwise the apply is lost.

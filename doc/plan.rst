@@ -4,20 +4,21 @@ Gumweed-PRU specification
 
 Gumweed-PRU is the point reconstruction unit of a volumetric-video decoder.
 It reads the projected planes of a frame over a 512-bit AXI4 read port,
-hands each 256-pixel stripe row to one of eight identical lanes, and packs
-the lanes' 64-bit points onto a 512-bit valid/ready output at up to eight
-points per cycle. Each lane resolves the patch of every occupied pixel, maps
-the pixel into 3D and converts its color to RGB. The block also carries a
-neighbour's 600-bit bus through two register stages and is configured over
-a 34-bit register ring. It is built on ASAP7 at 1.0 GHz as two hardened
-levels, the lane (``pru_lane``), placed eight times, and the top
-(``pru_top``), which holds everything else.
+hands each 256-pixel stripe row to one of six identical lanes, and packs
+the lanes' 64-bit points onto a 512-bit valid/ready output. A lane gives one
+point per cycle, so the block gives 6 points per cycle. Each lane resolves
+the patch of every occupied pixel, maps the pixel into 3D and converts its
+color to RGB. The block also carries a neighbour's 600-bit bus through two
+register stages and is configured over a 34-bit register ring. It is built
+on ASAP7 at 1.0 GHz as two hardened levels, the lane (``pru_lane``), placed
+six times, and the top (``pru_top``), which holds everything else.
 
 What the block does at its ports and registers is specified in the
 Gumweed-PRU interface document. This document covers how it is built. The
-sizes, powers and margins below are planning estimates until the first
-synthesis and the layout runs give measured figures, and figures that rest
-on the typical-only SRAM views stay estimates after that.
+cell counts come from the first synthesis. The powers, margins and the
+outline derivation below are planning estimates until the layout runs give
+measured figures, and figures that rest on the typical-only SRAM views stay
+estimates after that.
 
 Units and data flow
 ===================
@@ -55,23 +56,22 @@ points meet in the merger, which packs them into output words.
      - top
      - ``core_clk``
      - Walks the frame, paces the fill jobs and issues single-beat reads
-       with one ID. Keeps a 256-entry tag FIFO (lane, kind, beat, and stripe
-       and row for index beats) and one beat credit counter per lane and
-       buffer class. Drives a registered ``axi_rready`` from the head tag and
-       that lane's credit.
+       with one ID. Keeps a 256-entry tag FIFO of lane and kind, and one beat
+       credit counter per lane and buffer class. Drives a registered
+       ``axi_rready`` from the head tag and that lane's credit.
    * - Distributor
      - top
      - ``core_clk``
      - Registers ``axi_rdata`` once and broadcasts it as ``fill_data`` with
-       the tag's kind, beat, stripe and row and a per-lane ``fill_valid``.
-       Patch beats go to every lane at once.
+       the tag's kind, the beat number, stripe and row and a per-lane
+       ``fill_valid``. Patch beats go to every lane at once.
    * - Merger
      - top
      - ``core_clk``
-     - A four-entry FIFO with bypass per lane, returning a credit as a point
-       leaves. Packs the FIFO heads into the low slots of a word in lane
-       order, behind a two-entry skid buffer and a registered ``pt_ready``.
-       Sends the end-of-frame word.
+     - Four places per lane, an input register and a three-entry FIFO with
+       bypass, returning a credit as a point leaves. Packs the heads into the
+       low slots of a word in lane order, behind a two-entry skid buffer and
+       a registered ``pt_ready``. Sends the end-of-frame word.
    * - Passing bus
      - top
      - ``bus_clk``
@@ -94,9 +94,10 @@ points meet in the merger, which packs them into output words.
    * - Pixel pipeline
      - lane
      - ``core_clk``
-     - Scans the flags of the ready half, skips unoccupied pixels and issues
-       a far-differs pixel twice, near first. Index lookup, patch read with
-       bank select, geometry and color conversion follow.
+     - Scans the flags of the ready half with a two-level search, so that no
+       cycle is spent on an unoccupied pixel, and issues a far-differs pixel
+       twice, near first. Index lookup, patch read with bank select, geometry
+       and color conversion follow.
    * - Output queue
      - lane
      - ``core_clk``
@@ -211,6 +212,12 @@ pulse. A patch beat needs a credit from every lane. A lane starts with
 a free half, in the order the halves freed, which after reset is lanes 0 to
 ``LANES`` - 1 for the first halves and then again for the second.
 
+A read tag holds only the lane and kind of its beat, 5 bits. The beat number
+on ``fill_beat`` comes from receive counters, one for patch beats and one per
+lane for geometry and for attribute beats. The stripe and row of an index
+beat come from a FIFO with two entries per lane. That is enough because a
+half's index beat is requested only once the half is free.
+
 Pipeline and latency
 ====================
 
@@ -226,7 +233,7 @@ to ``pt_data`` without output stall. The pipeline uses 9.
    * - 0
      - Line-buffer read issued. Index lookup from the half's row header.
    * - 1
-     - Line-buffer access. Patch read issued on both banks.
+     - Line-buffer access. Patch read issued on the addressed bank.
    * - 2
      - Line-buffer data registered. Patch access and bank select,
        registered.
@@ -239,34 +246,45 @@ to ``pt_data`` without output stall. The pipeline uses 9.
    * - 8
      - Packing into the output register, on ``pt_data`` from here
 
-The RTL checks the 6 cycles to the lane output register with immediate
-assertions. The patch read and its bank select complete in cycle 2. The
-SRAM's clock-to-output is 218 ps in its typical view, 240 ps with the 10%
-derate. After the uncertainty and the register's setup, about 700 ps of the
-cycle remain for the bank multiplexer and the wire from the macro pins. That margin is an estimate
-because it rests on the typical-only view.
+Immediate assertions in the RTL check on every point the 6 cycles to the
+lane output register and the 3 in the merger.
+
+Only the addressed patch bank is enabled for a read, and the bank select
+still completes with the read in cycle 2. The SRAM's clock-to-output is
+218 ps in its typical view, 240 ps with the 10% derate. After the
+uncertainty and the register's setup, about 700 ps of the cycle remain for
+the bank multiplexer and the wire from the macro pins. That margin is an
+estimate because it rests on the typical-only view.
 
 Throughput
 ==========
 
-A lane produces one point per cycle. In the workload frame every pixel is
-occupied and has a far point, so a stripe row gives 512 points in 512
-cycles and needs 49 beats. At eight lanes that is 392 beats per 512 cycles,
-77% of the read port.
+A lane reads one pixel per cycle and skips unoccupied pixels at no cost.
+The handover from one half to the other costs 3 to 4 cycles per row. In the
+workload frame every pixel is occupied and has a far point, so a stripe row
+gives 512 points in about 515.5 cycles, 0.993 points per cycle, and needs
+49 beats. At six lanes that is 294 beats per 512 cycles, 57% of the read
+port.
 
 A fill job issues its attribute beats at most one every 8 cycles and its
 geometry beats at most one every 16 cycles, which matches the rates at which
 the lane unpacks them. A job therefore lasts at least 256 cycles, and with a
 128-cycle read round trip its last beat arrives about 384 cycles after it
-starts. Each lane starts one job every 512 cycles, so on average 8 x 384 /
-512 = 6 jobs are open, which sets the limit of 6 open jobs. Jobs take turns
-at one request per cycle in all. Without this pacing one job would hold the
-port for 49 cycles, and with a single ID and ``axi_rready`` predicted from
-the oldest read, a lane with full beat buffers would then stall the whole
-read channel.
+starts. Each lane starts one job every 512 cycles, so on average 6 x 384 /
+512 = 4.5 jobs are open. A lane's next job waits until its current job has
+issued every request, so at most one job per lane is open, and the fetcher
+has 6 job slots. Jobs take turns at one request per cycle in all. Without
+this pacing one job would hold the port for 49 cycles, and with a single ID
+and ``axi_rready`` predicted from the oldest read, a lane with full beat
+buffers would then stall the whole read channel.
+
+The order of requests is fixed in a few more places. Halves that free in the
+same cycle are queued lowest lane first. Within a job, a geometry beat goes
+before an attribute beat when both are due. Patch beats are not paced,
+because the lanes' beat credits already gate ``axi_rready`` for them.
 
 To keep the port busy for a 128-cycle round trip, 128 reads must be in
-flight at full rate and about 98 at the workload's 77%. The fetcher allows
+flight at full rate and about 74 at the workload's 57%. The fetcher allows
 256, which also covers the burst when several lanes free a half together.
 The lanes start their first rows staggered and are served in the order
 their halves freed, so they stay out of step.
@@ -275,7 +293,13 @@ Four attribute beat buffers hold one beat being unpacked and three bunched
 by gaps in the read data. Two geometry buffers do the same at half the beat
 rate. The merger's credit loop (lane output register, merger input
 register, FIFO, credit pulse, lane credit register) takes about four cycles,
-so four credits per lane sustain one point per cycle.
+so the four places per lane sustain one point per cycle.
+
+A frame ends when the last stripe row has been issued, no read is
+outstanding, every lane reports ``status_idle`` and the merger is empty. A
+lane's status lags a delivered beat by up to four cycles, so the drain check
+trusts it only after 7 cycles without a delivered beat. The merger then sends
+the end-of-frame word.
 
 Clocks, resets and modes
 ========================
@@ -341,12 +365,23 @@ so no port transfers from the moment the pin falls. The second is a plain
 two-flop synchronizer that asserts and releases on clock edges and resets
 every other flop of the domain synchronously, timed as an ordinary path.
 ASAP7 scan flops have no asynchronous reset, so these synchronizer flops
-are the only ones off the scan chains. Flops behind the second version follow
-the pin from the third clock edge after it moves, which sets the release
-timing in the interface document. If its fan-out needs buffering, it is done with
-buffers in the same cycle, not with an extra register stage, because an
-extra stage would make the domain leave reset one edge later than the
-neighbours that share its reset.
+are the only ones off the scan chains.
+
+In the bus and ring domains the flops are reset directly from the second
+version, so they leave reset on the same edge as the ports, when a neighbour
+that shares the pin may already send. In the core domain the second version
+passes through one more register before it fans out to the top's core
+logic, and every lane registers it again at its input like any other lane
+port. The core logic therefore leaves reset one edge after the core ports
+are released, and the lanes one edge after that. This costs no access,
+because the core raises every handshake on its ports itself and starts work
+only on an apply. The release timing that this gives at the ports is in the
+interface document.
+
+The data flops of the shadow and active settings have no reset. The armed
+flag, the apply acknowledge and the counters are reset. Every frame needs
+an apply, which loads the whole shadow, so no frame runs on settings left
+from before a reset.
 
 The minimum reset length of 40 ns is four ``ring_clk`` cycles. That covers
 two-flop synchronization and a flush of every pipeline, and it lets the far
@@ -363,9 +398,10 @@ Scan and clock gating
 Every flop except the reset synchronizers is on a scan chain. A chain stays
 in one clock domain and never ends on a synchronizer's first stage. The
 chains are stitched after synthesis, and a shift simulation through every
-chain checks them. The chain counts are in the RTL package.
+chain checks them. The chain counts are in the RTL package. At six lanes
+there are 4 x 6 + 4 + 2 + 1 = 31 chains.
 
-.. list-table:: Scan chains at eight lanes
+.. list-table:: Scan chains
    :header-rows: 1
 
    * - Chains
@@ -374,17 +410,17 @@ chain checks them. The chain counts are in the RTL package.
      - Flops per chain (estimate)
    * - Lane i, bits 4i to 4i+3
      - core
-     - 4 per lane, 32
+     - 4 per lane, 24
      - about 1,600
-   * - Top core, bits 32 to 35
+   * - Top core, bits 24 to 27
      - core
      - 4
      - about 2,200
-   * - Top bus, bits 36 and 37
+   * - Top bus, bits 28 and 29
      - bus
      - 2
      - about 600
-   * - Top ring, bit 38
+   * - Top ring, bit 30
      - ring
      - 1
      - about 430
@@ -401,148 +437,127 @@ word on every idle cycle.
 Floorplan
 =========
 
-The die is a 2:1 rectangle holding two rows of four lanes with a horizontal
+The die is a 2:1 rectangle holding two rows of three lanes with a horizontal
 spine between them. The north row is placed R0 and the south row MX, so
 every lane's pin edge faces the spine. All top cells are in the spine. The
 fetcher, distributor and merger sit at its middle, and the ring interface
-and configuration at its west end. Lanes 0 to 3 form the north row and
-lanes 4 to 7 the south row, west to east.
+and configuration at its west end. Lanes 0 to 2 form the north row and
+lanes 3 to 5 the south row, west to east.
 
-Cell areas
-----------
+Size and lane count
+-------------------
 
-The areas follow from the flop counts, which the architecture fixes, and
-from planning averages of 0.3645 um² for a scan flop (``SDFHx1``) and
-0.10 um² for any other cell, typical of x1 gates, adders and buffers.
+The requirement plans about 22,000 cells per lane and 16,000 in the top's
+own logic, about 192,000 in all at eight lanes, and accepts 6 to 8 lanes.
+You count the cells at the first synthesis of both levels and set ``LANES``
+to the count that comes nearest 192,000. Nothing is padded and no function
+is cut to reach it. The run record *First synthesis and the lane count*
+gives these figures.
 
-.. list-table:: Cell area estimate
+.. list-table:: First synthesis
    :header-rows: 1
 
    * - Level
+     - Cells
      - Flops
-     - Other cells
      - Cell area
    * - Lane
-     - about 6,400
-     - about 15,600
-     - about 3,890 um²
-   * - Top
-     - about 10,400
-     - about 5,600
-     - about 4,350 um²
+     - 26,876
+     - 6,297
+     - 3,915.7 um²
+   * - Top's own logic, at eight lanes
+     - 36,221
+     - 9,495
+     - 5,087.2 um²
 
-In the lane, 3,072 flops are beat buffers (six 512-bit beats), 1,024 are
-pixel flags and 692 are input registers. The rest are row headers,
-pipeline and output queue. In the top, the passing bus has 1,200 flops, the
-merger about 3,600 (its FIFOs, input registers and skid buffer), the
-fetcher about 3,300, the distributor about 550 and the three copies of the
-settings with the lane register stage about 1,700. The fetcher figure
-assumes that the tag FIFO keeps 11 bits per entry and holds the stripe and
-row only for index beats. Twenty-five bits in every entry would add about
-3,600 flops and about 5 um to the spine.
+Six lanes and the top come to 197,477 cells, seven lanes to 224,353 and
+eight to 251,229. Six come nearest 192,000, so ``LANES`` is 6. The planned
+size is corrected to six lanes with 36 SRAMs and about 36,000 cells in the
+top's own logic, which is within the sign-off bar of 1.5 times the
+specification's 32,000. The top shrinks a little at six lanes, because the
+merger and the credit counters scale with the lane count. It is larger than
+first planned mainly through the merger, the tag store, the fill jobs and
+the passing-bus stages. Many of its flops are also followed by an inverter,
+because the kit's scan flops have an inverted output only. The color matrix
+is the lane's largest unit.
 
 Lane outline
 ------------
 
+The lane's core holds its cells at 54% of the area outside the SRAMs and
+their 1 um halos. At the first synthesis that is 3,915.7 / 0.54 = 7,251 um²
+of logic area and 4,206 um² for the SRAMs with their halos (four of
+18.72 x 44 um and two of 10.36 x 44 um), 11,458 um² in all.
+
+The lane is shaped so that the top comes out 2:1. For a lane core of
+w x h, with the core margin m of 1.08 um on every block, a channel c
+between lane columns and a spine s, the top's die measures
+
+.. code-block:: text
+
+   width  = 3 (w + 2m) + 2c + 2m
+   height = 2 (h + 2m) + s + 2m
+
+Setting the width to twice the height, with w x h equal to the lane's core
+area, gives a quadratic in w. The lane flow solves it with planned values of
+c and s and rounds w to the 0.054 um site and h to the 0.27 um row. The top
+then settles the channels and the spine for the lane that results.
+
 The six SRAMs stand along the lane's outer edge in three facing pairs. In
 each pair the west macro is mirrored (MY) so that both macros' pins face one
 channel, where the shared write data and addresses join across on M4. The
-geometry pair is at the west end, the patch pair next to the middle, nearest
-the index lookup, and the attribute pair at the east end. Macros are 42 um
-tall, 16.72 um wide (``fakeram_256x64``) or 8.36 um wide
-(``fakeram7_256x32``), with their pins on M4 along one side.
+geometry pair is at the west end, the patch pair in the middle, nearest the
+index lookup, and the attribute pair at the east end. The pairs stand back
+to back, because a thin row between two pairs would get no supply strap.
+Macros are 42 um tall, 16.72 um wide (``fakeram_256x64``) or 8.36 um wide
+(``fakeram7_256x32``), with their pins on M4 along one side. Each pin
+channel is sized from the pins that it carries at half the capacity of its
+M3 and M5 tracks, and is at least 6 um wide. The row therefore needs at
+least 2 x 8.36 + 4 x 16.72 + 3 x 6 = 101.6 um, and the lane is widened if
+the shape above would make it narrower.
 
-.. list-table:: Lane macro row, west to east
-   :header-rows: 1
-
-   * - Item
-     - Width (um)
-   * - Side clearance
-     - 4.7
-   * - Geometry pair (8.36 + 6 channel + 8.36)
-     - 22.72
-   * - Gap
-     - 2
-   * - Patch pair (16.72 + 6 + 16.72)
-     - 39.44
-   * - Gap
-     - 2
-   * - Attribute pair (16.72 + 6 + 16.72)
-     - 39.44
-   * - Side clearance
-     - 4.7
-   * - Lane width
-     - 115.0
-
-A pair has 118 to 214 distinct nets on its shared channel. A 6 um channel
-holds about 166 M3 tracks, and the rest use the M5 tracks above the macros
-between the supply straps. With 5 um channels, 1 um gaps and 1 um
-clearances the row would need 102.6 um. The spare width comes from the
-die's 2:1 shape.
-
-The macro band is 45 um deep (1 um from the lane edge, 42 um of macro and a
-2 um halo). The logic band below it must hold the lane's cells at 54%, so it
-needs 3,890 / 0.54 = 7,200 um². The lane height is then
-45 + 7,200 / W for a lane width W. The die constraint below gives
-W = H + 7.5, which solves to a lane of about 115 x 107.5 um. Its logic band
-of 115 x 62.5 um is filled to 54%.
-
-About 775 lane signal pins sit on M5 along the spine edge at every second
-track (0.096 um), over about 74 um in the middle of the edge. The input
-registers are placed next to them.
+The lane's 772 signal pins (run record *Lane placement on the first
+floorplan*) sit on M5 along the spine edge, and the input registers are
+placed next to them.
 
 Spine and die
 -------------
 
-The spine must hold the top's cells at 52%, which takes
-4,350 / 0.52 = 8,370 um². Over the 472 um between the die margins that is
-17.7 um, rounded up to 18 um (51%).
+The die is three lane widths, two channels and the margins wide, and the
+2:1 shape then sets its height. The spine takes the height that the two lane
+rows leave. It must hold the top's placed cells at 52%, counted as the
+synthesized cell area plus 15% for the buffers and upsizing that placement
+adds. The channels start at 4 um and widen in steps, up to the requirement's
+12 um, until the spine is large enough, since a wider channel widens the die
+and so heightens the spine. Every size is rounded to the row and site grid,
+and each lane stands on the M5 track grid so that its pins are on the top's
+tracks.
 
-.. list-table:: Die stack
-   :header-rows: 1
+The die margins and the channels hold no cells. The top routes over the
+lanes on M6 and M7, so a channel only keeps the lanes' M1 to M5 shapes apart
+and gives the router room at their corners.
 
-   * - Direction
-     - Sum
-     - Size (um)
-   * - Width
-     - 3 + 4 x 115 + 3 x 4 + 3
-     - 478
-   * - Height
-     - 3 + 107.5 + 18 + 107.5 + 3
-     - 239
+The flow computes the outline from these sums at each run, and the run
+records give the measured lane, spine and die. The outline is fixed at RTL
+freeze from the measured areas.
 
-The 3 um margins at the die edges and the 4 um channels between lane columns
-carry a hard placement blockage. The top routes over the lanes on M6 and M7,
-so a channel only keeps the lanes' M1 to M5 shapes apart and gives the
-router room at their corners. 4 um does that, and the requirement's 12 um
-would add 24 um of width for nothing. Every size is rounded to the 0.27 um
-row and the 0.054 um site grid. The outline is fixed at RTL freeze from
-the measured cell areas with the same sums.
-
-.. list-table:: Positions (x from the west edge, y from the south edge)
+.. list-table:: Positions (W is the die width)
    :header-rows: 1
 
    * - Item
-     - x (um)
-     - y (um)
-   * - Lane columns 0 to 3
-     - 3, 122, 241, 360 (each 115 wide)
-     -
-   * - South lane row
-     -
-     - 3 to 110.5
-   * - Spine
-     - 3 to 475
-     - 110.5 to 128.5
+     - Position
+   * - Lane columns 0 to 2
+     - West to east, one channel apart
    * - North lane row
-     -
-     - 128.5 to 236
+     - Against the north core edge
+   * - South lane row
+     - Against the south core edge
+   * - Spine
+     - Between the lane rows, across the core
    * - Passing-bus stage 1
-     - about 119.5
-     - in the spine
+     - In the spine, centered W/4 from the west edge
    * - Passing-bus stage 2
-     - about 358.5
-     - in the spine
+     - In the spine, centered W/4 from the east edge
 
 Pins and routing
 ----------------
@@ -555,16 +570,16 @@ Pins and routing
      - Pins
      - Placement
    * - North
-     - AXI4 read port, about 636 pins
-     - M7, every second track, about 81 um centered on x = 239
+     - AXI4 read port, 580 pins
+     - M7, centered over the spine's middle
    * - South
-     - Point output, about 518 pins
-     - M7, every second track, about 66 um centered
+     - Point output, 519 pins
+     - M7, centered
    * - West
      - ``pass_in``
      - M6, every track, about 39 um just north of the spine
    * - West
-     - Ring, clocks, resets and scan, about 153 pins
+     - Ring, clocks, resets and scan, 137 pins
      - M4, every second track, at the spine's height
    * - East
      - ``pass_out``
@@ -573,32 +588,37 @@ Pins and routing
 Lanes route on M1 to M5 and the top on M1 to M7. M8 and M9 carry only
 power. The passing bus runs on M6 over the north lane row next to the spine,
 using about 40 um of its height. The fill broadcast, the settings and the
-lane outputs run on M6 over the spine and the south row. At their busiest
-cross-section, beside the middle, they need about 970 tracks (62 um) of the
-125.5 um there. The AXI port crosses the north row and the point output the
-south row on M7, about 41 and 33 um wide. Long top nets get repeaters only
-in the spine, since no cell can sit over a lane, so each net is planned by
-its longest run over the lanes.
+lane outputs run on M6 over the spine and the south row. Their busiest
+cross-section is beside the middle lane column. There the broadcast and the
+settings, about 700 wires, pass to an outer column together with the outputs
+of its two lanes, about 840 tracks (54 um) in all. The AXI port crosses the
+north row and the point output the south row on M7. Long top nets get
+repeaters only in the spine, since no cell can sit over a lane, so each net
+is planned by its longest run over the lanes.
 
 Passing-bus stages
 ------------------
 
-The stages sit a quarter of the die width from each side edge, at the first
-and last channel. A bit then runs at most 160 um from ``pass_in`` to stage 1
-(119.5 um along and up to 40 um across the bus band), at most 319 um from
-stage 1 to stage 2 (239 um along and the band twice) and at most 160 um
-from stage 2 to ``pass_out``.
+The stages sit a quarter of the die width W from each side edge, in the
+spine. A bit then runs at most W/4 along and up to 40 um across the bus band
+from ``pass_in`` to stage 1, W/2 along and across the band twice from stage
+1 to stage 2, and W/4 and the band again from stage 2 to ``pass_out``. The
+longest run is W/2 + 80 um, between the stages.
 
-M6 and M7 have about 0.012 kOhm and 0.176 fF per micrometre. The 319 um run
-has R = 3.8 kOhm and C = 56 fF, so RC = 212 ps, and the wire alone gives a
-10 to 90% transition of about 0.9 RC = 191 ps at its far end. Each stage's
-outputs are driven through a ``BUFx16f`` placed beside the stage, whose own
-transition into 56 fF at SS is about 62 ps, for about 200 ps in all against
-the Liberty limit of 320 ps. A ``BUFx4`` would give about 280 ps, too close
-to the limit. A single crossing of the die without the stages would be about
-558 um, and its wire alone would reach about 585 ps, which no driver can
-repair because no repeater can be placed over a lane. The delay of the
-319 um run is far inside the 1,250 ps period.
+M6 and M7 have about 0.012 kOhm and 0.176 fF per micrometre, so a run of
+L um has RC = 0.0021 L² ps, and the wire alone gives a 10 to 90% transition
+of about 0.9 RC at its far end. Each stage's outputs are driven through a
+``BUFx16f`` placed beside the stage, whose own transition into about 60 fF
+at SS is about 65 ps. A run of 355 um gives 240 ps from the wire and about
+250 ps in all, which keeps a margin to the Liberty limit of 320 ps. The
+stages therefore hold the transition for a die up to about 550 um wide. The
+six-lane die stays well within that, since six lanes and the spine take
+only about half the area of a 550 x 275 um die. The sign-off slew check
+measures the transition on the layout. A ``BUFx4`` has about three times
+that transition of its own and would leave too little margin. No repeater
+can be placed over a lane, so the stages are the only places where the bus
+is driven again. The delay of the longest run is far inside the 1,250 ps
+period.
 
 Power grid and IR drop
 ======================
@@ -614,23 +634,25 @@ alternating every 5.4 um, so each net repeats every 10.8 um. Via stacks join
 M8 to the lanes' and the spine's M5 straps where they cross, with a cut pitch
 of 0.078 um between M6 and M7 and 0.114 um between M8 and M9. Supply enters
 from bumps on M9, each net on a 40 um grid with the two grids offset by
-20 um, about 71 per net. They are given to sign-off as sources.
+20 um, so each net has one bump per 1,600 um² of die. They are given to
+sign-off as sources.
 
 The static drop limit of 3% is shared as 1% in the lane and 2% in the top,
 because the drops of the two levels add. The lane's current flows at most
 2.7 um along a rail to a strap and then into its pins, while the top carries
-the current of all eight lanes from the bumps through the mesh and the via
+the current of all six lanes from the bumps through the mesh and the via
 stacks, so the top gets the larger share.
 
 For IR analysis each 256x64 SRAM draws 4 mW and each 256x32 2.5 mW, 21 mW
 per lane. With the lane's logic at about 15 mW and the top's at about
-25 mW, the block draws about 315 mW, about 0.45 A at 0.7 V. A resistive
-model of the M8 and M9 mesh with these currents gives about 7 mV (1.0%)
-between a bump and the farthest point of its cell, which leaves the other
-1% of the top's share for the stacks and the spine grid. The logic powers
-and this drop are estimates until the workload run gives the activity and
-the IR runs give the drop, and the SRAM figures are the requirement's, not
-measured.
+25 mW, the block draws about 240 mW, about 0.34 A at 0.7 V. The current per
+unit area is set by a lane and its share of the spine, so it does not change
+with the lane count. A resistive model of the M8 and M9 mesh at this current
+density gives about 7 mV (1.0%) between a bump and the farthest point of its
+cell, which leaves the other 1% of the top's share for the stacks and the
+spine grid. The logic powers and this drop are estimates until the workload
+run gives the activity and the IR runs give the drop, and the SRAM figures
+are the requirement's, not measured.
 
 Timing budgets
 ==============
@@ -676,21 +698,23 @@ top's cells.
      -
 
 The port registers of the AXI and point interfaces are at the spine's middle,
-about 110 um of M7 from their pins. The AXI inputs then have about 570 ps for
+a lane row and half the spine of M7 from their pins. The AXI inputs then have about 570 ps for
 that wire and a buffer, and the point outputs about 420 ps for the skid
 buffer's select, the wire and a buffer.
 
 Each lane port has a 600 ps budget outside the lane and 400 ps inside, and
 the lane's constraints give 600 ps of input and output delay. Outside, a
-path carries the top flop's clock-to-output, up to 235 um of repeated M6
-from the middle of the spine to the farthest lane pin, the 8-way fan-out of
-the fill broadcast and the difference between the top's clock and the
+path carries the top flop's clock-to-output, the repeated M6 from the middle
+of the spine to the farthest lane pin, the 6-way fan-out of the fill
+broadcast and the difference between the top's clock and the
 lane's internal clock arrival. Inside, a path is a pin buffer and a short
 wire to a register beside the pin edge. The outside share is the larger
 because its length and fan-out are set by the die. The same budget bounds
 how far the merger may sit from the farthest lane, since a point must cross
 from the lane output register to the merger input register in one cycle.
-Repeated M6 covers the 235 um in well under the 600 ps, so the merger at the
+The farthest pin is a third of the die width and half the lane's pin row
+from the middle, under 220 um for any die within the 550 um bound above.
+Repeated M6 covers that in well under the 600 ps, so the merger at the
 spine's middle keeps the 9-cycle latency. Timing is also run flat through
 the top with every lane's netlist and parasitics.
 
@@ -704,7 +728,7 @@ capacitance of M2 to M5 by 10%. The ECO replaces every banned instance, and
 beyond those less than 3% of each level's instances may change.
 
 Two margins keep the ECO small. The utilization targets leave about 46% of
-the lane's logic band and 48% of the spine free, so each replacement can
+the lane's area outside the SRAMs and 48% of the spine free, so each replacement can
 grow in place (an ``INVx2`` is 0.015 um² larger than an ``INVx1``). Wire
 load on M2 to M5 makes up roughly a third of a typical core path's delay, so
 10% more capacitance costs about 3% of the period. The closed design
@@ -720,22 +744,22 @@ Estimates and the runs that replace them
    :widths: 36 22 42
 
    * - Figure
-     - Planning value
+     - Value now
      - Replaced by
    * - Lane cells and cell area
-     - 22,000, 3,890 um²
-     - First lane synthesis and placement
-   * - Top cells and cell area
-     - 16,000, 4,350 um²
-     - First top synthesis and placement
+     - 26,876, 3,915.7 um² (first synthesis)
+     - Synthesis at RTL freeze
+   * - Top's own cells
+     - about 36,000 at six lanes
+     - Top synthesis at six lanes
    * - Lane outline, spine, die
-     - 115 x 107.5 um, 18 um, 478 x 239 um
-     - Outline fixed at RTL freeze from measured areas
+     - Derived in the floorplan sums
+     - Run records, fixed at RTL freeze
    * - Utilization
-     - 54% lane, 51% spine
+     - 54% lane, 52% spine
      - Placement runs
    * - Pass-bus transition, worst bit
-     - about 200 ps (limit 320 ps)
+     - about 250 ps for a 550 um die (limit 320 ps)
      - Top sign-off timing
    * - Patch-read cycle margin
      - about 700 ps (typical SRAM view)

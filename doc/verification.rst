@@ -381,7 +381,7 @@ Results
 =======
 
 The runs below were made with ``make bench`` on the RTL in ``rtl/`` as it
-stood when this document was written. All nine runs pass.
+stood when this document was written, at eight lanes. All nine runs pass.
 
 .. list-table:: Figures
    :header-rows: 1
@@ -392,7 +392,7 @@ stood when this document was written. All nine runs pass.
      - Bar
    * - ``points_per_cycle`` (``workload``)
      - 7.938
-     - 0.95 per lane, 7.6 at 8 lanes
+     - 0.95 per lane, 7.6 at eight lanes
    * - ``points_per_cycle`` per lane
      - 0.992
      - 0.95
