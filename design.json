@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/pru_pkg.sv",
     "rtl/common/pru_clock_gate.sv",
+    "rtl/common/pru_port_gate.sv",
     "rtl/common/pru_reset_sync.sv",
     "rtl/common/pru_sram_256x32.sv",
     "rtl/common/pru_sram_256x64.sv",
@@ -25,6 +26,8 @@
     "rtl/top/pru_gated_register.sv",
     "rtl/top/pru_merge_queue.sv",
     "rtl/top/pru_merger.sv",
+    "rtl/top/pru_output_select.sv",
+    "rtl/top/pru_output_slot.sv",
     "rtl/top/pru_pass_stage.sv",
     "rtl/top/pru_read_tracker.sv",
     "rtl/top/pru_ring.sv",

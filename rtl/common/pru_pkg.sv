@@ -3,7 +3,7 @@
 package pru_pkg;
 
   // lane count
-  localparam int LANES = 8;
+  localparam int LANES = 6;
 
   // scan chains
   localparam int LANE_CHAINS = 4;

@@ -36,7 +36,7 @@ module pru_fetcher
   output logic [1:0]           issue_kind,
   output logic [2:0]           issue_stripe,
   output logic [10:0]          issue_row,
-  input  logic                 accept,
+  input  logic                 beat,
 
   output logic                 ar_valid,
   output logic [33:0]          ar_address,
@@ -46,6 +46,10 @@ module pru_fetcher
   // stripe rows filled at once
   localparam int JOBS = 6;
   localparam int OUTSTANDING_BITS = $clog2(MAX_OUTSTANDING + 1);
+  // Issue is allowed from a count one cycle old, and the count grows by at
+  // most one a cycle, so allowing it up to this value keeps it within
+  // MAX_OUTSTANDING.
+  localparam int ISSUE_LIMIT = MAX_OUTSTANDING - 2;
   // Lane status lags a delivered beat by up to four cycles (lane input
   // register, buffer, status register, capture here), so the drain check
   // waits this many quiet cycles before it trusts status_idle.
@@ -63,7 +67,7 @@ module pru_fetcher
 
   logic [6:0]                   patch_left_q;
   logic [33:0]                  patch_address;
-  logic                         patch_request;
+  logic                         patch_request_q;
   logic                         grant_patch;
 
   logic [10:0]                  walk_row_q;
@@ -74,7 +78,7 @@ module pru_fetcher
   logic [33:0]                  index_row_address;
   logic [33:0]                  geometry_row_address;
   logic [33:0]                  attribute_row_address;
-  logic [33:0]                  job_index_address;
+  logic [33:0]                  index_address_q;
   logic [33:0]                  job_geometry_address;
   logic [33:0]                  job_attribute_address;
 
@@ -98,15 +102,24 @@ module pru_fetcher
 
   logic [JOBS-1:0]              job_active;
   logic [JOBS-1:0]              job_request;
+  logic [JOBS-1:0]              job_request_next;
   logic [JOBS-1:0]              job_request_geometry;
   logic [LANE_BITS-1:0]         job_lane [JOBS];
   logic [33:0]                  job_address [JOBS];
   logic [JOBS-1:0]              job_free_pick;
-  logic [JOBS-1:0]              job_masked;
-  logic [JOBS-1:0]              job_pick;
+  logic                         job_slot;
   logic [JOBS-1:0]              job_grant;
   logic [JOBS-1:0]              job_mask_q;
+  logic [JOBS-1:0]              job_mask_next;
+  logic [JOBS-1:0]              job_masked;
+  logic [JOBS-1:0]              job_pick_q;
+  logic [JOBS-1:0]              job_pick_next;
+  logic                         job_picked_q;
+  logic [33:0]                  job_picked_address;
+  logic [LANE_BITS-1:0]         job_picked_lane;
+  logic                         job_picked_geometry;
 
+  logic                         space_q;
   logic                         issue_space;
   logic [33:0]                  request_address;
   logic                         ar_pop;
@@ -169,23 +182,25 @@ module pru_fetcher
 
   // count quiet cycles since the last delivered beat
   always_ff @(posedge clk) begin
-    if (!reset_n || accept) begin
+    if (!reset_n || beat) begin
       quiet_q <= '0;
     end else if (quiet_q != $bits(quiet_q)'(QUIET_CYCLES)) begin
       quiet_q <= quiet_q + 1'b1;
     end
   end
 
-  // request the patch table
-  assign patch_request = state_q == FRAME_PATCH && patch_left_q != '0;
-
+  // Request the patch table from a flag set a cycle ahead. The state leaves
+  // FRAME_PATCH only once the count is zero, so the count alone ends it.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       patch_left_q <= '0;
+      patch_request_q <= 1'b0;
     end else if (frame_start) begin
       patch_left_q <= patch_beats;
+      patch_request_q <= patch_beats != '0;
     end else if (grant_patch) begin
       patch_left_q <= patch_left_q - 7'd1;
+      patch_request_q <= patch_left_q != 7'd1;
     end
   end
 
@@ -244,7 +259,12 @@ module pru_fetcher
     .data_out(index_row_address)
   );
 
-  assign job_index_address = index_row_address + 34'(walk_stripe_q[2:1]);
+  // Add the index beat's offset a cycle ahead. A start is never followed by
+  // another in the next cycle, so the sum is always in step with the walk.
+  always_ff @(posedge clk) begin
+    index_address_q <= index_row_address + 34'(walk_stripe_q[2:1]);
+  end
+
   assign job_geometry_address = geometry_row_address + 34'({walk_stripe_q, 4'd0});
   assign job_attribute_address = attribute_row_address + 34'({walk_stripe_q, 5'd0});
 
@@ -365,42 +385,75 @@ module pru_fetcher
       .active(job_active[job]),
       .lane(job_lane[job]),
       .request(job_request[job]),
+      .request_next(job_request_next[job]),
       .request_geometry(job_request_geometry[job]),
       .request_address(job_address[job])
     );
   end
 
-  // Arbitrate one request a cycle: patch beats, then a job start with its
-  // index beat, then the running jobs in turn.
-  assign issue_space = !skid_valid_q && outstanding_q != OUTSTANDING_BITS'(MAX_OUTSTANDING);
-  assign grant_patch = issue_space && patch_request;
-  assign grant_start = issue_space && start_ready_q;
+  // Allow issue from the outstanding count of the last cycle
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      space_q <= 1'b0;
+    end else begin
+      space_q <= outstanding_q <= OUTSTANDING_BITS'(ISSUE_LIMIT);
+    end
+  end
 
-  assign job_masked = job_request & job_mask_q;
-  assign job_pick = job_masked != '0 ? job_masked & (~job_masked + 1'b1)
-                                     : job_request & (~job_request + 1'b1);
-  assign job_grant = issue_space && !start_ready_q ? job_pick : '0;
+  // Arbitrate one request a cycle: patch beats, then a job start with its
+  // index beat, then the running jobs in turn. Patch beats and running jobs
+  // never meet, since jobs run only after the patch table is read.
+  assign issue_space = space_q && !skid_valid_q;
+  assign grant_patch = issue_space && patch_request_q;
+  assign grant_start = issue_space && start_ready_q;
+  assign job_slot = issue_space && !start_ready_q;
+  assign job_grant = job_slot ? job_pick_q : '0;
+
+  // Pick the next job a cycle ahead, round-robin from the job after the
+  // last granted one, from the requests that the jobs will have then.
+  assign job_mask_next = job_slot && job_picked_q ? ~((job_pick_q << 1) - 1'b1) : job_mask_q;
+  assign job_masked = job_request_next & job_mask_next;
+  assign job_pick_next = job_masked != '0 ? job_masked & (~job_masked + 1'b1)
+                                          : job_request_next & (~job_request_next + 1'b1);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       job_mask_q <= '0;
-    end else if (job_grant != '0) begin
-      job_mask_q <= ~((job_grant << 1) - 1'b1);
+      job_pick_q <= '0;
+      job_picked_q <= 1'b0;
+    end else begin
+      job_mask_q <= job_mask_next;
+      job_pick_q <= job_pick_next;
+      job_picked_q <= job_request_next != '0;
+    end
+  end
+
+  // select the request from registered choices
+  always_comb begin
+    job_picked_address = '0;
+    job_picked_lane = '0;
+    job_picked_geometry = 1'b0;
+    for (int job = 0; job < JOBS; job++) begin
+      job_picked_address = job_picked_address | ({34{job_pick_q[job]}} & job_address[job]);
+      job_picked_lane = job_picked_lane | ({LANE_BITS{job_pick_q[job]}} & job_lane[job]);
+      job_picked_geometry = job_picked_geometry | (job_pick_q[job] && job_request_geometry[job]);
     end
   end
 
   always_comb begin
-    issue = grant_patch || grant_start || job_grant != '0;
-    request_address = ({34{grant_patch}} & patch_address)
-                    | ({34{grant_start}} & job_index_address);
-    issue_lane = grant_start ? start_lane_q : '0;
-    issue_kind = grant_patch ? KIND_PATCH : KIND_INDEX;
-    for (int job = 0; job < JOBS; job++) begin
-      request_address = request_address | ({34{job_grant[job]}} & job_address[job]);
-      if (job_grant[job]) begin
-        issue_lane = job_lane[job];
-        issue_kind = job_request_geometry[job] ? KIND_GEOMETRY : KIND_ATTRIBUTE;
-      end
+    issue = issue_space && (patch_request_q || start_ready_q || job_picked_q);
+    if (patch_request_q) begin
+      request_address = patch_address;
+      issue_lane = '0;
+      issue_kind = KIND_PATCH;
+    end else if (start_ready_q) begin
+      request_address = index_address_q;
+      issue_lane = start_lane_q;
+      issue_kind = KIND_INDEX;
+    end else begin
+      request_address = job_picked_address;
+      issue_lane = job_picked_lane;
+      issue_kind = job_picked_geometry ? KIND_GEOMETRY : KIND_ATTRIBUTE;
     end
   end
 
@@ -443,21 +496,44 @@ module pru_fetcher
     .data_out(skid_address)
   );
 
-  // count outstanding reads
+  // Count outstanding reads until their beats leave for the distributor.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       outstanding_q <= '0;
     end else begin
-      outstanding_q <= outstanding_q + OUTSTANDING_BITS'(issue) - OUTSTANDING_BITS'(accept);
+      case ({issue, beat})
+        2'b10: outstanding_q <= outstanding_q + 1'b1;
+        2'b01: outstanding_q <= outstanding_q - 1'b1;
+        default: ;
+      endcase
+    end
+  end
+
+  // Judge only once the domain has been through a reset. A 2-state flop
+  // starts at 0 in simulation from any start state, and synthesis drops it
+  // with the assertions.
+  bit checking_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checking_q <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n) begin
-      assert (!(patch_request && job_request != '0))
+    if (checking_q && reset_n) begin
+      assert (!(patch_request_q && job_request != '0))
         else $error("patch beats and row beats requested together");
-      assert (!(accept && outstanding_q == '0))
+      assert (!(patch_request_q && start_ready_q))
+        else $error("patch beat and job start requested together");
+      assert (patch_request_q == (state_q == FRAME_PATCH && patch_left_q != '0))
+        else $error("patch request out of step with its count");
+      assert ((job_pick_q & ~job_request) == '0 && job_picked_q == (job_pick_q != '0))
+        else $error("picked job has no request");
+      assert (!(beat && outstanding_q == '0))
         else $error("read data without an outstanding read");
+      assert (outstanding_q <= OUTSTANDING_BITS'(MAX_OUTSTANDING))
+        else $error("more reads outstanding than MAX_OUTSTANDING");
     end
   end
 

@@ -16,42 +16,38 @@ module pru_merge_queue
   output logic        idle
 );
 
-  // The input register holds the last of the lane's MERGE_DEPTH credits, so
-  // the FIFO behind it needs one entry less. A push into a full FIFO, which
-  // the FIFO asserts against, means a lane sent without a credit.
+  // The head register holds the oldest point and the FIFO behind it the
+  // later ones, so the lane's MERGE_DEPTH credits leave one entry fewer for
+  // the FIFO. A push into a full FIFO, which the FIFO asserts against, means
+  // a lane sent without a credit.
   localparam int ENTRIES = MERGE_DEPTH - 1;
 
-  logic        input_valid_q;
-  logic [63:0] input_data;
   logic        stored_valid;
   logic [63:0] stored_data;
   logic        leave;
-  logic        leave_direct;
+  logic        refill;
+  logic        direct;
+  logic        push;
   logic        pop;
-  logic        move;
 
-  // capture the lane's point
+  // Keep the packed head in a register, so that packing starts from flops.
+  // A point goes straight into it when the FIFO is empty and the head is
+  // free or leaving.
+  assign leave = take && head_valid;
+  assign refill = !head_valid || leave;
+  assign direct = refill && !stored_valid && point_valid;
+  assign pop = refill && stored_valid;
+  assign push = point_valid && !direct;
+
   pru_gated_register #(
     .WIDTH(64)
-  ) u_input (
+  ) u_head (
     .clk(clk),
     .scan_en(scan_en),
-    .enable(point_valid),
-    .data_in(point_data),
-    .data_out(input_data)
+    .enable(pop || direct),
+    .data_in(stored_valid ? stored_data : point_data),
+    .data_out(head_data)
   );
-
-  // Bypass the FIFO when it is empty.
-  assign head_valid = stored_valid || input_valid_q;
-  assign head_direct = !stored_valid;
-  assign head_data = stored_valid ? stored_data : input_data;
-
-  assign leave = take && head_valid;
-  assign leave_direct = leave && !stored_valid;
-  assign pop = leave && stored_valid;
-  // The input register moves into the FIFO only to make room for the next
-  // point. The lane's credits leave an entry free for it.
-  assign move = input_valid_q && !leave_direct && point_valid;
 
   pru_fifo #(
     .WIDTH(64),
@@ -60,8 +56,8 @@ module pru_merge_queue
     .clk(clk),
     .reset_n(reset_n),
     .scan_en(scan_en),
-    .push(move),
-    .push_data(input_data),
+    .push(push),
+    .push_data(point_data),
     .pop(pop),
     .head_valid(stored_valid),
     .head_data(stored_data)
@@ -69,14 +65,36 @@ module pru_merge_queue
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      input_valid_q <= 1'b0;
+      head_valid <= 1'b0;
+      head_direct <= 1'b0;
       credit <= 1'b0;
     end else begin
-      input_valid_q <= point_valid || (input_valid_q && !leave_direct);
+      if (refill) begin
+        head_valid <= stored_valid || point_valid;
+        head_direct <= direct;
+      end
       credit <= leave;
     end
   end
 
   assign idle = !head_valid;
+
+  // Judge only once the domain has been through a reset. A 2-state flop
+  // starts at 0 in simulation from any start state, and synthesis drops it
+  // with the assertions.
+  bit checking_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checking_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking_q && reset_n) begin
+      assert (!(stored_valid && !head_valid))
+        else $error("merger FIFO holds a point behind an empty head");
+    end
+  end
 
 endmodule

@@ -22,6 +22,7 @@ module pru_read_tracker
   input  logic [LANES-1:0]     fill_attribute_credit,
 
   output logic                 accept,
+  output logic                 beat,
   output logic [LANE_BITS-1:0] beat_lane,
   output logic [1:0]           beat_kind,
   output logic [5:0]           beat_number,
@@ -30,6 +31,9 @@ module pru_read_tracker
 );
 
   localparam int TAG_WIDTH = LANE_BITS + 2;
+  // tags held in registers: the beat in flight to the distributor, the beat
+  // that may be taken now, and the one after it
+  localparam int AHEAD = 3;
 
   logic                         issued_q;
   logic [LANE_BITS-1:0]         issued_lane_q;
@@ -37,25 +41,22 @@ module pru_read_tracker
   logic [2:0]                   issued_stripe_q;
   logic [10:0]                  issued_row_q;
 
-  logic                         head_valid;
-  logic [TAG_WIDTH-1:0]         head_tag;
-  logic                         second_valid;
-  logic [TAG_WIDTH-1:0]         second_tag;
+  logic [AHEAD-1:0]             tag_valid;
+  logic [TAG_WIDTH-1:0]         tag [AHEAD];
+  logic [LANE_BITS-1:0]         tag_lane [AHEAD];
+  logic [1:0]                   tag_kind [AHEAD];
+  logic [LANES-1:0]             tag_geometry [AHEAD];
+  logic [LANES-1:0]             tag_attribute [AHEAD];
   logic [LANE_BITS-1:0]         head_lane;
   logic [1:0]                   head_kind;
-  logic [LANE_BITS-1:0]         second_lane;
-  logic [1:0]                   second_kind;
 
   logic [LANES-1:0]             geometry_return_q;
   logic [LANES-1:0]             attribute_return_q;
   logic [GEOMETRY_BUFFERS-1:0]  geometry_credit_q [LANES];
   logic [ATTRIBUTE_BUFFERS-1:0] attribute_credit_q [LANES];
-  logic [LANES-1:0]             head_geometry;
-  logic [LANES-1:0]             head_attribute;
-  logic [LANES-1:0]             second_geometry;
-  logic [LANES-1:0]             second_attribute;
-  logic                         hold_ready;
-  logic                         next_ready;
+  logic [AHEAD-1:0]             tag_ready;
+  logic                         ready_if_taken;
+  logic                         ready_if_kept;
 
   logic                         index_valid;
   logic [5:0]                   patch_received_q;
@@ -80,6 +81,19 @@ module pru_read_tracker
     issued_row_q <= issue_row;
   end
 
+  // Take the beat at the port and register the handshake. Tags, credits and
+  // beat numbers move one cycle later, on the registered copy, so that
+  // axi_rvalid only drives this flop, the data enable and the ready choice.
+  assign accept = read_valid && read_ready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      beat <= 1'b0;
+    end else begin
+      beat <= accept;
+    end
+  end
+
   // queue the tags in issue order
   pru_tag_fifo #(
     .WIDTH(TAG_WIDTH),
@@ -90,15 +104,16 @@ module pru_read_tracker
     .scan_en(scan_en),
     .push(issued_q),
     .push_tag({issued_lane_q, issued_kind_q}),
-    .pop(accept),
-    .head_valid(head_valid),
-    .head_tag(head_tag),
-    .second_valid(second_valid),
-    .second_tag(second_tag)
+    .pop(beat),
+    .head_valid(tag_valid[0]),
+    .head_tag(tag[0]),
+    .second_valid(tag_valid[1]),
+    .second_tag(tag[1]),
+    .third_valid(tag_valid[2]),
+    .third_tag(tag[2])
   );
 
-  assign {head_lane, head_kind} = head_tag;
-  assign {second_lane, second_kind} = second_tag;
+  assign {head_lane, head_kind} = tag[0];
 
   // Index beats carry their stripe and row. At most two rows per lane are
   // in flight, one for each half.
@@ -111,26 +126,26 @@ module pru_read_tracker
     .scan_en(scan_en),
     .push(issued_q && issued_kind_q == KIND_INDEX),
     .push_data({issued_stripe_q, issued_row_q}),
-    .pop(accept && head_kind == KIND_INDEX),
+    .pop(beat && head_kind == KIND_INDEX),
     .head_valid(index_valid),
     .head_data({beat_stripe, beat_row})
   );
 
-  // decode the credits each tag spends
+  // decode the credits each held tag spends
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      head_geometry[lane] = head_lane == LANE_BITS'(lane)
-                         && (head_kind == KIND_INDEX || head_kind == KIND_GEOMETRY);
-      head_attribute[lane] = head_kind == KIND_PATCH
-                          || (head_kind == KIND_ATTRIBUTE && head_lane == LANE_BITS'(lane));
-      second_geometry[lane] = second_lane == LANE_BITS'(lane)
-                           && (second_kind == KIND_INDEX || second_kind == KIND_GEOMETRY);
-      second_attribute[lane] = second_kind == KIND_PATCH
-                            || (second_kind == KIND_ATTRIBUTE && second_lane == LANE_BITS'(lane));
+    for (int position = 0; position < AHEAD; position++) begin
+      {tag_lane[position], tag_kind[position]} = tag[position];
+      for (int lane = 0; lane < LANES; lane++) begin
+        tag_geometry[position][lane] = tag_lane[position] == LANE_BITS'(lane)
+                                    && (tag_kind[position] == KIND_INDEX || tag_kind[position] == KIND_GEOMETRY);
+        tag_attribute[position][lane] = tag_kind[position] == KIND_PATCH
+                                     || (tag_kind[position] == KIND_ATTRIBUTE && tag_lane[position] == LANE_BITS'(lane));
+      end
     end
   end
 
   // Credit counts are thermometer codes, so bit k says more than k credits.
+  // A count moves when its beat leaves for the distributor.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (!reset_n) begin
@@ -141,12 +156,12 @@ module pru_read_tracker
       end else begin
         geometry_return_q[lane] <= fill_geometry_credit[lane];
         attribute_return_q[lane] <= fill_attribute_credit[lane];
-        case ({accept && head_geometry[lane], geometry_return_q[lane]})
+        case ({beat && tag_geometry[0][lane], geometry_return_q[lane]})
           2'b10: geometry_credit_q[lane] <= geometry_credit_q[lane] >> 1;
           2'b01: geometry_credit_q[lane] <= {geometry_credit_q[lane][GEOMETRY_BUFFERS-2:0], 1'b1};
           default: ;
         endcase
-        case ({accept && head_attribute[lane], attribute_return_q[lane]})
+        case ({beat && tag_attribute[0][lane], attribute_return_q[lane]})
           2'b10: attribute_credit_q[lane] <= attribute_credit_q[lane] >> 1;
           2'b01: attribute_credit_q[lane] <= {attribute_credit_q[lane][ATTRIBUTE_BUFFERS-2:0], 1'b1};
           default: ;
@@ -155,35 +170,43 @@ module pru_read_tracker
     end
   end
 
-  // Predict read_ready for the next cycle from registers: the head tag if no
-  // beat is taken now, else the second tag after the head's credit is spent.
-  // Credits returning this cycle are counted a cycle later.
+  // Find for each held tag whether its lane has a credit left after the
+  // tags ahead of it. Credits returning now are counted a cycle later.
   always_comb begin
-    hold_ready = head_valid;
-    next_ready = second_valid;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (head_geometry[lane] && !geometry_credit_q[lane][0]) begin
-        hold_ready = 1'b0;
-      end
-      if (head_attribute[lane] && !attribute_credit_q[lane][0]) begin
-        hold_ready = 1'b0;
-      end
-      if (second_geometry[lane] && !geometry_credit_q[lane][head_geometry[lane] ? 1 : 0]) begin
-        next_ready = 1'b0;
-      end
-      if (second_attribute[lane] && !attribute_credit_q[lane][head_attribute[lane] ? 1 : 0]) begin
-        next_ready = 1'b0;
+    int geometry_spent;
+    int attribute_spent;
+    for (int position = 0; position < AHEAD; position++) begin
+      tag_ready[position] = tag_valid[position];
+      for (int lane = 0; lane < LANES; lane++) begin
+        geometry_spent = 0;
+        attribute_spent = 0;
+        for (int ahead = 0; ahead < position; ahead++) begin
+          geometry_spent += int'(tag_geometry[ahead][lane]);
+          attribute_spent += int'(tag_attribute[ahead][lane]);
+        end
+        if (tag_geometry[position][lane]
+            && (geometry_spent >= GEOMETRY_BUFFERS || !geometry_credit_q[lane][geometry_spent])) begin
+          tag_ready[position] = 1'b0;
+        end
+        if (tag_attribute[position][lane]
+            && (attribute_spent >= ATTRIBUTE_BUFFERS || !attribute_credit_q[lane][attribute_spent])) begin
+          tag_ready[position] = 1'b0;
+        end
       end
     end
   end
 
-  assign accept = read_valid && read_ready;
+  // Predict read_ready for the next cycle. The registered beat still holds
+  // the head tag, so the next beat to take is one or two places further on,
+  // and the port's handshake only picks between two registered choices.
+  assign ready_if_kept = beat ? tag_ready[1] : tag_ready[0];
+  assign ready_if_taken = beat ? tag_ready[2] : tag_ready[1];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_ready <= 1'b0;
     end else begin
-      read_ready <= accept ? next_ready : hold_ready;
+      read_ready <= accept ? ready_if_taken : ready_if_kept;
     end
   end
 
@@ -191,7 +214,7 @@ module pru_read_tracker
   always_ff @(posedge clk) begin
     if (!reset_n || frame_start) begin
       patch_received_q <= '0;
-    end else if (accept && head_kind == KIND_PATCH) begin
+    end else if (beat && head_kind == KIND_PATCH) begin
       patch_received_q <= patch_received_q + 6'd1;
     end
   end
@@ -203,7 +226,7 @@ module pru_read_tracker
       if (!reset_n) begin
         geometry_received_q[lane] <= '0;
         attribute_received_q[lane] <= '0;
-      end else if (accept && head_lane == LANE_BITS'(lane)) begin
+      end else if (beat && head_lane == LANE_BITS'(lane)) begin
         if (head_kind == KIND_GEOMETRY) begin
           geometry_received_q[lane] <= geometry_received_q[lane] + 1'b1;
         end
@@ -226,17 +249,37 @@ module pru_read_tracker
     endcase
   end
 
+  // Judge only once the domain has been through a reset. A 2-state flop
+  // starts at 0 in simulation from any start state, and synthesis drops it
+  // with the assertions.
+  bit checking_q;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
-      assert (!(accept && !head_valid))
+    if (!reset_n) begin
+      checking_q <= 1'b1;
+    end
+  end
+
+  // Check that no beat is taken without a buffer in its lane. A beat spends
+  // its credit as it leaves for the distributor, so the count must not be
+  // empty then. A credit never returns to a full count.
+  always_ff @(posedge clk) begin
+    if (checking_q && reset_n) begin
+      assert (!(accept && !(beat ? tag_valid[1] : tag_valid[0])))
         else $error("read data accepted without a tag");
-      assert (!(accept && head_kind == KIND_INDEX && !index_valid))
+      assert (!(beat && head_kind == KIND_INDEX && !index_valid))
         else $error("index beat without its stripe and row");
       for (int lane = 0; lane < LANES; lane++) begin
-        assert (!(accept && head_geometry[lane] && !geometry_credit_q[lane][0]))
-          else $error("geometry beat accepted without a lane credit");
-        assert (!(accept && head_attribute[lane] && !attribute_credit_q[lane][0]))
-          else $error("attribute beat accepted without a lane credit");
+        assert (!(beat && tag_geometry[0][lane] && !geometry_credit_q[lane][0]))
+          else $error("geometry beat of lane %0d accepted without a buffer credit", lane);
+        assert (!(beat && tag_attribute[0][lane] && !attribute_credit_q[lane][0]))
+          else $error("attribute beat of lane %0d accepted without a buffer credit", lane);
+        assert (!(geometry_return_q[lane] && geometry_credit_q[lane][GEOMETRY_BUFFERS-1]
+                  && !(beat && tag_geometry[0][lane])))
+          else $error("geometry credit of lane %0d returned to a full count", lane);
+        assert (!(attribute_return_q[lane] && attribute_credit_q[lane][ATTRIBUTE_BUFFERS-1]
+                  && !(beat && tag_attribute[0][lane])))
+          else $error("attribute credit of lane %0d returned to a full count", lane);
       end
     end
   end

@@ -48,10 +48,7 @@ module pru_top
   localparam int TOP_CHAINS = TOP_CORE_CHAINS + TOP_BUS_CHAINS + TOP_RING_CHAINS;
 
   // resets
-  logic                     core_port_reset_n;
   logic                     core_sync_reset_n;
-  logic                     bus_port_reset_n;
-  logic                     ring_port_reset_n;
   logic                     core_reset_n;
   logic                     bus_reset_n;
   logic                     ring_reset_n;
@@ -104,6 +101,7 @@ module pru_top
   logic [33:0]              ar_address;
   logic                     read_ready;
   logic                     accept;
+  logic                     beat;
   logic [LANE_BITS-1:0]     beat_lane;
   logic [1:0]               beat_kind;
   logic [5:0]               beat_number;
@@ -152,7 +150,6 @@ module pru_top
   pru_reset_sync u_core_reset (
     .clk(core_clk),
     .reset_pin_n(core_rst_n),
-    .port_reset_n(core_port_reset_n),
     .reset_n(core_sync_reset_n)
   );
 
@@ -165,14 +162,12 @@ module pru_top
   pru_reset_sync u_bus_reset (
     .clk(bus_clk),
     .reset_pin_n(bus_rst_n),
-    .port_reset_n(bus_port_reset_n),
     .reset_n(bus_reset_n)
   );
 
   pru_reset_sync u_ring_reset (
     .clk(ring_clk),
     .reset_pin_n(ring_rst_n),
-    .port_reset_n(ring_port_reset_n),
     .reset_n(ring_reset_n)
   );
 
@@ -275,7 +270,7 @@ module pru_top
     .issue_kind(issue_kind),
     .issue_stripe(issue_stripe),
     .issue_row(issue_row),
-    .accept(accept),
+    .beat(beat),
     .ar_valid(ar_valid),
     .ar_address(ar_address),
     .ar_ready(axi_arready)
@@ -298,6 +293,7 @@ module pru_top
     .fill_geometry_credit(fill_geometry_credit),
     .fill_attribute_credit(fill_attribute_credit),
     .accept(accept),
+    .beat(beat),
     .beat_lane(beat_lane),
     .beat_kind(beat_kind),
     .beat_number(beat_number),
@@ -313,12 +309,13 @@ module pru_top
     .reset_n(core_reset_n),
     .scan_en(scan_en),
     .accept(accept),
+    .read_data(axi_rdata),
+    .beat(beat),
     .beat_lane(beat_lane),
     .beat_kind(beat_kind),
     .beat_number(beat_number),
     .beat_stripe(beat_stripe),
     .beat_row(beat_row),
-    .read_data(axi_rdata),
     .fill_valid(fill_valid),
     .fill_kind(fill_kind),
     .fill_beat(fill_beat),
@@ -395,11 +392,46 @@ module pru_top
   assign axi_arburst = 2'd1;
   assign axi_arid = 4'd0;
 
-  // Hold every port handshake low from the moment its reset pin falls.
-  assign axi_arvalid = ar_valid && core_port_reset_n;
-  assign axi_rready = read_ready && core_port_reset_n;
-  assign pt_valid = merger_valid && core_port_reset_n;
-  assign pass_out = {pass_last[PASS_WIDTH-1] && bus_port_reset_n, pass_last[PASS_WIDTH-2:0]};
-  assign ring_out = ring_port_reset_n ? ring_word : '0;
+  // Hold every port handshake low from the moment its reset pin falls. Each
+  // port group of the core has its own gate, so that the gate can be placed
+  // beside its pins.
+  pru_port_gate #(
+    .WIDTH(2)
+  ) u_core_axi_reset (
+    .clk(core_clk),
+    .reset_pin_n(core_rst_n),
+    .handshake_in({ar_valid, read_ready}),
+    .handshake_out({axi_arvalid, axi_rready})
+  );
+
+  pru_port_gate #(
+    .WIDTH(1)
+  ) u_core_point_reset (
+    .clk(core_clk),
+    .reset_pin_n(core_rst_n),
+    .handshake_in(merger_valid),
+    .handshake_out(pt_valid)
+  );
+
+  pru_port_gate #(
+    .WIDTH(1)
+  ) u_bus_port_reset (
+    .clk(bus_clk),
+    .reset_pin_n(bus_rst_n),
+    .handshake_in(pass_last[PASS_WIDTH-1]),
+    .handshake_out(pass_out[PASS_WIDTH-1])
+  );
+
+  assign pass_out[PASS_WIDTH-2:0] = pass_last[PASS_WIDTH-2:0];
+
+  // The idle ring word is all zeros.
+  pru_port_gate #(
+    .WIDTH(RING_WIDTH)
+  ) u_ring_port_reset (
+    .clk(ring_clk),
+    .reset_pin_n(ring_rst_n),
+    .handshake_in(ring_word),
+    .handshake_out(ring_out)
+  );
 
 endmodule
