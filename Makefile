@@ -26,30 +26,44 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # files and settings of its stage and the key of the stage before it.
 key = $(shell { cat $(sort $(1)) /dev/null; printf '%s\n' '$(2)'; } | sha256sum | cut -c1-16)
 
+# Synthesis is keyed on the settings above a block's floorplan section only,
+# so that a floorplan or placement setting does not synthesize again.
+synth_settings = $(shell sed '/^# Floorplan/,$$d' $(1) | sha256sum | cut -c1-16)
+
+# Lane count
+# The lanes stand in two rows, so the package's LANES sets the columns that
+# both levels plan for.
+PACKAGE ?= rtl/common/pru_pkg.sv
+LANES := $(shell sed -n 's/^ *localparam int LANES = \([0-9]*\);.*/\1/p' $(PACKAGE))
+ifeq ($(LANES),)
+$(error LANES is not a number in $(PACKAGE))
+endif
+LANE_COLUMNS := $(shell echo $$(( ($(LANES) + 1) / 2 )))
+
 # Lane partition
 LANE := $(BUILD)/pru_lane
 LANE_RESULTS := $(LANE)/results/asap7/pru_lane/base
-LANE_RTL ?= rtl/common/pru_pkg.sv $(filter-out rtl/common/pru_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/lane/*.sv)
+LANE_RTL ?= $(PACKAGE) $(filter-out rtl/common/pru_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/lane/*.sv)
 LANE_SDC ?= constraints/pru_lane.func.sdc
 LANE_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/pru_lane/config.mk WORK_HOME=$(LANE) \
-  LANE_RTL='$(abspath $(LANE_RTL))' LANE_SDC=$(abspath $(LANE_SDC))
+  LANE_RTL='$(abspath $(LANE_RTL))' LANE_SDC=$(abspath $(LANE_SDC)) TOP_COLUMNS=$(LANE_COLUMNS)
 
-LANE_SYNTH_KEY := $(call key,$(LANE_RTL) $(LANE_SDC) flow/pru_lane/config.mk flow/lib/count_cells.tcl,$(DONT_USE) $(LANE_RTL))
-LANE_FLOORPLAN_KEY := $(call key,$(addprefix flow/pru_lane/,setup.tcl outline.tcl floorplan.tcl pdn.tcl),$(LANE_SYNTH_KEY))
+LANE_SYNTH_KEY := $(call key,$(LANE_RTL) $(LANE_SDC) flow/lib/count_cells.tcl,$(DONT_USE) $(LANE_RTL) $(call synth_settings,flow/pru_lane/config.mk))
+LANE_FLOORPLAN_KEY := $(call key,$(addprefix flow/pru_lane/,config.mk setup.tcl outline.tcl floorplan.tcl pdn.tcl),$(LANE_SYNTH_KEY) $(LANE_COLUMNS))
 LANE_PLACE_KEY := $(call key,flow/lib/connect_supplies.tcl flow/lib/judge_place.tcl,$(LANE_FLOORPLAN_KEY))
 LANE_ABSTRACT_KEY := $(call key,flow/lib/abstract.tcl,$(LANE_PLACE_KEY))
 
 # Top level
 TOP := $(BUILD)/pru_top
 TOP_RESULTS := $(TOP)/results/asap7/pru_top/base
-TOP_RTL ?= rtl/common/pru_pkg.sv $(filter-out rtl/common/pru_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/top/*.sv)
+TOP_RTL ?= $(PACKAGE) $(filter-out rtl/common/pru_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/top/*.sv)
 TOP_SDC ?= constraints/pru_top.func.sdc
 LANE_VIEWS := $(LANE)/abstract
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/pru_top/config.mk WORK_HOME=$(TOP) \
-  TOP_RTL='$(abspath $(TOP_RTL))' TOP_SDC=$(abspath $(TOP_SDC)) LANE_VIEWS=$(LANE_VIEWS)
+  TOP_RTL='$(abspath $(TOP_RTL))' TOP_SDC=$(abspath $(TOP_SDC)) LANE_VIEWS=$(LANE_VIEWS) TOP_COLUMNS=$(LANE_COLUMNS)
 
-TOP_SYNTH_KEY := $(call key,$(TOP_RTL) $(TOP_SDC) flow/pru_top/config.mk flow/lib/count_cells.tcl,$(DONT_USE) $(TOP_RTL) $(LANE_ABSTRACT_KEY))
-TOP_FLOORPLAN_KEY := $(call key,$(addprefix flow/pru_top/,setup.tcl outline.tcl floorplan.tcl pdn.tcl),$(TOP_SYNTH_KEY))
+TOP_SYNTH_KEY := $(call key,$(TOP_RTL) $(TOP_SDC) flow/lib/count_cells.tcl,$(DONT_USE) $(TOP_RTL) $(LANE_ABSTRACT_KEY) $(call synth_settings,flow/pru_top/config.mk))
+TOP_FLOORPLAN_KEY := $(call key,$(addprefix flow/pru_top/,config.mk setup.tcl outline.tcl floorplan.tcl pdn.tcl),$(TOP_SYNTH_KEY))
 TOP_PLACE_KEY := $(call key,flow/pru_top/place.tcl flow/lib/connect_supplies.tcl flow/lib/judge_place.tcl,$(TOP_FLOORPLAN_KEY))
 
 .PHONY: help synth-lane floorplan-lane place-lane abstract-lane synth-top floorplan-top place-top images
@@ -117,6 +131,18 @@ $(TOP)/stamps/place.$(TOP_PLACE_KEY): $(TOP)/stamps/floorplan.$(TOP_FLOORPLAN_KE
 	@touch $@
 
 # Layout pictures
+# The placed lane and top, each unit's cells in the colour of its group, for
+# the README: green, yellow, cyan, magenta and red in the order listed.
+LANE_IMAGE_GROUPS := {u_geometry_fill/* u_attribute_fill/*} u_scan/* {u_access/* u_memories/*} u_geometry/* u_color/* u_queue/*
+TOP_IMAGE_GROUPS := u_merger/* {u_read_tracker/* u_distributor/*} u_fetcher/* u_pass_stage* {u_config/* u_ring/*}
+
 images: place-lane place-top
-	$(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/lib/image.tcl RUN_LOG_NAME_STEM=3_8_image
-	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/lib/image.tcl RUN_LOG_NAME_STEM=3_8_image
+	@echo "images: drawing the placed lane and top"
+	$(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/lib/image.tcl RUN_LOG_NAME_STEM=3_8_image \
+	  IMAGE_WIDTH=440 IMAGE_GROUPS='$(LANE_IMAGE_GROUPS)'
+	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/lib/image.tcl RUN_LOG_NAME_STEM=3_8_image \
+	  IMAGE_WIDTH=640 IMAGE_GROUPS='$(TOP_IMAGE_GROUPS)'
+	@mkdir -p doc/images
+	cp $(LANE)/reports/asap7/pru_lane/base/3_place.png doc/images/pru_lane_place.png
+	cp $(TOP)/reports/asap7/pru_top/base/3_place.png doc/images/pru_top_place.png
+	@ls -l doc/images/pru_lane_place.png doc/images/pru_top_place.png

@@ -71,11 +71,14 @@ def read_settings(path):
     return settings
 
 
+PACKAGE = "rtl/common/pru_pkg.sv"
+
+
 def package_value(name):
-    text = Path("rtl/common/pru_pkg.sv").read_text()
+    text = Path(PACKAGE).read_text()
     found = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", text)
     if not found:
-        sys.exit(f"check_floorplan: {name} is not a number in rtl/common/pru_pkg.sv")
+        sys.exit(f"check_floorplan: {name} is not a number in {PACKAGE}")
     return int(found[1])
 
 
@@ -272,8 +275,9 @@ def check_top_lanes(report, block):
     middle = (block.getDieArea().yMin() + block.getDieArea().yMax()) / 2
     north = [inst for inst in lanes if inst.getBBox().yMin() >= middle]
     south = [inst for inst in lanes if inst.getBBox().yMax() <= middle]
-    report.item("lanes/rows", len(north) == len(south) == len(lanes) // 2 and len(north) + len(south) == len(lanes),
-                f"{len(north)} north and {len(south)} south of the spine")
+    columns = (count + 1) // 2
+    report.item("lanes/rows", len(north) == len(south) == columns and len(north) + len(south) == len(lanes),
+                f"{len(north)} north and {len(south)} south of the spine (two rows of {columns})")
     wrong = [f"{inst.getName()} {inst.getOrient()}" for inst in north if str(inst.getOrient()) != "R0"]
     wrong += [f"{inst.getName()} {inst.getOrient()}" for inst in south if str(inst.getOrient()) != "MX"]
     report.item("lanes/orientation", not wrong, "north row R0, south row MX" + (f"; not {', '.join(wrong[:4])}" if wrong else ""))
@@ -313,17 +317,19 @@ def check_top_pins(report, block):
 
 
 def check_pass_stages(report, block):
+    """Judge each stage by its registers, since repair buffers of the bus also carry the stage's name."""
     die = box_um(block, block.getDieArea())
     for stage, share in TARGETS["pru_top"]["pass_stages"].items():
         xs = [(box_um(block, inst.getBBox())[0] + box_um(block, inst.getBBox())[2]) / 2 for inst in block.getInsts()
-              if stage in inst.getName() and inst.getMaster().getType() != "BLOCK"]
+              if inst.getName().startswith(f"{stage}/") and is_flop(inst)]
         if not xs:
-            report.item(f"pass/{stage}", False, "no cells found")
+            report.item(f"pass/{stage}", False, "no stage flops found")
             continue
         center = sum(xs) / len(xs)
         wanted = die[0] + share * (die[2] - die[0])
         report.item(f"pass/{stage}", abs(center - wanted) <= STAGE_SHARE * (die[2] - die[0]),
-                    f"{len(xs)} cells centred at {center:.1f} um (target {wanted:.1f}, a share {share:g} of the die width)")
+                    f"{len(xs)} flops centred at {center:.1f} um, spread {min(xs):.1f} to {max(xs):.1f} "
+                    f"(target {wanted:.1f}, a share {share:g} of the die width)")
 
 
 def terms(inst, names):
@@ -472,12 +478,15 @@ def check_scan(report, level, block, before_scan):
 
 
 def main():
+    global PACKAGE
     parser = argparse.ArgumentParser(description="Holds a placed level to its floorplan and scan targets.")
     parser.add_argument("design", help="designs/NAME.json or design.json")
     parser.add_argument("database", nargs="?", help="the placed .odb, or a .def")
     parser.add_argument("--lef", action="append", default=[], help="LEF files for a DEF, technology first")
     parser.add_argument("--before-scan", action="store_true", help="note, rather than fail, a database without scan flops")
+    parser.add_argument("--package", default=PACKAGE, help="the RTL package that gives LANES and the chain counts")
     args = parser.parse_args()
+    PACKAGE = args.package
 
     description = json.loads(Path(args.design).read_text())
     level = description["top"]

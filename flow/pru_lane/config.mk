@@ -38,11 +38,19 @@ export MACRO_PLACE_HALO = 1.0 1.0
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export MACRO_PLACEMENT_TCL = $(BLOCK_FLOW)/floorplan.tcl
-# The channel is the narrowest a facing SRAM pair may share. The aspect
-# ratio is the one at which eight lanes, 4 um channels and a spine at the
-# top's utilization make a 2:1 top.
+# Pin channels are sized from the SRAM pins at half the capacity of the
+# channel's vertical tracks, and never below the narrowest channel that a
+# facing pair may share.
 export LANE_PIN_CHANNEL = 6.0
-export LANE_ASPECT = 1.08
+export LANE_PIN_CHANNEL_USE = 0.5
+# The lane is shaped for the top's plan. TOP_COLUMNS follows the package's
+# LANES. The spine is the top's first six-lane synthesis (4,618 um2 of
+# cells), grown 15% in placement, at 52% over a core about 411 um wide, with
+# a 0.54 um lane halo on each side. The top widens its channels from the
+# planned 6 um, up to 12 um, as its cells need.
+export TOP_COLUMNS
+export TOP_PLAN_CHANNEL = 6.0
+export TOP_PLAN_SPINE = 26.0
 export CORE_MARGIN = 1.08
 export IO_PLACER_V = M5
 export PDN_TCL = $(BLOCK_FLOW)/pdn.tcl
@@ -54,7 +62,6 @@ export MAX_ROUTING_LAYER = M5
 export PLACE_DENSITY = 0.62
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/connect_supplies.tcl
 export SKIP_REPORT_METRICS = 1
-export IMAGE_GRID = 1.08
 
 # Clock tree
 # The SRAM clock pins leave the clock net for the tree builder and join the

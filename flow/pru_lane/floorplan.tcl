@@ -26,23 +26,50 @@ set geometry [sram_pair $block fakeram7_256x32 *geometry*]
 set patch [sram_pair $block fakeram_256x64 *patch*]
 set attribute [sram_pair $block fakeram_256x64 *attribute*]
 
+# Size each pin channel from the pins that it carries
+# Every signal pin of a pair leaves its SRAM edge on M4 and turns onto a
+# vertical track in the channel, on M3 or M5, so the channel is as wide as
+# those tracks at LANE_PIN_CHANNEL_USE of their capacity.
+set tech [ord::get_db_tech]
+set tracks_per_um 0.0
+foreach layer {M3 M5} {
+  set tracks_per_um [expr {$tracks_per_um + 1.0 / [ord::dbu_to_microns [[$tech findLayer $layer] getPitch]]}]
+}
+proc signal_pins {inst} {
+  set count 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      incr count
+    }
+  }
+  return $count
+}
+set track 0.048
+set channels {}
+set row_width 0.0
+foreach pair [list $geometry $patch $attribute] {
+  set pins [expr {[signal_pins [lindex $pair 0]] + [signal_pins [lindex $pair 1]]}]
+  set channel [expr {max($::env(LANE_PIN_CHANNEL), $pins / $tracks_per_um / $::env(LANE_PIN_CHANNEL_USE))}]
+  set channel [expr {ceil($channel / $track) * $track}]
+  lappend channels $channel
+  foreach inst $pair {
+    set row_width [expr {$row_width + [ord::dbu_to_microns [[$inst getMaster] getWidth]]}]
+  }
+  set row_width [expr {$row_width + $channel}]
+}
+set spare [expr {$core_ux - $core_lx - $row_width}]
+if {$spare < 0} {
+  utl::error FLW 902 [format "The SRAM row needs %.3f um and the core is %.3f um wide" $row_width [expr {$core_ux - $core_lx}]]
+}
+
 # Place the SRAMs along the north edge in three facing pairs
 # The SRAM pins are all on its left edge, so the west SRAM of a pair is
 # mirrored and the pair's pins face one channel. The patch pair sits in the
 # middle, next to the index lookup, with geometry to the west and attribute to
-# the east. The pairs stand back to back and the channels share the width
-# that the SRAMs leave, so that no sliver of rows is left between pairs.
-set track 0.048
-set sram_width 0.0
-foreach inst [concat $geometry $patch $attribute] {
-  set sram_width [expr {$sram_width + [ord::dbu_to_microns [[$inst getMaster] getWidth]]}]
-}
-set channel [expr {floor(($core_ux - $core_lx - $sram_width) / 3 / $track) * $track}]
-if {$channel < $::env(LANE_PIN_CHANNEL)} {
-  utl::error FLW 902 [format "Pin channels of %.3f um are below %s um" $channel $::env(LANE_PIN_CHANNEL)]
-}
-set x [expr {ceil($core_lx / $track) * $track}]
-foreach pair [list $geometry $patch $attribute] {
+# the east. The pairs stand back to back in the middle of the edge, and the
+# width that they leave goes to logic at both ends of the row.
+set x [expr {round(($core_lx + $spare / 2) / $track) * $track}]
+foreach pair [list $geometry $patch $attribute] channel $channels {
   lassign $pair west east
   set width [ord::dbu_to_microns [[$west getMaster] getWidth]]
   set height [ord::dbu_to_microns [[$west getMaster] getHeight]]
@@ -56,9 +83,10 @@ foreach pair [list $geometry $patch $attribute] {
     [ord::microns_to_dbu [expr {$x + $width}]] [ord::microns_to_dbu $y] \
     [ord::microns_to_dbu [expr {$x + $width + $channel}]] [ord::microns_to_dbu [expr {$y + $height}]]]
   $blockage setSoft
+  utl::report [format "Pin channel of %s %.3f um" [$west getName] $channel]
   set x [expr {$x + 2 * $width + $channel}]
 }
-utl::report [format "Pin channels %.3f um" $channel]
+utl::report [format "Logic beside the SRAM row %.3f um at each end" [expr {$spare / 2}]]
 
 # Fix the SRAMs
 foreach inst [concat $geometry $patch $attribute] {

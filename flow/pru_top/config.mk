@@ -42,11 +42,21 @@ export MACRO_PLACE_HALO = 6.0 0.54
 export MACRO_ROWS_HALO_X = 6.0
 export MACRO_ROWS_HALO_Y = 0.54
 export MACRO_PLACEMENT_TCL = $(BLOCK_FLOW)/floorplan.tcl
-export TOP_PASS_REGION_WIDTH = 30.0
-export TOP_AXI_SPAN = 160.0
-export TOP_POINT_SPAN = 72.0
-export IO_PLACER_H = M6
-export IO_PLACER_V = M7
+# Cells held under the AXI and point pins in global placement, as regular
+# expressions: the beat capture and its handshake, the output slots with the
+# merger's own registers, and the port reset synchronizers
+export TOP_AXI_PORT_CELLS = ^u_distributor/u_read/ ^u_read_tracker/beat ^u_read_tracker/read_ready ^u_core_axi_reset/
+export TOP_POINT_PORT_CELLS = ^u_merger/gen_slot ^u_merger/u_info_select/ ^u_merger/[^/]+$$ ^u_core_point_reset/
+export TOP_PIN_TRACKS = 3
+# The floorplan buffers the ports, with the drive that the port budgets give
+# the other side, and puts the buffers in regions
+export DONT_BUFFER_PORTS = 1
+export TOP_PORT_BUFFER = BUFx4_ASAP7_75t_R
+export TOP_PIN_LAYER_H = M6
+export TOP_PIN_LAYER_V = M7
+export TOP_PIN_LAYER_WEST = M4
+export IO_PLACER_H = $(TOP_PIN_LAYER_H)
+export IO_PLACER_V = $(TOP_PIN_LAYER_V)
 export PDN_TCL = $(BLOCK_FLOW)/pdn.tcl
 export TOP_M8_PITCH = 10.8
 export TOP_M9_PITCH = 20.0
@@ -58,7 +68,6 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/connect_supplies.tcl
 export SKIP_REPORT_METRICS = 1
-export IMAGE_GRID = 2.16
 
 # The lanes' scan outputs carry no timing arc until the chains are stitched
 export UNSTITCHED_SCAN_PORTS = scan_out

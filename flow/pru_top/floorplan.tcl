@@ -60,39 +60,13 @@ set spine_ly [expr {$south_y + $lane_height}]
 set spine_uy $north_y
 utl::report [format "Spine from %.3f to %.3f um, %.3f um high" $spine_ly $spine_uy [expr {$spine_uy - $spine_ly}]]
 
-# Hold each passing-bus stage to its place in the spine
-# Stage 1 sits a quarter of the die width from the west edge and stage 2 a
-# quarter from the east edge, so no unbuffered run of the bus is much longer
-# than half the die. The regions guide global placement only.
-set region_width $::env(TOP_PASS_REGION_WIDTH)
-set halo [lindex $::env(MACRO_PLACE_HALO) 1]
-foreach {stage center} [list u_pass_stage1 [expr {$die_width / 4}] u_pass_stage2 [expr {3 * $die_width / 4}]] {
-  set members {}
-  foreach inst [$block getInsts] {
-    if {[string match $stage/* [$inst getName]]} {
-      lappend members $inst
-    }
-  }
-  if {![llength $members]} {
-    utl::error FLW 922 "No instances found in $stage"
-  }
-  set region [odb::dbRegion_create $block $stage]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region \
-    [ord::microns_to_dbu [expr {$center - $region_width / 2}]] [ord::microns_to_dbu [expr {$spine_ly + $halo}]] \
-    [ord::microns_to_dbu [expr {$center + $region_width / 2}]] [ord::microns_to_dbu [expr {$spine_uy - $halo}]]
-  set group [odb::dbGroup_create $region $stage]
-  foreach inst $members {
-    $group addInst $inst
-  }
-  utl::report [format "%s: %d instances in a region centred at %.1f um" $stage [llength $members] $center]
-}
-
 # Put the pins on their edges
 # The AXI read port is centred on the north edge over the spine middle and
-# the point output on the south edge. The passing bus enters on the west and
-# leaves on the east beside the north lane row, where it runs on M6. Ring,
-# clocks, resets and scan enter on the west edge at the spine.
+# the point output on the south edge, one pin every TOP_PIN_TRACKS tracks of
+# M7 in bit order, so that the port cells line up under their pins. The
+# passing bus enters on the west and leaves on the east on every M6 track
+# just north of the spine, where it runs over the north lane row. Ring,
+# clocks, resets and scan enter on the west edge on M4 at the spine's height.
 proc pins_matching {block patterns} {
   set names {}
   foreach bterm [$block getBTerms] {
@@ -105,22 +79,157 @@ proc pins_matching {block patterns} {
   }
   return $names
 }
+proc pin_span {names layer tracks} {
+  set pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getPitch]]
+  return [expr {[llength $names] * $pitch * $tracks}]
+}
+proc place_pin_row {names layer edge from to} {
+  set keyed {}
+  foreach name $names {
+    if {![regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
+      set bus $name
+      set bit 0
+    }
+    lappend keyed [list $bus $bit $name]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -index 0 $keyed]
+
+  # Split the widest bus around the others, so that a port's handshake
+  # stands in the middle of its data
+  set widths [dict create]
+  foreach entry $keyed {
+    dict incr widths [lindex $entry 0]
+  }
+  set widest [lindex [lsort -stride 2 -index 1 -integer -decreasing $widths] 0]
+  set data [lsearch -all -inline -index 0 -exact $keyed $widest]
+  set others [lsearch -all -inline -index 0 -not -exact $keyed $widest]
+  set half [expr {[llength $data] / 2}]
+  set keyed [concat [lrange $data 0 [expr {$half - 1}]] $others [lrange $data $half end]]
+  set width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
+  set die [[ord::get_db_block] getDieArea]
+  set step [expr {($to - $from) / [llength $keyed]}]
+  set position [expr {$from + $step / 2}]
+  foreach entry $keyed {
+    switch $edge {
+      north { set location [list $position [ord::dbu_to_microns [$die yMax]]] }
+      south { set location [list $position 0] }
+      west { set location [list 0 $position] }
+      east { set location [list [ord::dbu_to_microns [$die xMax]] $position] }
+    }
+    place_pin -pin_name [lindex $entry 2] -layer $layer -location $location \
+      -pin_size [list $width [expr {2 * $width}]] -force_to_die_boundary
+    set position [expr {$position + $step}]
+  }
+}
 set center [expr {$die_width / 2}]
-set axi_span $::env(TOP_AXI_SPAN)
-set point_span $::env(TOP_POINT_SPAN)
 set spine_mid [expr {($spine_ly + $spine_uy) / 2}]
 set axi [pins_matching $block {axi_*}]
 set point [pins_matching $block {pt_*}]
 set pass_in [pins_matching $block {pass_in*}]
 set pass_out [pins_matching $block {pass_out*}]
 set west [pins_matching $block {ring_* *_clk *_rst_n scan_*}]
-set_io_pin_constraint -pin_names $axi -region [format "top:%.3f-%.3f" [expr {$center - $axi_span / 2}] [expr {$center + $axi_span / 2}]]
-set_io_pin_constraint -pin_names $point -region [format "bottom:%.3f-%.3f" [expr {$center - $point_span / 2}] [expr {$center + $point_span / 2}]]
-set_io_pin_constraint -pin_names $pass_in -region [format "left:%.3f-%.3f" $spine_mid $core_uy]
-set_io_pin_constraint -pin_names $pass_out -region [format "right:%.3f-%.3f" $spine_mid $core_uy]
-set_io_pin_constraint -pin_names $west -region [format "left:%.3f-%.3f" [expr {$spine_ly - 20}] $spine_mid]
+set axi_span [pin_span $axi $::env(TOP_PIN_LAYER_V) $::env(TOP_PIN_TRACKS)]
+set point_span [pin_span $point $::env(TOP_PIN_LAYER_V) $::env(TOP_PIN_TRACKS)]
+set pass_span [pin_span $pass_in $::env(TOP_PIN_LAYER_H) 1]
+set west_span [pin_span $west $::env(TOP_PIN_LAYER_WEST) 2]
+place_pin_row $axi $::env(TOP_PIN_LAYER_V) north [expr {$center - $axi_span / 2}] [expr {$center + $axi_span / 2}]
+place_pin_row $point $::env(TOP_PIN_LAYER_V) south [expr {$center - $point_span / 2}] [expr {$center + $point_span / 2}]
+place_pin_row $pass_in $::env(TOP_PIN_LAYER_H) west $spine_uy [expr {$spine_uy + $pass_span}]
+place_pin_row $pass_out $::env(TOP_PIN_LAYER_H) east $spine_uy [expr {$spine_uy + $pass_span}]
+place_pin_row $west $::env(TOP_PIN_LAYER_WEST) west [expr {$spine_mid - $west_span / 2}] [expr {$spine_mid + $west_span / 2}]
+utl::report [format "AXI pins over %.1f um and point pins over %.1f um at x = %.1f um, passing bus over %.1f um, west pins over %.1f um" \
+  $axi_span $point_span $center $pass_span $west_span]
 set placed [expr {[llength $axi] + [llength $point] + [llength $pass_in] + [llength $pass_out] + [llength $west]}]
 set signals [llength [pins_matching $block *]]
 if {$placed != $signals} {
   utl::error FLW 923 "$placed of $signals pins have an edge"
 }
+
+# Buffer the ports here rather than in global placement
+# Global placement pulls a port buffer towards its pin, which lies beyond a
+# lane row, and legalization then drops it wherever the spine has room, up
+# to 70 um aside. Buffered now, each port's buffer joins its port's region.
+# The buffers stay untouched until global placement ends, or its timing mode
+# would take them out and buffer the nets anew outside the regions.
+buffer_ports -buffer_cell $::env(TOP_PORT_BUFFER)
+proc port_buffers {block names} {
+  set found {}
+  foreach name $names {
+    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+      set inst [$iterm getInst]
+      $inst setDoNotTouch 1
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Hold groups of cells in regions of the spine
+# Each region is centred where its group belongs, spans the given rows and is
+# as wide as the group's cells need at the top's utilization. Global
+# placement keeps other cells out of a region, so none is made wider. The
+# regions guide global placement only, and placement releases them after it.
+proc cells_matching {block patterns} {
+  set found {}
+  set matched [dict create]
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[regexp $pattern [$inst getName]]} {
+        lappend found $inst
+        dict set matched $pattern 1
+        break
+      }
+    }
+  }
+  foreach pattern $patterns {
+    if {![dict exists $matched $pattern]} {
+      utl::error FLW 922 "No instance matches $pattern"
+    }
+  }
+  return $found
+}
+proc hold_in_region {block name members center low high} {
+  set area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  set width [expr {$area / ($::env(TOP_UTILIZATION) / 100.0) / ($high - $low)}]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region \
+    [ord::microns_to_dbu [expr {$center - $width / 2}]] [ord::microns_to_dbu $low] \
+    [ord::microns_to_dbu [expr {$center + $width / 2}]] [ord::microns_to_dbu $high]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  utl::report [format "Region %s: %d instances, %.1f um2, %.1f um wide at x = %.1f um, y = %.1f to %.1f um" \
+    $name [llength $members] $area $width $center $low $high]
+}
+set halo [lindex $::env(MACRO_PLACE_HALO) 1]
+set low [expr {$spine_ly + $halo}]
+set high [expr {$spine_uy - $halo}]
+
+# Put the passing-bus stages a quarter of the die width from each end
+# No unbuffered run of the bus is then much longer than half the die. The
+# stages take the spine's north half, next to the bus's run over the north
+# lane row, and the gate of the outgoing valid bit goes with stage 2.
+hold_in_region $block u_pass_stage1 [concat [cells_matching $block {^u_pass_stage1/}] [port_buffers $block $pass_in]] \
+  [expr {$die_width / 4}] $spine_mid $high
+hold_in_region $block u_pass_stage2 [concat [cells_matching $block {^u_pass_stage2/ ^u_bus_port_reset/}] [port_buffers $block $pass_out]] \
+  [expr {3 * $die_width / 4}] $spine_mid $high
+
+# Put the port cells under their pins
+# The AXI beat and its handshake are taken in the spine's north third under
+# the read port, and the point word leaves from the output slots in its south
+# third over the point pins. Each port net then has one straight run across
+# its lane row. The middle third stays open along the whole spine, since
+# global placement keeps other cells out of a region and would otherwise
+# leave those that it first spread to the wrong side stuck behind the two.
+set third [expr {($high - $low) / 3}]
+hold_in_region $block axi_port [concat [cells_matching $block $::env(TOP_AXI_PORT_CELLS)] [port_buffers $block $axi]] \
+  $center [expr {$high - $third}] $high
+hold_in_region $block point_port [concat [cells_matching $block $::env(TOP_POINT_PORT_CELLS)] [port_buffers $block $point]] \
+  $center $low [expr {$low + $third}]
