@@ -102,16 +102,18 @@ module pru_fetcher
 
   logic [JOBS-1:0]              job_active;
   logic [JOBS-1:0]              job_request;
-  logic [JOBS-1:0]              job_request_next;
+  logic [JOBS-1:0]              job_kept_request;
+  logic [JOBS-1:0]              job_granted_request;
   logic [JOBS-1:0]              job_request_geometry;
   logic [LANE_BITS-1:0]         job_lane [JOBS];
   logic [33:0]                  job_address [JOBS];
-  logic [JOBS-1:0]              job_free_pick;
+  logic [JOBS-1:0]              job_free_pick_q;
   logic                         job_slot;
   logic [JOBS-1:0]              job_grant;
   logic [JOBS-1:0]              job_mask_q;
   logic [JOBS-1:0]              job_mask_next;
-  logic [JOBS-1:0]              job_masked;
+  logic [JOBS-1:0]              job_issued_request;
+  logic [JOBS-1:0]              job_issued_mask;
   logic [JOBS-1:0]              job_pick_q;
   logic [JOBS-1:0]              job_pick_next;
   logic                         job_picked_q;
@@ -367,8 +369,18 @@ module pru_fetcher
     start_lane_q <= source_lane;
   end
 
+  // Choose the job for the next start a cycle ahead. A job becomes active
+  // only by a start, and a start is never followed by another in the next
+  // cycle, so the choice is never stale when a start uses it.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      job_free_pick_q <= '0;
+    end else begin
+      job_free_pick_q <= ~job_active & (job_active + 1'b1);
+    end
+  end
+
   // run the fill jobs
-  assign job_free_pick = ~job_active & (job_active + 1'b1);
 
   for (genvar job = 0; job < JOBS; job++) begin : gen_job
     pru_fill_job #(
@@ -377,7 +389,7 @@ module pru_fetcher
       .clk(clk),
       .reset_n(reset_n),
       .scan_en(scan_en),
-      .start(grant_start && job_free_pick[job]),
+      .start(grant_start && job_free_pick_q[job]),
       .start_lane(start_lane_q),
       .start_geometry_address(job_geometry_address),
       .start_attribute_address(job_attribute_address),
@@ -385,7 +397,8 @@ module pru_fetcher
       .active(job_active[job]),
       .lane(job_lane[job]),
       .request(job_request[job]),
-      .request_next(job_request_next[job]),
+      .kept_request(job_kept_request[job]),
+      .granted_request(job_granted_request[job]),
       .request_geometry(job_request_geometry[job]),
       .request_address(job_address[job])
     );
@@ -410,11 +423,28 @@ module pru_fetcher
   assign job_grant = job_slot ? job_pick_q : '0;
 
   // Pick the next job a cycle ahead, round-robin from the job after the
-  // last granted one, from the requests that the jobs will have then.
-  assign job_mask_next = job_slot && job_picked_q ? ~((job_pick_q << 1) - 1'b1) : job_mask_q;
-  assign job_masked = job_request_next & job_mask_next;
-  assign job_pick_next = job_masked != '0 ? job_masked & (~job_masked + 1'b1)
-                                          : job_request_next & (~job_request_next + 1'b1);
+  // last granted one, from the requests that the jobs will have then. Both
+  // picks, with and without an issue now, come from registers, and the
+  // issue only chooses between them.
+  function automatic logic [JOBS-1:0] round_robin(logic [JOBS-1:0] request, logic [JOBS-1:0] mask);
+    logic [JOBS-1:0] masked;
+    masked = request & mask;
+    return masked != '0 ? masked & (~masked + 1'b1) : request & (~request + 1'b1);
+  endfunction
+
+  always_comb begin
+    if (start_ready_q) begin
+      job_issued_request = job_kept_request | job_free_pick_q;
+      job_issued_mask = job_mask_q;
+    end else begin
+      job_issued_request = (job_kept_request & ~job_pick_q) | (job_granted_request & job_pick_q);
+      job_issued_mask = job_picked_q ? ~((job_pick_q << 1) - 1'b1) : job_mask_q;
+    end
+  end
+
+  assign job_pick_next = issue_space ? round_robin(job_issued_request, job_issued_mask)
+                                     : round_robin(job_kept_request, job_mask_q);
+  assign job_mask_next = issue_space ? job_issued_mask : job_mask_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -424,7 +454,7 @@ module pru_fetcher
     end else begin
       job_mask_q <= job_mask_next;
       job_pick_q <= job_pick_next;
-      job_picked_q <= job_request_next != '0;
+      job_picked_q <= job_pick_next != '0;
     end
   end
 
@@ -530,6 +560,8 @@ module pru_fetcher
         else $error("patch request out of step with its count");
       assert ((job_pick_q & ~job_request) == '0 && job_picked_q == (job_pick_q != '0))
         else $error("picked job has no request");
+      assert (!grant_start || (job_free_pick_q & ~job_active) != '0)
+        else $error("job start without a free job");
       assert (!(beat && outstanding_q == '0))
         else $error("read data without an outstanding read");
       assert (outstanding_q <= OUTSTANDING_BITS'(MAX_OUTSTANDING))

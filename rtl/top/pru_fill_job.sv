@@ -16,7 +16,8 @@ module pru_fill_job
   output logic                 active,
   output logic [LANE_BITS-1:0] lane,
   output logic                 request,
-  output logic                 request_next,
+  output logic                 kept_request,
+  output logic                 granted_request,
   output logic                 request_geometry,
   output logic [33:0]          request_address
 );
@@ -31,10 +32,14 @@ module pru_fill_job
   logic [$clog2(ATTRIBUTE_INTERVAL)-1:0]  attribute_wait_q;
   logic [33:0]                            geometry_address;
   logic [33:0]                            attribute_address;
+  logic                                   geometry_more_q;
+  logic                                   attribute_more_q;
+  logic                                   geometry_due_q;
+  logic                                   attribute_due_q;
   logic                                   geometry_ready_q;
   logic                                   attribute_ready_q;
-  logic                                   geometry_ready_next;
-  logic                                   attribute_ready_next;
+  logic                                   geometry_stays;
+  logic                                   attribute_stays;
   logic                                   geometry_grant;
   logic                                   attribute_grant;
 
@@ -43,18 +48,19 @@ module pru_fill_job
   assign request = geometry_ready_q || attribute_ready_q;
   assign request_geometry = geometry_ready_q;
   assign request_address = geometry_ready_q ? geometry_address : attribute_address;
-  assign active = geometry_left_q != '0 || attribute_left_q != '0;
+  assign active = geometry_more_q || attribute_more_q;
 
   assign geometry_grant = grant && geometry_ready_q;
   assign attribute_grant = grant && !geometry_ready_q;
 
-  // Decide readiness a cycle ahead: a granted kind waits its interval, and
-  // any other is ready once its wait ends with beats left.
-  assign geometry_ready_next = start
-                            || (!geometry_grant && geometry_left_q != '0 && geometry_wait_q <= 1);
-  assign attribute_ready_next = start
-                             || (!attribute_grant && attribute_left_q != '0 && attribute_wait_q <= 1);
-  assign request_next = geometry_ready_next || attribute_ready_next;
+  // Decide readiness a cycle ahead from flags that are themselves set a
+  // cycle ahead: a kind is due when it has beats left and its wait ends, and
+  // a granted kind waits its interval. The job pick gets the next request
+  // both without and with a grant now, from these flags alone.
+  assign geometry_stays = !geometry_grant && geometry_due_q;
+  assign attribute_stays = !attribute_grant && attribute_due_q;
+  assign kept_request = geometry_due_q || attribute_due_q;
+  assign granted_request = geometry_ready_q ? attribute_due_q : geometry_due_q;
 
   // count and pace the beats
   always_ff @(posedge clk) begin
@@ -63,11 +69,19 @@ module pru_fill_job
       attribute_left_q <= '0;
       geometry_wait_q <= '0;
       attribute_wait_q <= '0;
+      geometry_more_q <= 1'b0;
+      attribute_more_q <= 1'b0;
+      geometry_due_q <= 1'b0;
+      attribute_due_q <= 1'b0;
       geometry_ready_q <= 1'b0;
       attribute_ready_q <= 1'b0;
     end else begin
-      geometry_ready_q <= geometry_ready_next;
-      attribute_ready_q <= attribute_ready_next;
+      geometry_ready_q <= start || geometry_stays;
+      attribute_ready_q <= start || attribute_stays;
+      geometry_more_q <= start || (geometry_grant ? geometry_left_q != 1 : geometry_more_q);
+      attribute_more_q <= start || (attribute_grant ? attribute_left_q != 1 : attribute_more_q);
+      geometry_due_q <= start || (!geometry_grant && geometry_more_q && geometry_wait_q <= 2);
+      attribute_due_q <= start || (!attribute_grant && attribute_more_q && attribute_wait_q <= 2);
       if (start) begin
         geometry_left_q <= $bits(geometry_left_q)'(GEOMETRY_BEATS);
         attribute_left_q <= $bits(attribute_left_q)'(ATTRIBUTE_BEATS);
@@ -138,10 +152,14 @@ module pru_fill_job
         else $error("fill job started while busy");
       assert (!(grant && !request))
         else $error("fill job granted without a request");
-      assert (geometry_ready_q == (geometry_left_q != '0 && geometry_wait_q == '0))
-        else $error("geometry readiness out of step with its count");
-      assert (attribute_ready_q == (attribute_left_q != '0 && attribute_wait_q == '0))
-        else $error("attribute readiness out of step with its count");
+      assert (geometry_ready_q == (geometry_left_q != '0 && geometry_wait_q == '0)
+              && geometry_more_q == (geometry_left_q != '0)
+              && geometry_due_q == (geometry_left_q != '0 && geometry_wait_q <= 1))
+        else $error("geometry flags out of step with the count");
+      assert (attribute_ready_q == (attribute_left_q != '0 && attribute_wait_q == '0)
+              && attribute_more_q == (attribute_left_q != '0)
+              && attribute_due_q == (attribute_left_q != '0 && attribute_wait_q <= 1))
+        else $error("attribute flags out of step with the count");
     end
   end
 

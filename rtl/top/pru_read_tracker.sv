@@ -31,8 +31,8 @@ module pru_read_tracker
 );
 
   localparam int TAG_WIDTH = LANE_BITS + 2;
-  // tags held in registers: the beat in flight to the distributor, the beat
-  // that may be taken now, and the one after it
+  // tags that axi_rready looks at: the registered beat's, the next beat's
+  // and the one after
   localparam int AHEAD = 3;
 
   logic                         issued_q;
