@@ -1,0 +1,80 @@
+Runs
+====
+
+One row for each run that decided something. Timing is placed timing at SS
+with 5% OCV and the specification's uncertainties; hold, overflow and DRC
+need a clock tree and routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - First synthesis, eight lanes
+     - both
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane 3,915.7 um2 (26,876 cells), top 5,087.2 um2 (36,221 cells)
+     - First synthesis and the lane count
+   * - Lane placement, first floorplan
+     - pru_lane
+     - global and detailed placement
+     - +138.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - die 113.40 x 105.30 um, 51.3% placed
+     - Lane placement on the first floorplan
+   * - Top placement, eight lanes
+     - pru_top
+     - global and detailed placement
+     - -526.2
+     - -147,583.6
+     - not run
+     - not run
+     - not run
+     - die 475.92 x 237.87 um, 52.6% of the spine
+     - Top placement at eight lanes
+   * - Six-lane placement after the RTL fixes
+     - pru_lane
+     - global and detailed placement
+     - +147.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - die 133.38 x 89.64 um, 51.8% placed
+     - Six-lane placement after the RTL fixes
+   * - Six-lane placement after the RTL fixes
+     - pru_top
+     - global and detailed placement
+     - -3.1
+     - -3.1
+     - not run
+     - not run
+     - not run
+     - die 416.16 x 208.17 um, 49.6% of the spine's free rows
+     - Six-lane placement after the RTL fixes
+   * - Six-lane placement, fetcher a cycle ahead
+     - pru_top
+     - global and detailed placement
+     - +72.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 33,896 cells, 4,787.8 um2 at synthesis
+     - Six-lane placement after the RTL fixes
