@@ -52,6 +52,14 @@ Open (each miss is listed in `signoff/pending` or `tb/pending`):
 * Clock trees, scan stitching, routing, GDS and a whole `signoff run` at
   both levels; flat timing; IR drop; power; coverage.
 * The kit-update ECO.
+* The top will not route as placed. A global-route probe on the placed top
+  (three congestion iterations, outside the flow) read 126,803 overflows
+  (M6 74,962, M4 38,619, M2 11,859), over both lane rows between x = 150
+  and 300 um and in the spine centre: the passing bus between its stages,
+  `point_data`, `fill_data` and `cfg_coef`, with the M5-M8 via stacks over
+  the lanes taking about 30% of M6 and M7. The pass-bus band, the via-stack
+  and M8 pitch over the lanes and the channels need re-planning before
+  routing. The lane routes globally with no overflow.
 * Placed timing of the top varies by tens of picoseconds between runs with
   small RTL changes (runs/r04); the point output depends on the region that
   holds its slot registers beside the south pins.
