@@ -94,7 +94,7 @@ TOP_SYNTH_KEY := $(call key,$(TOP_RTL) $(TOP_SDC) flow/lib/count_cells.tcl,$(DON
 TOP_FLOORPLAN_KEY := $(call key,$(addprefix flow/pru_top/,setup.tcl outline.tcl floorplan.tcl pdn.tcl) flow/lib/scan_swap.tcl flow/lib/cell_area.tcl,$(TOP_SYNTH_KEY) $(LANE_EARLY_ABSTRACT_KEY) $(call place_settings,flow/pru_top/config.mk))
 TOP_PLACE_KEY := $(call key,flow/pru_top/place.tcl flow/lib/scan_stitch.tcl flow/lib/connect_supplies.tcl flow/lib/judge_place.tcl,$(TOP_FLOORPLAN_KEY))
 TOP_CTS_KEY := $(call key,flow/pru_top/clock.tcl flow/pru_top/setup_tree.tcl flow/pru_top/after_tree.tcl flow/lib/after_tree.tcl,$(TOP_PLACE_KEY) $(LANE_TREE_ABSTRACT_KEY) $(call cts_settings,flow/pru_top/config.mk))
-TOP_ROUTE_KEY := $(call key,flow/pru_top/config.mk flow/pru_top/fastroute.tcl flow/pru_top/global_route.tcl flow/lib/global_route.tcl,$(TOP_CTS_KEY))
+TOP_ROUTE_KEY := $(call key,flow/pru_top/config.mk flow/pru_top/fastroute.tcl flow/lib/global_route.tcl,$(TOP_CTS_KEY))
 TOP_ECO_KEY := $(call key,flow/pru_top/eco.tcl flow/pru_top/setup_eco.tcl flow/lib/eco_repair.tcl,$(TOP_ROUTE_KEY))
 TOP_FINAL_KEY := $(call key,,$(TOP_ECO_KEY) $(LANE_ABSTRACT_KEY))
 
@@ -229,7 +229,7 @@ $(TOP)/stamps/cts.$(TOP_CTS_KEY): $(TOP)/stamps/place.$(TOP_PLACE_KEY) $(LANE)/s
 $(TOP)/stamps/route.$(TOP_ROUTE_KEY): $(TOP)/stamps/cts.$(TOP_CTS_KEY)
 	@echo "route-top: global and detailed routing, fill cells"
 	@rm -f $(TOP)/stamps/route.*
-	$(TOP_TREE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/pru_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(TOP_TREE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/lib/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	$(TOP_TREE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 

@@ -61,7 +61,9 @@ check-floorplan-fails:
 	@echo "check-floorplan-fails: the bad floorplan failed on every planted fault"
 
 # The final layouts against the floorplan and scan targets
+# The starting utilization is judged on the placed database, before the
+# clock tree and the repairs add their cells.
 check-floorplan-final: final-lane final-top
 	@echo "check-floorplan-final: routed lane and top against their floorplan and scan targets"
-	$(FLOORPLAN_CHECK) designs/pru_lane.json $(LANE_RESULTS)/6_final.odb
-	$(FLOORPLAN_CHECK) design.json $(TOP_RESULTS)/6_final.odb
+	$(FLOORPLAN_CHECK) designs/pru_lane.json $(LANE_RESULTS)/6_final.odb --utilization-from $(LANE_RESULTS)/3_place.odb
+	$(FLOORPLAN_CHECK) design.json $(TOP_RESULTS)/6_final.odb --utilization-from $(TOP_RESULTS)/3_place.odb

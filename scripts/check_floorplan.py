@@ -497,6 +497,9 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF files for a DEF, technology first")
     parser.add_argument("--before-scan", action="store_true", help="note, rather than fail, a database without scan flops")
     parser.add_argument("--package", default=PACKAGE, help="the RTL package that gives LANES and the chain counts")
+    parser.add_argument("--utilization-from", metavar="ODB",
+                        help="judge the starting utilization on this placed database, not on DATABASE "
+                             "(a final layout also holds its clock tree and repair cells)")
     args = parser.parse_args()
     PACKAGE = args.package
 
@@ -516,7 +519,13 @@ def main():
         else:
             print(f"check_floorplan: reading {args.database}", flush=True)
             block = load(args.database, [os.path.expandvars(lef) for lef in args.lef])
-            check_utilization(report, level, block)
+            if args.utilization_from is None:
+                check_utilization(report, level, block)
+            elif not os.path.exists(args.utilization_from):
+                report.item("utilization", False, f"{args.utilization_from} is missing")
+            else:
+                print(f"check_floorplan: starting utilization from {args.utilization_from}", flush=True)
+                check_utilization(report, level, load(args.utilization_from, []))
             check_keepouts(report, block, flow_halo(settings))
             if level == "pru_lane":
                 check_lane_macros(report, block)

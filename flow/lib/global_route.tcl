@@ -22,7 +22,27 @@ foreach net [[ord::get_db_block] getNets] {
 utl::report "Took the non-default rule off $ndr_nets clock nets"
 
 pin_access
+
+# Count the tracks over the named blocks as free while the router works
+# The global router takes about half of the tracks on the layer above a
+# block's top routing layer, so M6 over the top's lanes had half of M7's
+# capacity and the buses over the lane rows overflowed. During the route
+# alone such a block counts as a plain cell, whose obstructions still cover
+# M1 to M5. The pin access above runs on the block as it is, since access
+# points computed on the plain cell stop the detailed router from writing
+# its database (DRT-0300, preferred access point not found).
+set plain_masters {}
+if {[info exists ::env(GRT_PLAIN_MASTERS)]} {
+  foreach name $::env(GRT_PLAIN_MASTERS) {
+    set master [[ord::get_db] findMaster $name]
+    $master setType CORE
+    lappend plain_masters $master
+  }
+}
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+foreach master $plain_masters {
+  $master setType BLOCK
+}
 
 # Time the routed guides
 set_propagated_clock [all_clocks]

@@ -108,10 +108,14 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 # clear. M6 and M7 keep most of their tracks for the buses over the lanes.
 export FASTROUTE_TCL = $(BLOCK_FLOW)/fastroute.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-# The detailed router stops after pass 3, its fourth. The first top route of
-# this pass had 27,813 violations after its first pass, and its second pass
-# ran over 22 minutes. The violations left are listed as misses.
-export DETAILED_ROUTE_END_ITERATION = 3
+# The global router counts the lanes as plain cells (see the shared global
+# route script): as blocks, their M6 had half of M7's tracks and the buses
+# over the lane rows overflowed (13,550 overflows after five passes, none so).
+export GRT_PLAIN_MASTERS = pru_lane
+# The detailed router stops after pass 7, its eighth. The top's first four
+# passes took 28, 29, 15 and 8 minutes on 7 threads, from 26,568 violations
+# to 670; the later passes work on what is left. Those left are misses.
+export DETAILED_ROUTE_END_ITERATION = 7
 # Repair after the clock tree leaves setup and hold met on estimated wires.
 # The flow's repair after global routing reroutes incrementally with the full
 # overflow iterations after each pass, which took over ten minutes a pass on
