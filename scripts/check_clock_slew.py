@@ -27,10 +27,10 @@ def read_results(path):
             limits.setdefault(fields[1], {})[fields[2]] = float(fields[3])
         elif fields[0] == "UNANNOTATED" and len(fields) == 2:
             unannotated.append(fields[1])
-        elif fields[0] == "PIN" and len(fields) == 8:
-            clock, kind, name, cell, reached, rise, fall = fields[1:]
+        elif fields[0] == "PIN" and len(fields) == 9:
+            clock, kind, name, cell, reached, annotated, rise, fall = fields[1:]
             pins.append({"clock": clock, "kind": kind, "name": name, "cell": cell, "reached": int(reached),
-                         "rise": float(rise), "fall": float(fall)})
+                         "annotated": int(annotated), "rise": float(rise), "fall": float(fall)})
         elif fields[0] == "NETS" and len(fields) == 3:
             nets[fields[1]] = int(fields[2])
         else:
@@ -40,7 +40,7 @@ def read_results(path):
 
 def judge(mode, corner, results):
     """Print the worst pin and every miss of one session. Returns the number of problems."""
-    limits, unannotated, pins, nets = results
+    limits, _, pins, nets = results
     problems = []
     tag = f"{mode}/{corner}"
     for clock, count in sorted(nets.items()):
@@ -54,10 +54,13 @@ def judge(mode, corner, results):
         problems.append("the SDC creates no clock with a source in the layout")
 
     # Parasitics must cover every net of the tree
-    drivers = {pin["name"] for pin in pins if pin["kind"] in ("driver", "port")}
-    for name in unannotated:
-        if name in drivers:
-            problems.append(f"clock net driven by {name} has no parasitics in the SPEF")
+    bare = [pin for pin in pins if not pin["annotated"]]
+    say(f"{tag}: {len(pins)} clock tree pins read, {len(bare)} of them on nets without parasitics")
+    for pin in bare:
+        if pin["kind"] in ("driver", "port"):
+            problems.append(f"clock net driven by {pin['name']} has no parasitics in the SPEF")
+    if bare:
+        problems.append(f"{len(bare)} clock tree pins are on nets without parasitics")
 
     # Find the worst slew and the smallest margin, in the library's time unit (ps)
     slowest = None

@@ -28,6 +28,22 @@ if {$::env(SLEW_SPEF) eq "placement"} {
     }
   }
   close $stream
+
+  # Spell the tree builder's names as the SPEF does
+  # In a flat layout, names from synthesis keep '/' bare, but the tree
+  # builder escapes it in the clknet_ and clkbuf_ names it derives from
+  # them. A SPEF with another divider writes '/' bare in every name, so the
+  # escaped names are renamed in memory, or their nets stay unannotated.
+  if {$divider ne "/"} {
+    set block [ord::get_db_block]
+    foreach object [concat [$block getInsts] [$block getNets]] {
+      set name [$object getName]
+      if {[regsub -all {\\/} $name / bare] && ![$object rename $bare]} {
+        error "cannot rename $name to $bare, which is already taken"
+      }
+    }
+  }
+
   sta::set_path_divider $divider
   read_spef $::env(SLEW_SPEF)
   sta::set_path_divider /
@@ -69,11 +85,16 @@ dict for {clock edges} $::limits {
 }
 
 # List the drivers that the SPEF left without parasitics
+# The report lists drivers of unannotated nets and of partly annotated ones.
+# Its names keep their escapes and get_full_name drops them, so both are
+# compared without backslashes.
+set unannotated [dict create]
 if {$::env(SLEW_SPEF) ne "placement"} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   foreach line [split [sta::redirect_string_end] "\n"] {
     if {[regexp {^\s+(\S+)\s*$} $line -> driver]} {
+      dict set unannotated [string map {\\ {}} $driver] 1
       puts $results "UNANNOTATED\t$driver"
     }
   }
@@ -109,6 +130,7 @@ foreach clock [all_clocks] {
     if {$port ne "NULL"} {
       lappend nets [get_nets -quiet [[$port getNet] getName]]
       puts $results [join [list PIN $name port [get_full_name $source] port [llength [get_property $source clocks]] \
+                              [expr {![dict exists $unannotated [string map {\\ {}} [get_full_name $source]]]}] \
                               [get_property $source slew_max_rise] [get_property $source slew_max_fall]] \t]
     } else {
       lappend nets [get_nets -quiet -of_objects $source]
@@ -122,6 +144,15 @@ foreach clock [all_clocks] {
       continue
     }
     dict set seen [get_full_name $net] 1
+
+    # Mark the net unannotated when the report names its driver
+    set annotated 1
+    foreach pin [concat [get_pins -quiet -of_objects $net] [get_ports -quiet -of_objects $net]] {
+      if {[dict exists $unannotated [string map {\\ {}} [get_full_name $pin]]]} {
+        set annotated 0
+      }
+    }
+
     foreach pin [get_pins -quiet -of_objects $net] {
       set instance [get_cells -of_objects $pin]
       set cell [get_property $instance liberty_cell]
@@ -140,7 +171,7 @@ foreach clock [all_clocks] {
         set kind sink
       }
       puts $results [join [list PIN $name $kind [get_full_name $pin] [get_property $instance ref_name] \
-                              [llength [get_property $pin clocks]] \
+                              [llength [get_property $pin clocks]] $annotated \
                               [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]] \t]
     }
   }
