@@ -60,8 +60,8 @@ LANE_FLOORPLAN_KEY := $(call key,$(addprefix flow/pru_lane/,setup.tcl outline.tc
 LANE_PLACE_KEY := $(call key,flow/lib/scan_stitch.tcl flow/lib/connect_supplies.tcl flow/lib/judge_place.tcl,$(LANE_FLOORPLAN_KEY))
 LANE_CTS_KEY := $(call key,flow/pru_lane/clock.tcl flow/lib/after_tree.tcl,$(LANE_PLACE_KEY) $(call cts_settings,flow/pru_lane/config.mk))
 LANE_ROUTE_KEY := $(call key,flow/pru_lane/config.mk flow/lib/global_route.tcl,$(LANE_CTS_KEY))
-LANE_ECO_KEY := $(call key,flow/pru_lane/eco.tcl flow/lib/eco_repair.tcl,$(LANE_ROUTE_KEY))
-LANE_FINAL_KEY := $(call key,,$(LANE_ECO_KEY))
+LANE_ECO_KEY := $(call key,flow/pru_lane/eco.tcl flow/lib/extract.tcl flow/lib/eco_repair.tcl,$(LANE_ROUTE_KEY))
+LANE_FINAL_KEY := $(call key,,$(LANE_ROUTE_KEY))
 LANE_EARLY_ABSTRACT_KEY := $(call key,flow/lib/abstract.tcl,$(LANE_PLACE_KEY))
 LANE_TREE_ABSTRACT_KEY := $(call key,flow/lib/abstract.tcl,$(LANE_CTS_KEY))
 LANE_ABSTRACT_KEY := $(call key,flow/lib/abstract.tcl,$(LANE_FINAL_KEY))
@@ -95,8 +95,8 @@ TOP_FLOORPLAN_KEY := $(call key,$(addprefix flow/pru_top/,setup.tcl outline.tcl 
 TOP_PLACE_KEY := $(call key,flow/pru_top/place.tcl flow/lib/scan_stitch.tcl flow/lib/connect_supplies.tcl flow/lib/judge_place.tcl,$(TOP_FLOORPLAN_KEY))
 TOP_CTS_KEY := $(call key,flow/pru_top/clock.tcl flow/pru_top/setup_tree.tcl flow/pru_top/after_tree.tcl flow/lib/after_tree.tcl,$(TOP_PLACE_KEY) $(LANE_TREE_ABSTRACT_KEY) $(call cts_settings,flow/pru_top/config.mk))
 TOP_ROUTE_KEY := $(call key,flow/pru_top/config.mk flow/pru_top/fastroute.tcl flow/lib/global_route.tcl,$(TOP_CTS_KEY))
-TOP_ECO_KEY := $(call key,flow/pru_top/eco.tcl flow/pru_top/setup_eco.tcl flow/lib/eco_repair.tcl,$(TOP_ROUTE_KEY))
-TOP_FINAL_KEY := $(call key,,$(TOP_ECO_KEY) $(LANE_ABSTRACT_KEY))
+TOP_ECO_KEY := $(call key,flow/pru_top/eco.tcl flow/pru_top/setup_eco.tcl flow/lib/extract.tcl flow/lib/eco_repair.tcl,$(TOP_ROUTE_KEY))
+TOP_FINAL_KEY := $(call key,,$(TOP_ROUTE_KEY) $(LANE_ABSTRACT_KEY))
 
 .PHONY: help synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane final-lane abstract-lane \
   synth-top floorplan-top place-top cts-top route-top eco-top final-top images
@@ -147,17 +147,17 @@ $(LANE)/stamps/route.$(LANE_ROUTE_KEY): $(LANE)/stamps/cts.$(LANE_CTS_KEY)
 	$(LANE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 
-# Repair the routed block on its extracted wires, keeping the routed
-# database as it was for the record
+# Repair the routed block on its extracted wires
+# The repaired database (5_4_eco.odb) does not feed the final stage yet:
+# its reroute leaves thousands of violations where the route stage left few.
 $(LANE)/stamps/eco.$(LANE_ECO_KEY): $(LANE)/stamps/route.$(LANE_ROUTE_KEY)
 	@echo "eco-lane: timing repair on the routed lane"
 	@rm -f $(LANE)/stamps/eco.*
-	cp $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_3_route_before_eco.odb
+	$(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/pru_lane/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_route.odb
 	@touch $@
 
-$(LANE)/stamps/final.$(LANE_FINAL_KEY): $(LANE)/stamps/eco.$(LANE_ECO_KEY)
+$(LANE)/stamps/final.$(LANE_FINAL_KEY): $(LANE)/stamps/route.$(LANE_ROUTE_KEY)
 	@echo "final-lane: final report, netlist and GDS"
 	@rm -f $(LANE)/stamps/final.*
 	$(LANE_FLOW) do-finish
@@ -236,12 +236,11 @@ $(TOP)/stamps/route.$(TOP_ROUTE_KEY): $(TOP)/stamps/cts.$(TOP_CTS_KEY)
 $(TOP)/stamps/eco.$(TOP_ECO_KEY): $(TOP)/stamps/route.$(TOP_ROUTE_KEY)
 	@echo "eco-top: timing repair on the routed top"
 	@rm -f $(TOP)/stamps/eco.*
-	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_3_route_before_eco.odb
+	$(TOP_TREE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(TOP_TREE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/pru_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 	@touch $@
 
-$(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/eco.$(TOP_ECO_KEY) $(LANE)/stamps/abstract.$(LANE_ABSTRACT_KEY) $(LANE)/stamps/final.$(LANE_FINAL_KEY)
+$(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/route.$(TOP_ROUTE_KEY) $(LANE)/stamps/abstract.$(LANE_ABSTRACT_KEY) $(LANE)/stamps/final.$(LANE_FINAL_KEY)
 	@echo "final-top: final report, netlist and GDS with the lanes' GDS"
 	@rm -f $(TOP)/stamps/final.*
 	$(TOP_FLOW) do-finish
