@@ -736,6 +736,9 @@ module pru_tb;
     progress($sformatf("run %s, seed %0d, core period %0.3f ns", test, seed, core_period));
 
     // power-up reset, every pin low for longer than the minimum
+    // The lanes' own assertions read registers that hold random values
+    // until the reset has reached them, so they start after this reset.
+    $assertoff;
     #0.1;
     core_rst_n = 1'b0;
     bus_rst_n = 1'b0;
@@ -747,6 +750,7 @@ module pru_tb;
     #2.7;
     ring_rst_n = 1'b1;
     repeat (3) @(posedge ring_clk);
+    $asserton;
 
     case (test)
       "workload": test_workload();
