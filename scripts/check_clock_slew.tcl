@@ -14,40 +14,8 @@ if {[string match *.odb $::env(SLEW_LAYOUT)]} {
 }
 
 # Read the corner's parasitics
-# A flat layout's SPEF may name its divider '|', since '/' is then part of
-# the names, so the reader takes the divider that the file declares.
-if {$::env(SLEW_SPEF) eq "placement"} {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
-} else {
-  set stream [open $::env(SLEW_SPEF)]
-  set divider /
-  while {[gets $stream line] >= 0} {
-    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
-      break
-    }
-  }
-  close $stream
-
-  # Spell the tree builder's names as the SPEF does
-  # In a flat layout, names from synthesis keep '/' bare, but the tree
-  # builder escapes it in the clknet_ and clkbuf_ names it derives from
-  # them. A SPEF with another divider writes '/' bare in every name, so the
-  # escaped names are renamed in memory, or their nets stay unannotated.
-  if {$divider ne "/"} {
-    set block [ord::get_db_block]
-    foreach object [concat [$block getInsts] [$block getNets]] {
-      set name [$object getName]
-      if {[regsub -all {\\/} $name / bare] && ![$object rename $bare]} {
-        error "cannot rename $name to $bare, which is already taken"
-      }
-    }
-  }
-
-  sta::set_path_divider $divider
-  read_spef $::env(SLEW_SPEF)
-  sta::set_path_divider /
-}
+source [file join [file dirname [info script]] read_parasitics.tcl]
+read_layout_parasitics $::env(SLEW_SPEF)
 
 # Record the clock-path slew limits while the SDC sets them
 # A limit given without -clock_path or -data_path binds both paths.

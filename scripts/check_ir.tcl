@@ -5,22 +5,8 @@ foreach lib $::env(IR_LIBS) {
   read_liberty $lib
 }
 read_db $::env(IR_LAYOUT)
-if {$::env(IR_SPEF) eq "placement"} {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
-} else {
-  set stream [open $::env(IR_SPEF)]
-  set divider /
-  while {[gets $stream line] >= 0} {
-    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
-      break
-    }
-  }
-  close $stream
-  sta::set_path_divider $divider
-  read_spef $::env(IR_SPEF)
-  sta::set_path_divider /
-}
+source [file join [file dirname [info script]] read_parasitics.tcl]
+read_layout_parasitics $::env(IR_SPEF)
 
 # Read the functional constraints for the clocks and loads
 set ::clock_tree_built 1
