@@ -138,3 +138,33 @@ says otherwise; hold is at FF.
      - 670 after pass 3
      - 5,825 hold buffers
      - Global-route causes at both levels
+   * - Top to GDS, pin access on the lane as a block
+     - pru_top
+     - GDS, a whole sign-off run and flat timing
+     - -355.1 at sign-off; -537.0 flat
+     - -135,700 at sign-off (1,416 endpoints)
+     - -235.0 at sign-off; -252.1 flat
+     - 0
+     - 261 after pass 7, 4 shorts
+     - 49.8% of the free rows at placement
+     - The top to GDS, and the ECO on a routed database
+   * - Lane ECO on the routed database
+     - pru_lane
+     - repair and reroute, not used by the final stage
+     - -13.2 on estimates; -30.9 after the reroute
+     - -57.4 on estimates; -182.6 after the reroute
+     - +15.0 on estimates; -4.2 after the reroute
+     - n/a
+     - 3,088 after pass 5 (from 23)
+     - 23 buffers for slew, 504 for hold
+     - The top to GDS, and the ECO on a routed database
+   * - Lane, sink clusters within 25 um and repair after global route
+     - pru_lane
+     - detailed route, second build folder
+     - -33.1 on global-route wires
+     - -270.0 on global-route wires
+     - -11.2 on global-route wires
+     - 284
+     - 70 after pass 10
+     - 108 buffers for slew
+     - The top to GDS, and the ECO on a routed database

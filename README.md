@@ -9,43 +9,51 @@ through two register stages and is configured over a 34-bit register ring.
 It is built hierarchically on ASAP7 at 1.0 GHz: the lane (`pru_lane`, six
 SRAMs) is a hardened partition placed six times under the top (`pru_top`).
 
-![Placed top: the passing-bus stages fill the two channels between lane columns (runs/r06)](doc/images/pru_top_place.png)
+![Routed top: six lanes in two rows about the spine; the detailed router's markers lie along the north row's pin edge (runs/r08)](doc/images/pru_top_route.png)
 
-The design is **not signed off**. The lane has been routed to GDS and has
-had a whole `signoff run` in both modes, with its misses listed in
-`signoff/pending`. The top has its clock tree and a global route without
-overflow; its detailed route stopped before writing its database, so it has
-no GDS, no sign-off run and no flat timing yet. RTL freeze is declared below.
+The design is **not signed off**. Both levels have been routed to GDS and
+have had a whole `signoff run` in both modes, and the top has been timed
+flat with every lane's netlist and parasitics. Neither level has been
+repaired after routing, and every miss is listed in `signoff/pending`. RTL
+freeze is declared below.
 
 ## Targets and results
 
-Figures come from the runs of runs/r07, on the flow of commit 3a65323 (RTL
-of commit 2df38b8), unless a row says otherwise. Each names the run that
-made it; the records are in `runs/`.
+Figures come from the runs of runs/r08: the lane's route on the flow of
+commit f0bdcd6 (identical in result to runs/r07's), and the top's route and
+final steps on the flow of commit f0bdcd6 to c5defb9, all on the RTL of
+commit 2df38b8, unless a row says otherwise. Each names the run that made
+it; the records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | lane -16.8 ps (25 endpoints) on its final layout; top -230.4 ps on global-route wires | lane sign-off run, runs/r07 |
-| Passing bus, ring | 800 MHz, 100 MHz | timed with the top on global-route wires only | runs/r07 |
-| Hold at FF | 10 ps uncertainty | lane -35.8 ps (33 endpoints) on its final layout; top -235.1 ps on global-route wires | lane sign-off run, runs/r07 |
-| Port budgets | AXI 400 ps, point 550 ps, passing bus 550 ps, ring 4 ns | in the SDC; the lane's sign-off run passes the sdc, constrained and exceptions checks | lane sign-off run |
-| SLVT share | at most 35% at each level | lane 17.34% of 36,810 logic cells on its final layout (`make check-slvt-lane`); top not measured on a final layout | runs/r07 |
-| Starting utilization | 54% lane, 52% top free area | lane 52.2% at placement (62.7% on the final layout, with the tree and 3,337 hold buffers); top 49.4% at placement | runs/r06, runs/r07 |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | lane -16.8 ps (25 endpoints); top -355.1 ps (1,416 endpoints); flat -537.0 ps | sign-off runs, `make flat-timing`, runs/r08 |
+| Passing bus, ring | 800 MHz, 100 MHz | the top's worst setup and hold paths are core_clk's; bus_clk's port registers are skewed by 102.6 ps at SS | top sign-off run |
+| Hold at FF | 10 ps uncertainty | lane -35.8 ps (33 endpoints); top -235.0 ps (3,746 endpoints); flat -252.1 ps | sign-off runs, `make flat-timing`, runs/r08 |
+| Port budgets | AXI 400 ps, point 550 ps, passing bus 550 ps, ring 4 ns | in the SDC; both sign-off runs pass the sdc, constrained and exceptions checks | sign-off runs |
+| SLVT share | at most 35% at each level | lane 17.34% of 36,810 logic cells, top 0.00% of 46,174, on the final layouts (`make check-slvt-lane check-slvt-top`) | runs/r08 |
+| Starting utilization | 54% lane, 52% top free area | lane 52.2%, top 49.8%, judged on the placed databases by the final-layout floorplan check, which passes at both levels | runs/r08 |
 | Channels between lanes | at most 12 um | 5.73 um, holding the passing-bus stages | runs/r06 |
-| Static IR drop | 3% (1% lane, 2% top) | the lane's sign-off run passes its ir check with ideal supplies at its M5 pins; the project's check on the bump plan has not run, since it reads the top's final database | |
+| Static IR drop | 3% (1% lane, 2% top) | sign-off's ir check: the lane passes with ideal supplies at its M5 pins; the top reads 3.81% (VDD) and 4.21% (VSS) at lane 5 with ideal supplies at its M9 pins. The project's check on the bump plan: see Status | sign-off runs, runs/r08 |
 | Latency | a near point at the port within 10 core cycles of its line-buffer read | 9 cycles over 16,384 near points (`make check-latency`), also checked by RTL assertions | bench run `workload` |
 | Patch read with bank select | one cycle | one cycle (pipeline cycle 2) | RTL |
 | Throughput | 0.95 points per lane per cycle | 5.953 points per cycle at 6 lanes (0.992 per lane), also under address-channel gaps; the workload run fails below the bound | bench runs `workload`, `gaps` |
 | Size | about 192,000 cells | synthesis: lane 26,894, top 34,112, six lanes: 195,476 | synthesis counts |
-| Scan | full scan, chains within a domain | lane 4 chains of 1,559 to 1,560, all 4 shift on the final netlist (`make check-scan-lane`); top 4 core of 1,770 to 1,771, 2 bus of 600, 1 ring of 415, not yet shifted on a final netlist | runs/r06, runs/r07 |
+| Scan | full scan, chains within a domain | lane 4 chains of 1,559 to 1,560; top 4 core of 1,770 to 1,771, 2 bus of 600, 1 ring of 415; all 31 chains of the top with its lanes shift on the final netlists (`make check-scan-lane check-scan-top`) | runs/r08 |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels; mutants 29 of 30 with 18 of 20 control (lane) and 29 of 30 with 20 of 20 control (top) | lane sign-off run, mutants runs |
-| Power | the workload's activity on the final netlist | lane 45.98 mW at SS (SRAM power from their views only, an estimate) | lane sign-off run |
+| Power | the workload's activity on the final netlist | lane 45.98 mW, top 290.53 mW with each lane at its own 45.98 mW, at SS (SRAM power from their views only, an estimate) | sign-off runs |
 | Kit update ECO | no banned cells, under 3% changed | not started | |
 
-The lane's sign-off run (`signoff run signoff/pru_lane.toml`, on the routed
-lane of runs/r07) ends with:
+The whole sign-off runs (`make signoff-lane signoff-top`, on the final
+layouts of runs/r08) end with:
 
-    SIGNOFF FAIL pru_lane (not signed off): 21 passed; failed: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF OPEN pru_lane (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF FAIL pru_top (not signed off): 17 passed; failed: gatesim, rtl, structure, macros, ir, drc, lvs, clocks, electrical, record; open: routing, slack, levels; not applicable: frozen, antenna, rebuilt, faults
+
+The top's run was made before the bench's assertion fix and the point slots'
+listing: `signoff run --only gatesim` and `--only structure` on the same
+layout pass since. Its other misses now stand in `signoff/pending`, so
+that a new run reads them as open.
 
 ## Status
 
@@ -64,8 +72,14 @@ Closed:
 * Clock trees at both levels, with the SRAMs and lanes hung on the register
   tree by clock buffers of their own, and a hold pass on the top's shift
   paths.
-* The lane from synthesis to GDS, its hand-off views (`make views-lane`)
-  and its first whole sign-off run, recorded in `runs/signoff.csv`.
+* Both levels from synthesis to GDS, their hand-off views (`make views`)
+  and a whole sign-off run at each, the lane's recorded in
+  `runs/signoff.csv`. The top's detailed route now ends: the access points
+  of its global route were computed on the lane as a plain cell, and the
+  detailed router could not write them back (DRT-0300, runs/r08).
+* Flat timing of the top with every lane's final netlist and parasitics
+  (`make flat-timing`), and the top's shift simulation through all 31
+  chains.
 * The project's own checks in `make signoff`, each seen to fail on its bad
   case (`make own-checks-fails`, `check-scan-fails`, `check-floorplan-fails`,
   `flat-timing-fails`).
@@ -82,44 +96,50 @@ Known candidates are listed below.
 
 Open (each miss is listed in `signoff/pending`):
 
-* The top's detailed route reached 670 violations after passes 0 to 3 and
-  then stopped with DRT-0300 (preferred access point not found) before it
-  wrote its database. The top's GDS, sign-off run, flat timing, views and
-  IR check wait on it (runs/r07).
+* Timing at both levels is unrepaired after routing. The ECO stage now
+  repairs a routed database (on the lane, hold from -36.1 to +15.0 ps on its
+  estimates), but its reroute leaves about 3,100 violations where the route
+  stage left 23, so the final stage does not use it yet (runs/r08). The
+  top reads setup -355.1 ps and hold -235.0 ps, and flat timing -537.0 ps
+  (config registers into the lanes' coefficient registers) and -252.1 ps.
+  The lanes hang 50 to 105 ps later than their tree targets.
+* The top's 261 routing violations lie along the north lane row's pin
+  edge, on M4 and M5, most of them against the spine's VSS straps, and the
+  top's LVS finds 4 shorts (runs/r08).
 * The lane's 23 routing violations lie over the west geometry SRAM. The
   logic in the pocket between that SRAM and the core's edge is open only to
   the south and is routed across the SRAM to its pins. Giving the pocket's
   width to the pin channels removed it but made the global route worse
   (runs/r07).
-* The ECO stage stops with RSZ-0074 (no tree from global routes) when its
-  repair starts from a routed database in a new session, and crashes in
-  the global router without the incremental route, so neither level has
-  been repaired after routing. The repair has to move into the route
-  step's session, after the global route. The lane's final layout comes
-  from its routed database (runs/r07).
-* The top's tree: the lanes hang 50 to 105 ps later than their targets,
-  and on global-route wires the top reads hold -235.1 ps at scan and lane
-  inputs (runs/r07).
-* The lane's clock slew reaches 222.4 ps at 20 register clock pins, and 170
-  data pins exceed the 320 ps slew limit, the worst at the attribute SRAM's
-  address registers.
-* The clock-slew check fails: the SDCs set no clock-path slew limit, and
-  the check stops at a net name of sign-off's SPEF.
-* The final-layout floorplan check judges the starting utilization on the
-  final cells.
+* Slew on routed wires: 170 lane pins and 3,024 top pins exceed 320 ps at
+  SS. No repair has run on routed wires (runs/r08). Clock slew reaches 222.4
+  ps in the lane (u_access) and 289.7 ps at the top (u_merger) against
+  sign-off's 60 ps, and the top's port registers are skewed by 174.3 ps
+  (core_clk).
+* The top's static drop is 3.81% (VDD) and 4.21% (VSS) at lane 5 in
+  sign-off's ir check, against its 2% share.
+* The project's IR check on the bump plan passes the lane (0.58% of its
+  1% share) and fails the top (2.58% against 2%, at the lanes' via stacks
+  by the die's corners).
+* The clock-slew check fails because the SDCs set no clock-path slew limit.
+  It now reads sign-off's SPEF (runs/r08).
+* Sign-off's rtl check cannot pair the top's attribute credit registers:
+  the netlist holds them as `attribute_credit_q[0..2][0..7]`, where the RTL
+  has six 4-bit counters. The equiv check and every gate-level run pass on
+  that netlist.
 * The kit-update ECO.
 * The lane's own RTL assertions fire when a simulation starts from a random
-  state before reset; the top's are guarded by a flag that reset sets. The
-  lane needs the same guard in five files, an RTL change after freeze.
+  state before reset. The bench now turns assertions on after the power-up
+  reset; the RTL guard that the top's assertions have is still missing in
+  the lane.
 * The lane's fill inputs (`fill_valid`, `fill_kind`) pass through up to five
   gates before their first register, where the plan asks for every lane
   port to be registered; the lane's worst setup path starts there.
 * The top's own logic is about 34,100 cells, not the planned 16,000; it is
   within the sign-off size bar (1.5 times 32,000).
-* Repeated code to fold together: the library and design loading of the
-  clock-slew and IR checks, the SDC copy without `set_driving_cell` in the
-  abstract and view scripts, and the database loading of the SLVT and
-  floorplan checks.
+* Repeated code to fold together: the SDC copy without `set_driving_cell`
+  in the abstract and view scripts, and the database loading of the SLVT
+  and floorplan checks.
 
 ## Building and testing
 
@@ -141,7 +161,9 @@ near-point latency, the static IR drop of each level against its share,
 the clock-tree slew, flat timing of the top with every lane's netlist and
 parasitics, and the hand-off views. It takes hours and runs outside CI.
 `NUM_CORES=8` on the command line gives the flow eight threads; the runs
-of runs/r07 used eight for the lane and seven for the top.
+of runs/r08 used seven at both levels. The ECO stage (`make eco-lane`,
+`make eco-top`) writes its repaired database beside the routed one, and the
+final stage does not read it yet.
 
 Other targets: `make bench` (every bench run in Verilator), `make cases`
 (regenerates tests/cases from the reference model), the flow stages
