@@ -156,19 +156,25 @@ foreach net [$block getNets] {
 # A full global route skips the nets that keep their wires. The named
 # blocks count as plain cells while it works, as in the global route stage,
 # after the pin access has run on them as blocks.
-set plain_masters {}
-if {[info exists ::env(GRT_PLAIN_MASTERS)]} {
-  pin_access
-  foreach name $::env(GRT_PLAIN_MASTERS) {
-    set master [[ord::get_db] findMaster $name]
+proc route_unrouted_nets {} {
+  set masters {}
+  if {[info exists ::env(GRT_PLAIN_MASTERS)]} {
+    foreach name $::env(GRT_PLAIN_MASTERS) {
+      lappend masters [[ord::get_db] findMaster $name]
+    }
+  }
+  foreach master $masters {
     $master setType CORE
-    lappend plain_masters $master
+  }
+  global_route -allow_congestion -verbose
+  foreach master $masters {
+    $master setType BLOCK
   }
 }
-global_route -allow_congestion -verbose
-foreach master $plain_masters {
-  $master setType BLOCK
+if {[info exists ::env(GRT_PLAIN_MASTERS)]} {
+  pin_access
 }
+route_unrouted_nets
 # Bound the router's passes, since violations that the route stage left
 # would otherwise hold it for all 64
 # A pin can still lose the access point that its old wire ends on, and the
@@ -199,13 +205,7 @@ while 1 {
   set net [$iterm getNet]
   utl::report "Pin $pin_name lost its access point; rerouting net [$net getName] as well"
   destroy_wires $block [list [$net getName]]
-  foreach master $plain_masters {
-    $master setType CORE
-  }
-  global_route -allow_congestion -verbose
-  foreach master $plain_masters {
-    $master setType BLOCK
-  }
+  route_unrouted_nets
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
