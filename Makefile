@@ -59,7 +59,7 @@ LANE_SYNTH_KEY := $(call key,$(LANE_RTL) $(LANE_SDC) flow/lib/count_cells.tcl,$(
 LANE_FLOORPLAN_KEY := $(call key,$(addprefix flow/pru_lane/,setup.tcl outline.tcl floorplan.tcl pdn.tcl) flow/lib/scan_swap.tcl flow/lib/cell_area.tcl,$(LANE_SYNTH_KEY) $(LANE_COLUMNS) $(call place_settings,flow/pru_lane/config.mk))
 LANE_PLACE_KEY := $(call key,flow/lib/scan_stitch.tcl flow/lib/connect_supplies.tcl flow/lib/judge_place.tcl,$(LANE_FLOORPLAN_KEY))
 LANE_CTS_KEY := $(call key,flow/pru_lane/clock.tcl flow/lib/after_tree.tcl,$(LANE_PLACE_KEY) $(call cts_settings,flow/pru_lane/config.mk))
-LANE_ROUTE_KEY := $(call key,flow/pru_lane/config.mk flow/lib/global_route.tcl,$(LANE_CTS_KEY))
+LANE_ROUTE_KEY := $(call key,flow/pru_lane/config.mk flow/pru_lane/route_repair.tcl flow/lib/global_route.tcl,$(LANE_CTS_KEY))
 LANE_ECO_KEY := $(call key,flow/pru_lane/eco.tcl flow/lib/extract.tcl flow/lib/eco_repair.tcl,$(LANE_ROUTE_KEY))
 LANE_FINAL_KEY := $(call key,,$(LANE_ROUTE_KEY))
 LANE_EARLY_ABSTRACT_KEY := $(call key,flow/lib/abstract.tcl,$(LANE_PLACE_KEY))
@@ -94,7 +94,7 @@ TOP_SYNTH_KEY := $(call key,$(TOP_RTL) $(TOP_SDC) flow/lib/count_cells.tcl,$(DON
 TOP_FLOORPLAN_KEY := $(call key,$(addprefix flow/pru_top/,setup.tcl outline.tcl floorplan.tcl pdn.tcl) flow/lib/scan_swap.tcl flow/lib/cell_area.tcl,$(TOP_SYNTH_KEY) $(LANE_EARLY_ABSTRACT_KEY) $(call place_settings,flow/pru_top/config.mk))
 TOP_PLACE_KEY := $(call key,flow/pru_top/place.tcl flow/lib/scan_stitch.tcl flow/lib/connect_supplies.tcl flow/lib/judge_place.tcl,$(TOP_FLOORPLAN_KEY))
 TOP_CTS_KEY := $(call key,flow/pru_top/clock.tcl flow/pru_top/setup_tree.tcl flow/pru_top/after_tree.tcl flow/lib/after_tree.tcl,$(TOP_PLACE_KEY) $(LANE_TREE_ABSTRACT_KEY) $(call cts_settings,flow/pru_top/config.mk))
-TOP_ROUTE_KEY := $(call key,flow/pru_top/config.mk flow/pru_top/fastroute.tcl flow/lib/global_route.tcl,$(TOP_CTS_KEY))
+TOP_ROUTE_KEY := $(call key,flow/pru_top/config.mk flow/pru_top/fastroute.tcl flow/pru_top/route_repair.tcl flow/lib/global_route.tcl,$(TOP_CTS_KEY))
 TOP_ECO_KEY := $(call key,flow/pru_top/eco.tcl flow/pru_top/setup_eco.tcl flow/lib/extract.tcl flow/lib/eco_repair.tcl,$(TOP_ROUTE_KEY))
 TOP_FINAL_KEY := $(call key,,$(TOP_ROUTE_KEY) $(LANE_ABSTRACT_KEY))
 

@@ -2,6 +2,16 @@
 
 set block [ord::get_db_block]
 
+# Buffer every clock wire longer than CTS_MAX_WIRE_LENGTH
+# The tree builder leaves the wire from the clock port to its root, and from
+# each branch to its leaf buffers, unbuffered. On the routed top such wires
+# ran to 229 um: the port wire took 156 ps more at the fast corner than the
+# lanes' taps beside the port, and the merger's branch 266 ps. A buffered
+# tree is ruled by cell delays, which scale alike at every corner.
+if {[info exists ::env(CTS_MAX_WIRE_LENGTH)]} {
+  repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
+}
+
 # Time the built tree with the block's own constraints
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)

@@ -31,25 +31,48 @@ pin_access
 # M1 to M5. The pin access above runs on the block as it is, since access
 # points computed on the plain cell stop the detailed router from writing
 # its database (DRT-0300, preferred access point not found).
-set plain_masters {}
-if {[info exists ::env(GRT_PLAIN_MASTERS)]} {
-  foreach name $::env(GRT_PLAIN_MASTERS) {
-    set master [[ord::get_db] findMaster $name]
-    $master setType CORE
-    lappend plain_masters $master
+proc route_globally {} {
+  set plain_masters {}
+  if {[info exists ::env(GRT_PLAIN_MASTERS)]} {
+    foreach name $::env(GRT_PLAIN_MASTERS) {
+      set master [[ord::get_db] findMaster $name]
+      $master setType CORE
+      lappend plain_masters $master
+    }
+  }
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  foreach master $plain_masters {
+    $master setType BLOCK
   }
 }
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-foreach master $plain_masters {
-  $master setType BLOCK
-}
+route_globally
 
 # Time the routed guides
+proc report_guides_timing {label} {
+  utl::report $label
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+report_guides_timing "Timing on the global route"
+
+# Repair on the global route's wires, then route again
+# The placement estimates missed what routing gives the long nets: on the
+# routed top, 3,024 pins broke the slew limit (the scan enable's buffers
+# drove up to 262 um) and hold moved by up to 235 ps. The level's script
+# repairs on the guides' parasitics, the cells are legalized, and the
+# global route runs again in full, since an incremental route stops on any
+# overflow (GRT-0116). New cells get their access points first.
+if {[info exists ::env(ROUTE_REPAIR_TCL)]} {
+  source $::env(ROUTE_REPAIR_TCL)
+  detailed_placement
+  check_placement -verbose
+  pin_access
+  route_globally
+  report_guides_timing "Timing on the global route after the repair"
+}
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

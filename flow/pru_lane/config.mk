@@ -86,6 +86,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_R
 export MACRO_CLOCK_BUFFER_DELAY = 20
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+# The step after the tree buffers every clock wire over 50 um (see the
+# shared script). A probe on the placed lane left one clock net over 50 um,
+# against nine, with the register arrivals at 365 to 455 ps against 377 to
+# 468 ps. Dropping the balancing on the clock gates' insertion delay, as the
+# top does, spread them from 263 to 465 ps here, so the lane keeps it
+# (runs/r09).
+export CTS_MAX_WIRE_LENGTH = 50
 
 # Routing
 # Global routing goes on with the overflows left beside the west geometry
@@ -95,8 +102,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # geometry SRAM fell to 23 by pass 9 and no lower through pass 55, which
 # took over two hours.
 export DETAILED_ROUTE_END_ITERATION = 10
-# Repair after the clock tree leaves setup and hold met on estimated wires.
 # The flow's repair after global routing reroutes incrementally, which does
-# not allow the overflows and stopped with GRT-0232 after 31 minutes, so the
-# routed lane is repaired by the ECO stage instead.
+# not allow the overflows and stopped with GRT-0232 after 31 minutes. The
+# route step repairs once on the guides instead and then routes again in
+# full (see the shared global route script).
 export SKIP_INCREMENTAL_REPAIR = 1
+export ROUTE_REPAIR_TCL = $(BLOCK_FLOW)/route_repair.tcl

@@ -100,8 +100,15 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
 # them in fours up to 276 um across. Such a leaf net read 229 ps on the
 # placement estimate and 33 ps on global-route wires, and the register
 # tree, delayed to match the estimate, then ran 283 ps late.
+# The builder's balancing on the clock gates' insertion delay put the
+# register tree 290 ps behind the gates' clock pins and the worst setup path
+# on a gate's enable: without it (-no_insertion_delay) a probe on the placed
+# top read -150.7 ps of setup before repair, against -328.6 ps (runs/r09).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
-  -macro_clustering_size 8 -macro_clustering_max_diameter 20
+  -macro_clustering_size 8 -macro_clustering_max_diameter 20 -no_insertion_delay
+# The step after the tree buffers every clock wire over 50 um (see the
+# shared script); the probe's longest clock net fell from 229 to 84 um.
+export CTS_MAX_WIRE_LENGTH = 50
 
 # Routing
 # Global routing goes on with a few overflows, for the detailed router to
@@ -116,11 +123,12 @@ export GRT_PLAIN_MASTERS = pru_lane
 # passes took 28, 29, 15 and 8 minutes on 7 threads, from 26,568 violations
 # to 670; the later passes work on what is left. Those left are misses.
 export DETAILED_ROUTE_END_ITERATION = 7
-# Repair after the clock tree leaves setup and hold met on estimated wires.
 # The flow's repair after global routing reroutes incrementally with the full
 # overflow iterations after each pass, which took over ten minutes a pass on
-# the lane, so the routed design is repaired by the ECO stage instead.
+# the lane. The route step repairs once on the guides instead and then routes
+# again in full (see the shared global route script).
 export SKIP_INCREMENTAL_REPAIR = 1
+export ROUTE_REPAIR_TCL = $(BLOCK_FLOW)/route_repair.tcl
 
 # GDS
 # The lane's own GDS goes into the top's. The SRAM views have no layout.

@@ -21,10 +21,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Build the spine rails and straps and the M8 and M9 mesh
-# The M8 straps are spaced from the spine so that one pair runs over it and
-# takes the spine's M5 straps. The supply pins are the M9 straps.
+# The M8 straps come in pairs, VSS then VDD, 1 um wide and 1 um apart, each
+# pair 3 um tall. Two pairs run over the spine, centred in it, and take the
+# spine's M5 straps; the supply pins are the M9 straps. Placed from the
+# spine's lower edge, a VSS strap ended 0.13 um below the north lane row,
+# the spine's M5 VSS straps ran up to it, and the detailed router left 261
+# violations against them at the north row's pins (runs/r08).
 set m8_pitch $::env(TOP_M8_PITCH)
-set m8_offset [expr {fmod($spine_ly + 2.0, $m8_pitch)}]
+set core_ly [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMin]]
+set spine_mid [expr {($spine_ly + $spine_uy) / 2.0}]
+set m8_first [expr {$spine_mid - $m8_pitch / 2.0 - 1.0}]
+set m8_offset [expr {fmod($m8_first - $core_ly, $m8_pitch)}]
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
