@@ -53,7 +53,10 @@ module pru_read_tracker
   logic [LANES-1:0]             geometry_return_q;
   logic [LANES-1:0]             attribute_return_q;
   logic [GEOMETRY_BUFFERS-1:0]  geometry_credit_q [LANES];
-  logic [ATTRIBUTE_BUFFERS-1:0] attribute_credit_q [LANES];
+  // Packed, so that synthesis keeps one register per lane and credit under
+  // the RTL's name: as an unpacked array it was merged into three 8-bit
+  // words, and the sign-off rtl check could not pair the registers.
+  logic [LANES-1:0][ATTRIBUTE_BUFFERS-1:0] attribute_credit_q;
   logic [AHEAD-1:0]             tag_ready;
   logic                         ready_if_taken;
   logic                         ready_if_kept;
