@@ -1,0 +1,15 @@
+# Clock-tree probes on the placed databases
+# The tree builder's arguments go in PROBE_CTS_ARGS and the longest clock
+# wire left unbuffered in PROBE_MAX_WIRE_LENGTH (um, optional), e.g.
+#   make probe-tree-top PROBE_CTS_ARGS='-sink_clustering_enable -no_insertion_delay' PROBE_MAX_WIRE_LENGTH=50
+# Each writes only its log, under the level's logs as probe_tree.
+
+.PHONY: probe-tree-lane probe-tree-top
+
+probe-tree-lane: place-lane
+	PROBE_CTS_ARGS='$(PROBE_CTS_ARGS)' PROBE_MAX_WIRE_LENGTH='$(PROBE_MAX_WIRE_LENGTH)' \
+	  $(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/probe_tree.tcl RUN_LOG_NAME_STEM=probe_tree
+
+probe-tree-top: place-top
+	PROBE_CTS_ARGS='$(PROBE_CTS_ARGS)' PROBE_MAX_WIRE_LENGTH='$(PROBE_MAX_WIRE_LENGTH)' \
+	  $(TOP_TREE_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/probe_tree.tcl RUN_LOG_NAME_STEM=probe_tree
