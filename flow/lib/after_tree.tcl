@@ -35,9 +35,9 @@ proc mean_arrival {clock} {
   return [expr {$total / $count}]
 }
 
-# Tell whether a clock net comes from a port through buffers only, never
-# through a clock gate
-proc ungated {net} {
+# Name the clock port that a net comes from through buffers only, or give
+# "" for a net behind a clock gate or any other cell
+proc source_port {net} {
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -45,25 +45,28 @@ proc ungated {net} {
     }
   }
   if {$driver eq ""} {
-    return [expr {[llength [$net getBTerms]] > 0}]
+    set bterms [$net getBTerms]
+    return [expr {[llength $bterms] > 0 ? [[lindex $bterms 0] getName] : ""}]
   }
-  set master [$driver getMaster]
-  if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
-    return 0
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    return ""
   }
   foreach iterm [$driver getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      return [ungated [$iterm getNet]]
+      return [source_port [$iterm getNet]]
     }
   }
-  return 0
+  return ""
 }
 
 # Collect the clock's ungated buffered nets with their drivers' arrivals
+# Every buffer between the clock's port and its gates counts, those that
+# the long-wire repair put on the port's wire too, whatever their names.
 proc tree_nets {block clock} {
+  set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
   set found {}
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || ![string match *${clock}* [$net getName]] || ![ungated $net]} {
+    if {[$net getSigType] ne "CLOCK" || [source_port $net] ne $port} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -143,6 +146,10 @@ foreach inst [$block getInsts] {
     utl::report [format "Hung %s/%s through %s on %s: %.1f ps wanted at the buffer input, driver at %.1f ps and %.1f um away" \
       [$inst getName] [$mterm getName] $name [$net getName] $target $arrival $distance]
   }
+}
+# Buffer the hung pins' wires where they are long, as the tree's own
+if {[info exists ::env(CTS_MAX_WIRE_LENGTH)]} {
+  repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
 }
 global_connect
 detailed_placement
