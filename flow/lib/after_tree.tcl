@@ -147,9 +147,15 @@ foreach inst [$block getInsts] {
       [$inst getName] [$mterm getName] $name [$net getName] $target $arrival $distance]
   }
 }
-# Buffer the hung pins' wires where they are long, as the tree's own
+# Buffer the hung pins' wires where they are over twice the tree's limit
+# The choice above reckons an unbuffered wire. Buffered at the tree's own
+# limit, the lane's SRAM wires of 54 to 73 um came 56 to 76 ps later than
+# wanted, and hold repair took 3,552 buffers against 1,284. The buffers
+# above were made in the database, so the estimate is renewed first
+# (EST-0104 without it).
 if {[info exists ::env(CTS_MAX_WIRE_LENGTH)]} {
-  repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length [expr {2 * $::env(CTS_MAX_WIRE_LENGTH)}]
 }
 global_connect
 detailed_placement
