@@ -87,12 +87,16 @@ proc tree_nets {block clock} {
 # Each pin gets a clock buffer of its own beside it, fed from the tree net
 # that arrives closest to the mean register arrival less the macro's lead,
 # which clock.tcl gives: an SRAM leads so that its inputs meet hold without
-# buffers, a hardened block by its own tree's latency. A net is scored by its
-# arrival's distance from that target plus 0.2 ps for each micron from its
-# driver to the pin. Without the buffer, a stub of 50 um to an SRAM's clock
-# pin clocked it up to 170 ps late.
+# buffers, a hardened block by its own tree's latency. A net is scored by
+# how far its arrival plus the wire's delay to the pin, at
+# MACRO_CLOCK_WIRE_DELAY ps a micron, misses that target, plus
+# MACRO_CLOCK_DISTANCE_COST ps a micron. The level's configuration says why
+# it sets each. Without the buffer, a stub of 50 um to an SRAM's clock pin
+# clocked it up to 170 ps late.
 set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 set buffer_delay $::env(MACRO_CLOCK_BUFFER_DELAY)
+set wire_delay $::env(MACRO_CLOCK_WIRE_DELAY)
+set distance_cost $::env(MACRO_CLOCK_DISTANCE_COST)
 set candidates [dict create]
 set hung {}
 foreach inst [$block getInsts] {
@@ -116,7 +120,7 @@ foreach inst [$block getInsts] {
     foreach candidate [dict get $candidates $clock] {
       lassign $candidate net arrival driver_found driver_x driver_y
       set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
-      set cost [expr {abs($arrival - $target) + 0.2 * $distance}]
+      set cost [expr {abs($arrival + $wire_delay * $distance - $target) + $distance_cost * $distance}]
       if {$cost < $best_cost} {
         set best_cost $cost
         set best [list $net $arrival $distance]

@@ -85,6 +85,13 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/lib/after_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_R
 export MACRO_CLOCK_BUFFER_DELAY = 20
+# Each SRAM is hung on the tree net whose arrival is nearest its target,
+# with 0.2 ps a micron of distance as a penalty. With the wire's delay
+# counted (1 ps a micron), the SRAMs met their target but hung on leaf nets
+# whose registers then moved, and hold repair stopped at 6,172 buffers with
+# -31.3 ps (RSZ-0060, runs/r09).
+export MACRO_CLOCK_WIRE_DELAY = 0
+export MACRO_CLOCK_DISTANCE_COST = 0.2
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
 # The step after the tree buffers every clock wire over 50 um (see the
 # shared script). A probe on the placed lane left one clock net over 50 um,

@@ -95,6 +95,13 @@ export POST_CTS_TCL = $(BLOCK_FLOW)/after_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_R
 export MACRO_CLOCK_BUFFER_DELAY = 20
+# Each lane is hung on the buffered net whose arrival plus its wire's delay,
+# about 1 ps a micron, is nearest its target, with 0.05 ps a micron to
+# prefer the nearer of two. With 0.2 ps a micron counted as a penalty only,
+# every lane hung on the root's net through 81 to 225 um and came 52 to 153
+# ps late (runs/r09).
+export MACRO_CLOCK_WIRE_DELAY = 1.0
+export MACRO_CLOCK_DISTANCE_COST = 0.05
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
 # The tree builder gives the clock gates a tree of their own and clusters
 # them in fours up to 276 um across. Such a leaf net read 229 ps on the
