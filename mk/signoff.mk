@@ -13,13 +13,16 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
+SIGNOFF_FLAGS ?=
+
 signoff-lane: final-lane
 	@echo "signoff-lane: signoff run on pru_lane"
-	$(SIGNOFF_RUN) signoff/pru_lane.toml --out build/signoff/pru_lane
+	$(SIGNOFF_RUN) signoff/pru_lane.toml $(SIGNOFF_FLAGS) --out build/signoff/pru_lane
 
 signoff-top: final-top
 	@echo "signoff-top: signoff run on pru_top"
-	$(SIGNOFF_RUN) signoff/pru_top.toml --out build/signoff/pru_top
+	$(SIGNOFF_RUN) signoff/pru_top.toml $(SIGNOFF_FLAGS) --out build/signoff/pru_top
 
 # The project's own checks on the final layouts, after the sign-off runs
 # that extract the parasitics they read
