@@ -136,6 +136,9 @@ export DETAILED_ROUTE_END_ITERATION = 7
 # again in full (see the shared global route script).
 export SKIP_INCREMENTAL_REPAIR = 1
 export ROUTE_REPAIR_TCL = $(BLOCK_FLOW)/route_repair.tcl
+# The repair on the guides took 73 minutes, nearly all of it on 2,739 hold
+# endpoints in 2,790 iterations (runs/r09); each repair stops at 3,000.
+export ROUTE_REPAIR_MAX_ITERATIONS = 3000
 
 # GDS
 # The lane's own GDS goes into the top's. The SRAM views have no layout.
