@@ -55,7 +55,9 @@ module pru_read_tracker
   logic [GEOMETRY_BUFFERS-1:0]  geometry_credit_q [LANES];
   // Packed, so that synthesis keeps one register per lane and credit under
   // the RTL's name: as an unpacked array it was merged into three 8-bit
-  // words, and the sign-off rtl check could not pair the registers.
+  // words, and the sign-off rtl check could not pair the registers. A lane's
+  // count is copied whole before its bits are read, since Icarus cannot
+  // select within a packed row picked by a variable.
   logic [LANES-1:0][ATTRIBUTE_BUFFERS-1:0] attribute_credit_q;
   logic [AHEAD-1:0]             tag_ready;
   logic                         ready_if_taken;
@@ -166,7 +168,7 @@ module pru_read_tracker
         endcase
         case ({beat && tag_attribute[0][lane], attribute_return_q[lane]})
           2'b10: attribute_credit_q[lane] <= attribute_credit_q[lane] >> 1;
-          2'b01: attribute_credit_q[lane] <= {attribute_credit_q[lane][ATTRIBUTE_BUFFERS-2:0], 1'b1};
+          2'b01: attribute_credit_q[lane] <= (attribute_credit_q[lane] << 1) | ATTRIBUTE_BUFFERS'(1);
           default: ;
         endcase
       end
@@ -178,11 +180,13 @@ module pru_read_tracker
   always_comb begin
     int geometry_spent;
     int attribute_spent;
+    logic [ATTRIBUTE_BUFFERS-1:0] attribute_credit;
     for (int position = 0; position < AHEAD; position++) begin
       tag_ready[position] = tag_valid[position];
       for (int lane = 0; lane < LANES; lane++) begin
         geometry_spent = 0;
         attribute_spent = 0;
+        attribute_credit = attribute_credit_q[lane];
         for (int ahead = 0; ahead < position; ahead++) begin
           geometry_spent += int'(tag_geometry[ahead][lane]);
           attribute_spent += int'(tag_attribute[ahead][lane]);
@@ -192,7 +196,7 @@ module pru_read_tracker
           tag_ready[position] = 1'b0;
         end
         if (tag_attribute[position][lane]
-            && (attribute_spent >= ATTRIBUTE_BUFFERS || !attribute_credit_q[lane][attribute_spent])) begin
+            && (attribute_spent >= ATTRIBUTE_BUFFERS || !attribute_credit[attribute_spent])) begin
           tag_ready[position] = 1'b0;
         end
       end
@@ -267,20 +271,22 @@ module pru_read_tracker
   // its credit as it leaves for the distributor, so the count must not be
   // empty then. A credit never returns to a full count.
   always_ff @(posedge clk) begin
+    logic [ATTRIBUTE_BUFFERS-1:0] attribute_credit;
     if (checking_q && reset_n) begin
       assert (!(accept && !(beat ? tag_valid[1] : tag_valid[0])))
         else $error("read data accepted without a tag");
       assert (!(beat && head_kind == KIND_INDEX && !index_valid))
         else $error("index beat without its stripe and row");
       for (int lane = 0; lane < LANES; lane++) begin
+        attribute_credit = attribute_credit_q[lane];
         assert (!(beat && tag_geometry[0][lane] && !geometry_credit_q[lane][0]))
           else $error("geometry beat of lane %0d accepted without a buffer credit", lane);
-        assert (!(beat && tag_attribute[0][lane] && !attribute_credit_q[lane][0]))
+        assert (!(beat && tag_attribute[0][lane] && !attribute_credit[0]))
           else $error("attribute beat of lane %0d accepted without a buffer credit", lane);
         assert (!(geometry_return_q[lane] && geometry_credit_q[lane][GEOMETRY_BUFFERS-1]
                   && !(beat && tag_geometry[0][lane])))
           else $error("geometry credit of lane %0d returned to a full count", lane);
-        assert (!(attribute_return_q[lane] && attribute_credit_q[lane][ATTRIBUTE_BUFFERS-1]
+        assert (!(attribute_return_q[lane] && attribute_credit[ATTRIBUTE_BUFFERS-1]
                   && !(beat && tag_attribute[0][lane])))
           else $error("attribute credit of lane %0d returned to a full count", lane);
       end
