@@ -98,7 +98,7 @@ TOP_ROUTE_KEY := $(call key,flow/pru_top/config.mk flow/pru_top/fastroute.tcl fl
 TOP_ECO_KEY := $(call key,flow/pru_top/eco.tcl flow/pru_top/setup_eco.tcl flow/lib/extract.tcl flow/lib/eco_repair.tcl,$(TOP_ROUTE_KEY))
 TOP_FINAL_KEY := $(call key,,$(TOP_ROUTE_KEY) $(LANE_ABSTRACT_KEY))
 
-.PHONY: images-final help synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane final-lane abstract-lane \
+.PHONY: images-final images-final-lane help synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane final-lane abstract-lane \
   synth-top floorplan-top place-top cts-top route-top eco-top final-top images
 help:
 	@echo "Flow targets: synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane final-lane abstract-lane"
@@ -269,6 +269,11 @@ images: place-lane place-top
 	@ls -l doc/images/pru_lane_place.png doc/images/pru_top_place.png
 
 # The routed top, from the final report's routing picture
+images-final-lane: final-lane
+	@echo "images-final-lane: drawing the routed lane"
+	convert $(LANE)/reports/asap7/pru_lane/base/final_routing.webp.png -resize 800x -strip PNG8:doc/images/pru_lane_route.png
+	@ls -l doc/images/pru_lane_route.png
+
 images-final: final-top
 	@echo "images-final: drawing the routed top"
 	convert $(TOP)/reports/asap7/pru_top/base/final_routing.webp.png -resize 1000x -strip PNG8:doc/images/pru_top_route.png

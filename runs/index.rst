@@ -168,3 +168,33 @@ says otherwise; hold is at FF.
      - 70 after pass 10
      - 108 buffers for slew
      - The top to GDS, and the ECO on a routed database
+   * - Top tree probes: -no_insertion_delay, clock wires over 50 um buffered
+     - pru_top
+     - clock tree (probe on the placed database of runs/r08)
+     - -150.7 before repair, against -328.6
+     - n/a
+     - -181.7 before repair, against -133.7
+     - n/a
+     - n/a
+     - longest clock net 84 um, against 229 um
+     - Buffered clock wires and a repair on the global route
+   * - Lane, clock wires buffered, repair on the global route
+     - pru_lane
+     - GDS and a whole sign-off run, recorded
+     - -18.3 at sign-off; -17.6 on global-route wires
+     - -237.8 at sign-off (36 endpoints)
+     - +0.7 at sign-off
+     - 193
+     - 36 after pass 10, one short
+     - 112 buffers for slew on the guides
+     - Buffered clock wires and a repair on the global route
+   * - Top, clock wires buffered, M8 pairs centred in the spine, repair on the global route
+     - pru_top
+     - global route and its repair (a second start running when this was written)
+     - -224.8 on global-route wires before the repair; -69.4 after the repair
+     - -50,520.5 on global-route wires before the repair
+     - -78.9 on global-route wires before the repair; +10.0 after the repair
+     - 0
+     - not run
+     - 6,754 hold buffers after the tree
+     - Buffered clock wires and a repair on the global route

@@ -1,0 +1,322 @@
+Buffered clock wires and a repair on the global route
+=====================================================
+
+Runs: both levels from the clock tree (the top from its floorplan) through
+GDS on the flow of commits a4a3dd0 to c943d6d and the RTL of commit
+2df38b8 with the read tracker's change of commit b2e4e40, seven threads for
+each level's route, four for probes. Timing is at SS for setup and at FF
+for hold.
+
+Why the routed top missed hold and setup
+----------------------------------------
+
+The worst hold path of the top's sign-off run in runs/r08 (-235.0 ps, lane
+``point_data`` into the merger's queues) shows the clock's two branches at
+the fast corner::
+
+    launch   core_clk (in)                          0.0392
+             delaybuf_39 .. 44, clkbuf_macro_0      0.2479  gen_lane[0].u_lane/core_clk
+    capture  core_clk (in)                          0.1954  (229 um to the root buffer)
+             ... wire8574 -> clkbuf_leaf_3          0.2659  (210 um to the leaf buffer)
+             u_merger/.../data_out[49]/CLK          0.7388
+
+The tree builder leaves the wire from the clock port to its root buffer,
+and from each branch to its leaf buffers, unbuffered. On the routed top
+these ran to 229 um (port to root, 6.1 kOhm and 66 fF in sign-off's SPEF),
+210 um (a branch to the merger's leaf buffers) and 222 um (``bus_clk``). A
+wire's delay is the same at every corner, while the lanes' taps beside the
+port are buffers, so the lanes came 156 ps early at FF against the top's
+registers. The same long wires put 561 ps of slew on a leaf buffer's input.
+
+The tree builder itself stopped its H-tree after two levels, since its
+stop test counts clusters (47 clock-gate and 45 register clusters, 15 at
+most a leaf region), and each leaf region was 190 um wide.
+
+Tree probes
+-----------
+
+``make probe-tree-top`` and ``make probe-tree-lane`` (``scripts/probe_tree.tcl``)
+build the tree on the placed database with other arguments and report the
+clock nets' longest driver-to-sink distance, the register arrivals and the
+timing before repair (placement estimates). Each probe takes about a
+minute.
+
+.. list-table:: Top (placed database of runs/r08)
+   :header-rows: 1
+
+   * - Probe
+     - Arguments added to the flow's
+     - Clock nets over 50 / 100 um
+     - core_clk register arrivals (ps)
+     - Setup skew (ps)
+     - WNS before repair (ps)
+   * - A
+     - none (the flow's tree)
+     - 24 / 10
+     - 677 to 829
+     - 310.5
+     - -328.6
+   * - B
+     - ``-num_static_layers 6``
+     - 28 / 11
+     - 625 to 793
+     - 318.2
+     - -234.4
+   * - C
+     - ``-distance_between_buffers 60 -branching_point_buffers_distance 30``
+     - 27 / 11
+     - 747 to 920
+     - 376.6
+     - -330.9
+   * - F
+     - smaller clusters, ``-distance_between_buffers 40``, 50 um wire limit
+     - 9 / 1
+     - 789 to 1,053
+     - 380.6
+     - -269.8
+   * - J
+     - ``-no_insertion_delay``
+     - 14 / 9
+     - 499 to 730
+     - 238.5
+     - -147.7
+   * - L
+     - 50 um wire limit
+     - 8 / 0
+     - 577 to 813
+     - 298.1
+     - -207.4
+   * - M
+     - ``-no_insertion_delay``, 50 um wire limit
+     - 5 / 0
+     - 462 to 708
+     - 289.3
+     - -150.7
+   * - N
+     - ``-no_insertion_delay``, 35 um wire limit
+     - 0 / 0
+     - 581 to 886
+     - 333.6
+     - -176.0
+
+The "wire limit" is ``repair_clock_nets -max_wire_length`` after the tree.
+The setup skew is the tree builder's own worst (``report_clock_skew``),
+between a clock gate's clock pin and a register of its domain. The builder's
+balancing on the clock gates' insertion delay held the register tree about
+290 ps behind the gates' clock pins, and the top's worst setup path was a
+gate's enable. The flow takes M: ``-no_insertion_delay`` and a 50 um limit.
+``-balance_levels`` changed nothing (G, same as A).
+
+.. list-table:: Lane (placed database of runs/r07)
+   :header-rows: 1
+
+   * - Probe
+     - Arguments added to the flow's
+     - Clock nets over 50 um
+     - Register arrivals (ps)
+     - Setup skew (ps)
+     - WNS / hold before repair (ps)
+   * - LA
+     - none (the flow's tree)
+     - 9
+     - 377 to 468
+     - 294.5
+     - -196.8 / -85.8
+   * - LB
+     - ``-no_insertion_delay``, 50 um wire limit
+     - 1
+     - 263 to 465
+     - 237.1
+     - -199.7 / -123.8
+   * - LC
+     - 50 um wire limit
+     - 1
+     - 365 to 455
+     - 278.2
+     - -201.2 / -77.0
+
+The lane takes LC, the wire limit alone.
+
+Hanging the lanes and SRAMs on the tree
+---------------------------------------
+
+With the port's wire buffered, the step after the tree found no tap early
+enough for the top's lanes among the nets named after the clock, and hung
+every lane on the root's net through 81 to 225 um; the lanes came 52 to 153
+ps later than wanted. Two changes followed, each tried on the tree step
+alone:
+
+* every net that a chain of buffers joins to the clock's port is a
+  candidate, whatever its name;
+* the score counts the wire to the pin as delay (about 1 ps a micron, read
+  from the late lanes and the lane's SRAMs, which came 60 to 77 ps late
+  through 54 to 73 um).
+
+On the top the lanes now hang on the port's buffered wire, at 152.1 to
+283.5 ps against 213.0 wanted. On the lane, counting the delay hung the
+SRAMs on leaf nets at their targets, but the registers on those nets moved,
+and hold repair stopped at 6,172 buffers with -31.3 ps (RSZ-0060); the lane
+keeps its former score. Buffering a hung pin's wire at the tree's 50 um
+limit made hold repair take 3,552 buffers instead of 1,284, so hung wires
+are buffered only over 100 um.
+
+After the tree step (placement estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Hold buffers
+   * - pru_lane
+     - -4.5
+     - +15.0
+     - 1,284
+   * - pru_top
+     - +0.8
+     - +10.0
+     - 6,655 and 99 on the shift paths
+
+The lane through sign-off
+-------------------------
+
+The route step now repairs on the global route's wires and routes again in
+full (``ROUTE_REPAIR_TCL``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Overflow
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+   * - Global route (runs/r08)
+     - 169
+     - -13.4
+     - n/a
+     - n/a
+   * - Global route
+     - 194
+     - -30.2
+     - -188.3
+     - -24.7
+   * - Repair: 66 slew misses (112 buffers, 25 resized), setup, 554 hold endpoints
+     - n/a
+     - -7.8
+     - -78.4
+     - +13.5
+   * - Second global route
+     - 193
+     - -17.6
+     - -131.7
+     - -7.0
+
+The detailed router went from 15,314 violations after pass 0 to 36 after
+pass 10 (23 in runs/r08), all on M4 over the west geometry SRAM, where the
+earlier ones lay.
+
+.. figure:: ../doc/images/pru_lane_route.png
+
+   The routed lane (SRAMs along the top edge, pins along the bottom). The
+   router's markers lie over the west geometry SRAM.
+
+``make signoff-lane SIGNOFF_FLAGS=--record`` (21 passed, recorded in
+runs/signoff.csv) against runs/r08:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - runs/r08
+     - This run
+   * - slack, setup at SS
+     - -16.8 ps (25 endpoints)
+     - -18.3 ps (36 endpoints, -237.8 ps in all), fill_kind[0] to a fill-buffer clock gate's enable
+   * - slack, hold at FF
+     - -35.8 ps (33 endpoints)
+     - +0.7 ps, passes
+   * - electrical, data slew at SS
+     - 170 pins, worst 666.1 ps
+     - 88 pins, worst 740.1 ps at u_memories/attribute_address[3]/D
+   * - clocks, clock slew at TT
+     - 222.4 ps at 20 pins
+     - 97.8 ps at 19 pins (u_access/access_u)
+   * - routing
+     - 23 violations
+     - 36 violations (33 shorts); the trace finds 14 shorts to VDD or VSS
+   * - drc
+     - 3 markers
+     - passes (36 of the die's 140 windows, as the check samples)
+   * - lvs
+     - one short
+     - one short, VDD to VSS to geometry_read_data[38] and [7]
+   * - power
+     - 45.98 mW
+     - 46.09 mW
+
+The run ended FAIL only on drc, whose pending row no longer fails; the row
+is removed, and the lane's verdict reads OPEN on the rest.
+
+The project's checks on the routed lane: the shift simulation passes all
+four chains (1,559 to 1,560 flops), SLVT is 17.34% of 36,917 logic cells,
+the IR check on the bump plan reads 0.57% against the lane's 1% share, the
+near-point latency is 9 cycles, and the clock-slew check reads a worst
+clock-pin slew of 126.4 ps (shift, FF, at a leaf buffer of u_color's
+product clock) and fails for want of an SDC limit, as before.
+
+The top's route
+---------------
+
+The top was placed again on its new power grid, whose M8 pairs now sit in
+the middle of the spine (M8 offset 2.231 um, against 9.854 um), so that no
+VSS M5 strap of the spine runs up to the north lane row's pin edge, where
+the detailed router of runs/r08 left its 261 violations.
+
+Its first global route gave 0 overflows, setup -224.8 ps (TNS -50,520.5 ps)
+and hold -78.9 ps on the guides, against -230.4 ps and -235.1 ps in
+runs/r08. The repair on the guides then ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair
+     - Time
+     - Result on the guides
+   * - Slew and capacitance
+     - 6 minutes
+     - 370 slew misses, 357 buffers in 329 nets
+   * - Setup (349 endpoints)
+     - part of the next row
+     - -69.4 ps, TNS -8,358.7 ps
+   * - Hold (2,739 endpoints)
+     - 73 minutes with the setup repair, 2,790 iterations
+     - +10.0 ps (the margin), 0 left
+   * - Shift-path hold
+     - under a minute
+     - no violation
+
+The legalization after it then failed (DPL-0036): ten of the slew repair's
+buffers on the passing bus's second stage, in the 5.7 um channel between
+two lanes, found no site within the legalizer's default reach of 27 um.
+Nothing of that session was written. The top's repair now legalizes with a
+reach of 100 um and bounds each repair at 3,000 iterations, and the route
+was started again from the same tree:
+
+The second start had not ended when this record was written: the top has
+no detailed route, final layout, sign-off run or flat timing on this flow.
+
+What was not run
+----------------
+
+* The top's detailed route, final stage, sign-off run, flat timing, views
+  and own checks on this flow. The top's figures elsewhere remain those of
+  runs/r08.
+* The ECO stage, which the final stage does not read.
+* A deterministic obstruction in the lane's LEF, so that the LEF of the lane
+  with its tree (which the top is routed on) equals the routed lane's, as
+  sign-off's macros check asks: found, not made.
+* A clock-path slew limit in the SDCs, which the clock-slew check needs and
+  the clocks check's 60 ps calls for: not added, since it changes the
+  constraints of every stage at both levels.

@@ -13,47 +13,56 @@ SRAMs) is a hardened partition placed six times under the top (`pru_top`).
 
 The design is **not signed off**. Both levels have been routed to GDS and
 have had a whole `signoff run` in both modes, and the top has been timed
-flat with every lane's netlist and parasitics. Neither level has been
-repaired after routing, and every miss is listed in `signoff/pending`. RTL
-freeze is declared below.
+flat with every lane's netlist and parasitics. The lane has since been
+routed again on the current flow, which buffers long clock wires and
+repairs on the global route's wires (runs/r09): its hold and drc now pass.
+The top's route on the current flow had not ended when these figures were
+written, so the top's figures are still those of runs/r08, made on the
+earlier flow and the earlier lane. Every miss is listed in
+`signoff/pending`. RTL freeze is declared below.
 
 ## Targets and results
 
-Figures come from the runs of runs/r08: the lane's route on the flow of
-commit f0bdcd6 (identical in result to runs/r07's), and the top's route and
-final steps on the flow of commit f0bdcd6 to c5defb9, all on the RTL of
-commit 2df38b8, unless a row says otherwise. Each names the run that made
-it; the records are in `runs/`.
+Lane figures come from runs/r09 (flow of commit c943d6d, which the later
+commits leave unchanged for the lane; RTL of commit 2df38b8, the lane's
+RTL being unchanged since). Top figures come from runs/r08 (flow of commits
+f0bdcd6 to c5defb9, RTL of commit 2df38b8, the lane of runs/r08), unless a
+row says otherwise. Each names the run that made it; the records are in
+`runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | lane -16.8 ps (25 endpoints); top -355.1 ps (1,416 endpoints); flat -537.0 ps | sign-off runs, `make flat-timing`, runs/r08 |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | lane -18.3 ps (36 endpoints, runs/r09); top -355.1 ps (1,416 endpoints); flat -537.0 ps (runs/r08) | sign-off runs, `make flat-timing` |
 | Passing bus, ring | 800 MHz, 100 MHz | the top's worst setup and hold paths are core_clk's; bus_clk's port registers are skewed by 102.6 ps at SS | top sign-off run |
-| Hold at FF | 10 ps uncertainty | lane -35.8 ps (33 endpoints); top -235.0 ps (3,746 endpoints); flat -252.1 ps | sign-off runs, `make flat-timing`, runs/r08 |
+| Hold at FF | 10 ps uncertainty | lane +0.7 ps, passes (runs/r09); top -235.0 ps (3,746 endpoints); flat -252.1 ps (runs/r08) | sign-off runs, `make flat-timing` |
 | Port budgets | AXI 400 ps, point 550 ps, passing bus 550 ps, ring 4 ns | in the SDC; both sign-off runs pass the sdc, constrained and exceptions checks | sign-off runs |
-| SLVT share | at most 35% at each level | lane 17.34% of 36,810 logic cells, top 0.00% of 46,174, on the final layouts (`make check-slvt-lane check-slvt-top`) | runs/r08 |
+| SLVT share | at most 35% at each level | lane 17.34% of 36,917 logic cells (runs/r09), top 0.00% of 46,174 (runs/r08), on the final layouts (`make check-slvt-lane check-slvt-top`) | runs/r08, runs/r09 |
 | Starting utilization | 54% lane, 52% top free area | lane 52.2%, top 49.8%, judged on the placed databases by the final-layout floorplan check, which passes at both levels | runs/r08 |
 | Channels between lanes | at most 12 um | 5.73 um, holding the passing-bus stages | runs/r06 |
-| Static IR drop | 3% (1% lane, 2% top) | sign-off's ir check: the lane passes with ideal supplies at its M5 pins; the top reads 3.81% (VDD) and 4.21% (VSS) at lane 5 with ideal supplies at its M9 pins. The project's check on the bump plan: see Status | sign-off runs, runs/r08 |
+| Static IR drop | 3% (1% lane, 2% top) | sign-off's ir check: the lane passes with ideal supplies at its M5 pins (runs/r09); the top reads 3.81% (VDD) and 4.21% (VSS) at lane 5 with ideal supplies at its M9 pins. The project's check on the bump plan: see Status | sign-off runs, runs/r08 |
 | Latency | a near point at the port within 10 core cycles of its line-buffer read | 9 cycles over 16,384 near points (`make check-latency`), also checked by RTL assertions | bench run `workload` |
 | Patch read with bank select | one cycle | one cycle (pipeline cycle 2) | RTL |
 | Throughput | 0.95 points per lane per cycle | 5.953 points per cycle at 6 lanes (0.992 per lane), also under address-channel gaps; the workload run fails below the bound | bench runs `workload`, `gaps` |
-| Size | about 192,000 cells | synthesis: lane 26,894, top 34,112, six lanes: 195,476 | synthesis counts |
-| Scan | full scan, chains within a domain | lane 4 chains of 1,559 to 1,560; top 4 core of 1,770 to 1,771, 2 bus of 600, 1 ring of 415; all 31 chains of the top with its lanes shift on the final netlists (`make check-scan-lane check-scan-top`) | runs/r08 |
+| Size | about 192,000 cells | synthesis: lane 26,894, top 34,112 (also with the read tracker's change of commit b2e4e40), six lanes: 195,476 | synthesis counts |
+| Scan | full scan, chains within a domain | lane 4 chains of 1,559 to 1,560; top 4 core of 1,770 to 1,771, 2 bus of 600, 1 ring of 415; all 31 chains of the top with its lanes shift on the final netlists (`make check-scan-lane check-scan-top`, runs/r08); the lane's 4 shift on its netlist of runs/r09 | runs/r08, runs/r09 |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels; mutants 29 of 30 with 18 of 20 control (lane) and 29 of 30 with 20 of 20 control (top) | lane sign-off run, mutants runs |
-| Power | the workload's activity on the final netlist | lane 45.98 mW, top 290.53 mW with each lane at its own 45.98 mW, at SS (SRAM power from their views only, an estimate) | sign-off runs |
+| Power | the workload's activity on the final netlist | lane 46.09 mW (runs/r09); top 290.53 mW with each lane at its own 45.98 mW of runs/r08, at SS (SRAM power from their views only, an estimate) | sign-off runs |
 | Kit update ECO | no banned cells, under 3% changed | not started | |
 
-The whole sign-off runs (`make signoff-lane signoff-top`, on the final
-layouts of runs/r08) end with:
+The whole sign-off runs end with (the lane's on its layout of runs/r09,
+`make signoff-lane SIGNOFF_FLAGS=--record`; the top's on its layout of
+runs/r08):
 
-    SIGNOFF OPEN pru_lane (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF FAIL pru_lane (not signed off): 21 passed; failed: drc; open: routing, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
     SIGNOFF FAIL pru_top (not signed off): 17 passed; failed: gatesim, rtl, structure, macros, ir, drc, lvs, clocks, electrical, record; open: routing, slack, levels; not applicable: frozen, antenna, rebuilt, faults
 
-The top's run was made before the bench's assertion fix and the point slots'
-listing: `signoff run --only gatesim` and `--only structure` on the same
-layout pass since. Its other misses now stand in `signoff/pending`, so
-that a new run reads them as open.
+The lane's drc failed only because the pending list still held its row, as
+drc now passes; the row is removed, which leaves the lane's run OPEN on the
+rest. The top's run was made before the bench's assertion fix and the point
+slots' listing: `signoff run --only gatesim` and `--only structure` on the
+same layout pass since, and `--only equiv,rtl` passes against the top's
+synthesis netlist of this RTL (commit b2e4e40). Its other misses stand in
+`signoff/pending`, so that a new run reads them as open.
 
 ## Status
 
@@ -71,7 +80,13 @@ Closed:
   its final netlist.
 * Clock trees at both levels, with the SRAMs and lanes hung on the register
   tree by clock buffers of their own, and a hold pass on the top's shift
-  paths.
+  paths. Every clock wire over 50 um is buffered after the tree, and the
+  top's tree no longer balances on the clock gates' insertion delay
+  (tree probes in runs/r09, `make probe-tree-lane`, `make probe-tree-top`).
+* A repair on the global route's wires in the route step (slew, setup and
+  hold), followed by a second full global route. On the lane it brought
+  hold from -35.8 to +0.7 ps and the data slew misses from 170 to 88 pins
+  at sign-off (runs/r09).
 * Both levels from synthesis to GDS, their hand-off views (`make views`)
   and a whole sign-off run at each, the lane's recorded in
   `runs/signoff.csv`. The top's detailed route now ends: the access points
@@ -92,41 +107,56 @@ RTL freeze: the RTL is frozen at commit 2df38b8. Outlines:
 | `pru_top` | 427.136 x 213.570 (2:1) | 425.0 x 211.4, channels 5.728 um, spine 25.650 um |
 
 Later RTL changes need a reason from a report, a review or a failing test.
+Made since: the read tracker's attribute credits are a packed array
+(commit b2e4e40), for the reason that sign-off's rtl check on the top of
+runs/r08 gave (synthesis had merged the six 4-bit counters into three 8-bit
+words). Icarus then could not elaborate the four-state check's bench, which
+`make check-fourstate-fails` caught in CI; the credits are now copied whole
+before their bits are read (commit 3b2fb60), and `signoff run --only
+equiv,rtl` passes this RTL against the synthesis netlist of commit b2e4e40.
 Known candidates are listed below.
 
 Open (each miss is listed in `signoff/pending`):
 
-* Timing at both levels is unrepaired after routing. The ECO stage now
-  repairs a routed database (on the lane, hold from -36.1 to +15.0 ps on its
-  estimates), but its reroute leaves about 3,100 violations where the route
-  stage left 23, so the final stage does not use it yet (runs/r08). The
-  top reads setup -355.1 ps and hold -235.0 ps, and flat timing -537.0 ps
-  (config registers into the lanes' coefficient registers) and -252.1 ps.
-  The lanes hang 50 to 105 ps later than their tree targets.
-* The top's 261 routing violations lie along the north lane row's pin
-  edge, on M4 and M5, most of them against the spine's VSS straps, and the
-  top's LVS finds 4 shorts (runs/r08).
-* The lane's 23 routing violations lie over the west geometry SRAM. The
-  logic in the pocket between that SRAM and the core's edge is open only to
-  the south and is routed across the SRAM to its pins. Giving the pocket's
-  width to the pin channels removed it but made the global route worse
-  (runs/r07).
-* Slew on routed wires: 170 lane pins and 3,024 top pins exceed 320 ps at
-  SS. No repair has run on routed wires (runs/r08). Clock slew reaches 222.4
-  ps in the lane (u_access) and 289.7 ps at the top (u_merger) against
-  sign-off's 60 ps, and the top's port registers are skewed by 174.3 ps
-  (core_clk).
+* The top on the current flow (runs/r09): its first global route read 0
+  overflows, setup -224.8 ps and hold -78.9 ps on the guides (-230.4 and
+  -235.1 ps in runs/r08), and the repair on the guides reached setup
+  -69.4 ps and hold +10.0 ps before a legalization failure stopped that
+  session; the route started again had not ended when these figures were
+  written, so the top has no layout, sign-off run or flat timing on the
+  current flow yet.
+  Its figures in this README are still those of runs/r08: setup -355.1 ps
+  and hold -235.0 ps at sign-off, flat timing -537.0 ps (configuration
+  registers into the lanes' coefficient registers) and -252.1 ps, 261
+  routing violations along the north lane row's pin edge against the
+  spine's VSS M5 straps (the current power grid moves the M8 straps that
+  drew those straps up to the edge), 4 LVS shorts, 3,024 slew pins and
+  clock slew of 289.7 ps, with port skew of 174.3 ps (core_clk).
+* The lane's setup misses by 18.3 ps at SS, from its unregistered fill
+  inputs to a clock gate's enable (runs/r09).
+* The lane's 36 routing violations lie over the west geometry SRAM (23 in
+  runs/r08, before the repair on the global route). The logic in the
+  pocket between that SRAM and the core's edge is open only to the south
+  and is routed across the SRAM to its pins. Giving the pocket's width to
+  the pin channels removed it but made the global route worse (runs/r07).
+* Slew: 88 lane data pins exceed 320 ps at SS, and the lane's clock slew
+  reaches 97.8 ps (u_access) against sign-off's 60 ps (runs/r09).
+* The ECO stage repairs a routed database (on the lane of runs/r08, hold
+  from -36.1 to +15.0 ps on its estimates), but its reroute left about
+  3,100 violations, so the final stage does not use it (runs/r08).
+* The lane LEF that the top is placed and routed with (the lane with its
+  tree) differs from the routed lane's in the extent of its obstructions
+  (from x = 1.080 um against 0.067 um, and to y = 92.093 um against 92.939
+  um), which sign-off's macros check finds; a top routed against the
+  smaller obstruction may use space that the routed lane occupies.
 * The top's static drop is 3.81% (VDD) and 4.21% (VSS) at lane 5 in
   sign-off's ir check, against its 2% share.
-* The project's IR check on the bump plan passes the lane (0.58% of its
-  1% share) and fails the top (2.58% against 2%, at the lanes' via stacks
-  by the die's corners).
+* The project's IR check on the bump plan passes the lane (0.57% of its
+  1% share, runs/r09) and fails the top (2.58% against 2%, at the lanes'
+  via stacks by the die's corners, runs/r08).
 * The clock-slew check fails because the SDCs set no clock-path slew limit.
-  It now reads sign-off's SPEF (runs/r08).
-* Sign-off's rtl check cannot pair the top's attribute credit registers:
-  the netlist holds them as `attribute_credit_q[0..2][0..7]`, where the RTL
-  has six 4-bit counters. The equiv check and every gate-level run pass on
-  that netlist.
+  It reads sign-off's SPEF; the lane's worst clock-pin slew is 126.4 ps
+  (runs/r09).
 * The kit-update ECO.
 * The lane's own RTL assertions fire when a simulation starts from a random
   state before reset. The bench now turns assertions on after the power-up
@@ -161,16 +191,21 @@ near-point latency, the static IR drop of each level against its share,
 the clock-tree slew, flat timing of the top with every lane's netlist and
 parasitics, and the hand-off views. It takes hours and runs outside CI.
 `NUM_CORES=8` on the command line gives the flow eight threads; the runs
-of runs/r08 used seven at both levels. The ECO stage (`make eco-lane`,
-`make eco-top`) writes its repaired database beside the routed one, and the
-final stage does not read it yet.
+of runs/r08 and runs/r09 used seven at both levels. `make signoff-lane
+SIGNOFF_FLAGS=--record` (and `signoff-top`) renews runs/signoff.csv. The
+ECO stage (`make eco-lane`, `make eco-top`) writes its repaired database
+beside the routed one, and the final stage does not read it yet.
 
 Other targets: `make bench` (every bench run in Verilator), `make cases`
 (regenerates tests/cases from the reference model), the flow stages
 `synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane
 final-lane abstract-lane` and the same for `-top`, `make views` (GDS, LEF,
 Liberty and SPEF by corner, netlists and SDCs of both levels in
-`build/views`), `make flat-timing`, `make own-checks`, `make images`.
+`build/views`), `make flat-timing`, `make own-checks`, `make images`,
+`make images-final-lane`, and the clock-tree probes `make probe-tree-lane`
+and `make probe-tree-top` (`PROBE_CTS_ARGS`, `PROBE_MAX_WIRE_LENGTH`; see
+mk/probes.mk), which build a tree on the placed database and write no
+database.
 
 Tools it needs, as installed on the build machine: `signoff` (the
 project's sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`,
