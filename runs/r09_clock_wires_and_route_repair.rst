@@ -1,11 +1,13 @@
 Buffered clock wires and a repair on the global route
 =====================================================
 
-Runs: both levels from the clock tree (the top from its floorplan) through
-GDS on the flow of commits a4a3dd0 to c943d6d and the RTL of commit
-2df38b8 with the read tracker's change of commit b2e4e40, seven threads for
-each level's route, four for probes. Timing is at SS for setup and at FF
-for hold.
+Runs: the lane from its clock tree through GDS and a whole sign-off run on
+the flow of commits a4a3dd0 to c943d6d, which the later commits leave
+unchanged for the lane; the top from its floorplan through its route step's
+repair on the flow of commits a4a3dd0 to ae053b9. RTL of commit 2df38b8,
+with the read tracker's change of commit b2e4e40 at the top. Seven threads
+for each level's route, four for probes. Timing is at SS for setup and at
+FF for hold.
 
 Why the routed top missed hold and setup
 ----------------------------------------

@@ -180,8 +180,8 @@ The test command is
 which runs `signoff run --only lock,design,bench` at both levels, the
 mutants, the lane flow through placement with its scan chains, `signoff run
 --early` on every level and the floorplan and scan check (with its failing
-case). It took 22 minutes on four threads from an empty `build/` (clean clone
-of commit ba25476, 1,318 s).
+case). It took 26 minutes on four threads from an empty `build/` (clean clone
+of commit 2aa5b23, 1,548 s, while the top's route ran beside it).
 
 `make signoff` builds both levels to GDS, runs the sign-off command on the
 lane and then on the top, and then the project's own checks: the scan shift
