@@ -316,9 +316,11 @@ What was not run
   and own checks on this flow. The top's figures elsewhere remain those of
   runs/r08.
 * The ECO stage, which the final stage does not read.
-* A deterministic obstruction in the lane's LEF, so that the LEF of the lane
-  with its tree (which the top is routed on) equals the routed lane's, as
-  sign-off's macros check asks: found, not made.
+* A top route on the lane LEF whose obstructions cover the whole die. The
+  abstract writes them so since commit ABSFIX; on the lane of this run, the
+  LEFs written from the database with its tree and from the routed database
+  are then the same file (``diff`` finds no difference but the date line),
+  as sign-off's macros check asks of the LEF the top is made with.
 * A clock-path slew limit in the SDCs, which the clock-slew check needs and
   the clocks check's 60 ps calls for: not added, since it changes the
   constraints of every stage at both levels.

@@ -67,4 +67,34 @@ utl::report [format "Mean clock arrival at %d registers: %.1f ps" $count $latenc
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
 write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+
+# Make every obstruction the whole die
+# The bloated obstructions follow what a stage has drawn: the lane with its
+# tree had them from x = 1.080 um and up to y = 92.093 um, the routed lane
+# from 0.067 um and up to 92.939 um. The top is placed and routed on the
+# first and signed off with the second, whose sign-off macros check found
+# them different, and a top routed on the first may use room that the
+# routed lane fills. Over the whole die, every stage's LEF is the same.
+set die [[ord::get_db_block] getDieArea]
+set die_rect [format "RECT %s %s %s %s ;" \
+  [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+  [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+set stream [open $views/$::env(DESIGN_NAME).lef]
+set lines [split [read $stream] "\n"]
+close $stream
+set in_obstruction 0
+set rewritten {}
+foreach line $lines {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set in_obstruction 1
+  } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+    set in_obstruction 0
+  } elseif {$in_obstruction && [regexp {^(\s*)RECT\M} $line -> indent]} {
+    set line "$indent$die_rect"
+  }
+  lappend rewritten $line
+}
+set stream [open $views/$::env(DESIGN_NAME).lef w]
+puts -nonewline $stream [join $rewritten "\n"]
+close $stream
 utl::report "Wrote the $corner view of $::env(DESIGN_NAME) from $::env(ABSTRACT_SOURCE)"

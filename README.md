@@ -99,12 +99,14 @@ Closed:
   case (`make own-checks-fails`, `check-scan-fails`, `check-floorplan-fails`,
   `flat-timing-fails`).
 
-RTL freeze: the RTL is frozen at commit 2df38b8. Outlines:
+RTL freeze: the RTL is frozen at commit 2df38b8. Outlines, as the floorplan
+logs of runs/r09 give them (the table written at the freeze held an earlier
+lane size):
 
 | Level | Die (um) | Core (um) |
 | --- | --- | --- |
-| `pru_lane` | 137.808 x 92.880 | 135.648 x 90.720 |
-| `pru_top` | 427.136 x 213.570 (2:1) | 425.0 x 211.4, channels 5.728 um, spine 25.650 um |
+| `pru_lane` | 137.970 x 93.150 | 135.810 x 90.990 |
+| `pru_top` | 427.622 x 213.840 (2:1) | 425.412 x 211.680, channels 5.728 um, spine 25.380 um |
 
 Later RTL changes need a reason from a report, a review or a failing test.
 Made since: the read tracker's attribute credits are a packed array
@@ -144,11 +146,14 @@ Open (each miss is listed in `signoff/pending`):
 * The ECO stage repairs a routed database (on the lane of runs/r08, hold
   from -36.1 to +15.0 ps on its estimates), but its reroute left about
   3,100 violations, so the final stage does not use it (runs/r08).
-* The lane LEF that the top is placed and routed with (the lane with its
-  tree) differs from the routed lane's in the extent of its obstructions
-  (from x = 1.080 um against 0.067 um, and to y = 92.093 um against 92.939
-  um), which sign-off's macros check finds; a top routed against the
-  smaller obstruction may use space that the routed lane occupies.
+* The lane LEF that the top of runs/r08 was placed and routed with (the
+  lane with its tree) differs from the routed lane's in the extent of its
+  obstructions (from x = 1.080 um against 0.067 um, and to y = 92.093 um
+  against 92.939 um), which sign-off's macros check finds; a top routed
+  against the smaller obstruction may use space that the routed lane
+  occupies. The abstract now writes every obstruction over the whole die
+  (commit ABSFIX), so that the LEFs of the lane with its tree and of the
+  routed lane are the same file; no top has been routed on it yet.
 * The top's static drop is 3.81% (VDD) and 4.21% (VSS) at lane 5 in
   sign-off's ir check, against its 2% share.
 * The project's IR check on the bump plan passes the lane (0.57% of its
