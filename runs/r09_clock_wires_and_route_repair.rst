@@ -317,7 +317,7 @@ What was not run
   runs/r08.
 * The ECO stage, which the final stage does not read.
 * A top route on the lane LEF whose obstructions cover the whole die. The
-  abstract writes them so since commit ABSFIX; on the lane of this run, the
+  abstract writes them so since commit f190332; on the lane of this run, the
   LEFs written from the database with its tree and from the routed database
   are then the same file (``diff`` finds no difference but the date line),
   as sign-off's macros check asks of the LEF the top is made with.

@@ -152,7 +152,7 @@ Open (each miss is listed in `signoff/pending`):
   against 92.939 um), which sign-off's macros check finds; a top routed
   against the smaller obstruction may use space that the routed lane
   occupies. The abstract now writes every obstruction over the whole die
-  (commit ABSFIX), so that the LEFs of the lane with its tree and of the
+  (commit f190332), so that the LEFs of the lane with its tree and of the
   routed lane are the same file; no top has been routed on it yet.
 * The top's static drop is 3.81% (VDD) and 4.21% (VSS) at lane 5 in
   sign-off's ir check, against its 2% share.
