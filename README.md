@@ -56,13 +56,14 @@ runs/r08):
     SIGNOFF FAIL pru_lane (not signed off): 21 passed; failed: drc; open: routing, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
     SIGNOFF FAIL pru_top (not signed off): 17 passed; failed: gatesim, rtl, structure, macros, ir, drc, lvs, clocks, electrical, record; open: routing, slack, levels; not applicable: frozen, antenna, rebuilt, faults
 
-The lane's drc failed only because the pending list still held its row, as
-drc now passes; the row is removed, which leaves the lane's run OPEN on the
-rest. The top's run was made before the bench's assertion fix and the point
-slots' listing: `signoff run --only gatesim` and `--only structure` on the
-same layout pass since, and `--only equiv,rtl` passes against the top's
-synthesis netlist of this RTL (commit b2e4e40). Its other misses stand in
-`signoff/pending`, so that a new run reads them as open.
+The lane's drc failed only because the pending list still held its row,
+as drc now passes on the windows the check samples (36 of 140); the row is
+removed, and every other miss of that run has its row. The top's run was
+made before the bench's assertion fix and the point slots' listing:
+`signoff run --only gatesim` and `--only structure` on the same layout pass
+since, and `--only equiv,rtl` passes the current RTL (commit 3b2fb60)
+against the top's synthesis netlist of commit b2e4e40. Its other misses
+stand in `signoff/pending`, so that a new run reads them as open.
 
 ## Status
 
