@@ -190,10 +190,10 @@ says otherwise; hold is at FF.
      - Buffered clock wires and a repair on the global route
    * - Top, clock wires buffered, M8 pairs centred in the spine, repair on the global route
      - pru_top
-     - global route and its repair (a second start running when this was written)
-     - -224.8 on global-route wires before the repair; -69.4 after the repair
-     - -50,520.5 on global-route wires before the repair
-     - -78.9 on global-route wires before the repair; +10.0 after the repair
+     - global route, its repair and a second global route; stopped at the detailed route
+     - -224.8 on the first guides; -69.4 after the repair; -212.3 on the second guides
+     - -50,520.5 on the first guides; -47,183.4 on the second
+     - -78.9 on the first guides; +10.0 after the repair; -113.0 on the second guides
      - 0
      - not run
      - 6,754 hold buffers after the tree

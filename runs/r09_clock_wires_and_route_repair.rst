@@ -306,7 +306,43 @@ Nothing of that session was written. The top's repair now legalizes with a
 reach of 100 um and bounds each repair at 3,000 iterations, and the route
 was started again from the same tree:
 
-The second start had not ended when this record was written: the top has
+The second start repeated the first global route and repair exactly
+(repair_design 513 s, repair_timing 4,839 s with the setup and hold passes,
+55 hold buffers in its last pass, no shift-path violation), legalized with
+a largest move of 73.2 um, and routed again in full:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Overflow
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+   * - First global route
+     - 0
+     - -224.8
+     - -50,520.5
+     - -78.9
+   * - Repair on its guides
+     - n/a
+     - -69.4
+     - -8,358.7
+     - +10.0
+   * - Second global route
+     - 0
+     - -212.3
+     - -47,183.4
+     - -113.0
+
+The second full route lost nearly all that the repair gained: the repair
+fits buffers and sizes to the first route's guides, and the router then
+routes every net again from scratch, with cells moved by the legalizer. The
+lane lost less (setup -7.8 to -17.6 ps, hold +13.5 to -7.0 ps), but the same
+way. The top has 0 overflows, so the flow's own incremental repair, which
+reroutes only the nets that a repair touches and stops on any overflow
+(GRT-0116), is the next to try at the top. The run was stopped at the start
+of its detailed route, which would have taken about 85 minutes: the top has
 no detailed route, final layout, sign-off run or flat timing on this flow.
 
 What was not run

@@ -87,7 +87,7 @@ Closed:
 * A repair on the global route's wires in the route step (slew, setup and
   hold), followed by a second full global route. On the lane it brought
   hold from -35.8 to +0.7 ps and the data slew misses from 170 to 88 pins
-  at sign-off (runs/r09).
+  at sign-off (runs/r09); at the top the second route undid it (see Open).
 * Both levels from synthesis to GDS, their hand-off views (`make views`)
   and a whole sign-off run at each, the lane's recorded in
   `runs/signoff.csv`. The top's detailed route now ends: the access points
@@ -124,9 +124,11 @@ Open (each miss is listed in `signoff/pending`):
 * The top on the current flow (runs/r09): its first global route read 0
   overflows, setup -224.8 ps and hold -78.9 ps on the guides (-230.4 and
   -235.1 ps in runs/r08), and the repair on the guides reached setup
-  -69.4 ps and hold +10.0 ps before a legalization failure stopped that
-  session; the route started again had not ended when these figures were
-  written, so the top has no layout, sign-off run or flat timing on the
+  -69.4 ps and hold +10.0 ps, but the second full global route read -212.3
+  and -113.0 ps: rerouting every net undid the repair. The top has 0
+  overflows, so the flow's incremental repair, which reroutes only the
+  changed nets, is the next to try. The run was stopped at its detailed
+  route, so the top has no layout, sign-off run or flat timing on the
   current flow yet.
   Its figures in this README are still those of runs/r08: setup -355.1 ps
   and hold -235.0 ps at sign-off, flat timing -537.0 ps (configuration
@@ -186,8 +188,8 @@ The test command is
 which runs `signoff run --only lock,design,bench` at both levels, the
 mutants, the lane flow through placement with its scan chains, `signoff run
 --early` on every level and the floorplan and scan check (with its failing
-case). It took 26 minutes on four threads from an empty `build/` (clean clone
-of commit 2aa5b23, 1,548 s, while the top's route ran beside it).
+case). It took 27 minutes on four threads from an empty `build/` (clean clone
+of commit 9fdc458, 1,590 s, while the top's route ran beside it).
 
 `make signoff` builds both levels to GDS, runs the sign-off command on the
 lane and then on the top, and then the project's own checks: the scan shift
