@@ -13,3 +13,14 @@ probe-tree-lane: place-lane
 probe-tree-top: place-top
 	PROBE_CTS_ARGS='$(PROBE_CTS_ARGS)' PROBE_MAX_WIRE_LENGTH='$(PROBE_MAX_WIRE_LENGTH)' \
 	  $(TOP_TREE_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/probe_tree.tcl RUN_LOG_NAME_STEM=probe_tree
+
+# Timing of the written global route in a session of its own. These read
+# the route step's files as they stand and have no prerequisite, so that
+# they never start a stage.
+.PHONY: probe-guides-lane probe-guides-top
+
+probe-guides-lane:
+	$(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/probe_guides_timing.tcl RUN_LOG_NAME_STEM=probe_guides
+
+probe-guides-top:
+	$(TOP_TREE_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/probe_guides_timing.tcl RUN_LOG_NAME_STEM=probe_guides

@@ -191,9 +191,9 @@ says otherwise; hold is at FF.
    * - Top, clock wires buffered, M8 pairs centred in the spine, repair on the global route
      - pru_top
      - global route, its repair and a second global route; stopped at the detailed route
-     - -224.8 on the first guides; -69.4 after the repair; -212.3 on the second guides
-     - -50,520.5 on the first guides; -47,183.4 on the second
-     - -78.9 on the first guides; +10.0 after the repair; -113.0 on the second guides
+     - -224.8 on the first guides; -69.4 after the repair; -2.8 on the second guides (a session of its own)
+     - -50,520.5 on the first guides; -5.1 on the second
+     - -78.9 on the first guides; +10.0 after the repair; -25.0 on the second guides
      - 0
      - not run
      - 6,754 hold buffers after the tree

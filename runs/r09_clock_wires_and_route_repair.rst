@@ -309,7 +309,7 @@ was started again from the same tree:
 The second start repeated the first global route and repair exactly
 (repair_design 513 s, repair_timing 4,839 s with the setup and hold passes,
 55 hold buffers in its last pass, no shift-path violation), legalized with
-a largest move of 73.2 um, and routed again in full:
+a largest move of 73.2 um, and routed again in full, with 0 overflows.
 
 .. list-table::
    :header-rows: 1
@@ -329,21 +329,33 @@ a largest move of 73.2 um, and routed again in full:
      - -69.4
      - -8,358.7
      - +10.0
-   * - Second global route
+   * - Second global route, read in the route step's session
      - 0
      - -212.3
      - -47,183.4
      - -113.0
+   * - Second global route, read in a session of its own
+     - 0
+     - -2.8
+     - -5.1
+     - -25.0
 
-The second full route lost nearly all that the repair gained: the repair
-fits buffers and sizes to the first route's guides, and the router then
-routes every net again from scratch, with cells moved by the legalizer. The
-lane lost less (setup -7.8 to -17.6 ps, hold +13.5 to -7.0 ps), but the same
-way. The top has 0 overflows, so the flow's own incremental repair, which
-reroutes only the nets that a repair touches and stops on any overflow
-(GRT-0116), is the next to try at the top. The run was stopped at the start
-of its detailed route, which would have taken about 85 minutes: the top has
-no detailed route, final layout, sign-off run or flat timing on this flow.
+The route step's own reading after the second route disagrees with a
+session of its own on the same database and guides
+(``make probe-guides-top``, ``scripts/probe_guides_timing.tcl``). That
+step's log holds over 1,000 EST-0026 warnings (a pin without a route) from
+between the repair and the second route's end, so its last estimate is
+taken as stale, and the fresh reading stands. On it, the worst setup path
+is u_merger's slot 5 select register (-2.8 ps at SS), and the worst hold
+paths are a scan input into a merger queue (-25.0 ps at FF) and a passing
+bus output (-10.7 ps at SS).
+
+The run was stopped at the start of its detailed route, on the route
+step's own reading, before the fresh one was made; the detailed route
+would have taken about 85 minutes more. So the top has no detailed route,
+final layout, sign-off run or flat timing on this flow. Its global route
+and guides are written (5_1_grt.odb, route.guide), but the route stage's
+stamp is not, and a new make starts that stage again.
 
 What was not run
 ----------------

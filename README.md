@@ -87,7 +87,8 @@ Closed:
 * A repair on the global route's wires in the route step (slew, setup and
   hold), followed by a second full global route. On the lane it brought
   hold from -35.8 to +0.7 ps and the data slew misses from 170 to 88 pins
-  at sign-off (runs/r09); at the top the second route undid it (see Open).
+  at sign-off (runs/r09); at the top it read setup -2.8 ps and hold -25.0
+  ps on the second route's guides (see Open).
 * Both levels from synthesis to GDS, their hand-off views (`make views`)
   and a whole sign-off run at each, the lane's recorded in
   `runs/signoff.csv`. The top's detailed route now ends: the access points
@@ -123,13 +124,14 @@ Open (each miss is listed in `signoff/pending`):
 
 * The top on the current flow (runs/r09): its first global route read 0
   overflows, setup -224.8 ps and hold -78.9 ps on the guides (-230.4 and
-  -235.1 ps in runs/r08), and the repair on the guides reached setup
-  -69.4 ps and hold +10.0 ps, but the second full global route read -212.3
-  and -113.0 ps: rerouting every net undid the repair. The top has 0
-  overflows, so the flow's incremental repair, which reroutes only the
-  changed nets, is the next to try. The run was stopped at its detailed
-  route, so the top has no layout, sign-off run or flat timing on the
-  current flow yet.
+  -235.1 ps in runs/r08); after the repair on those guides and a second
+  full global route (0 overflows), a session of its own reads setup -2.8
+  ps (TNS -5.1 ps) and hold -25.0 ps on the new guides
+  (`make probe-guides-top`). The route step's own reading after the second
+  route (-212.3 and -113.0 ps, with over 1,000 EST-0026 warnings) is
+  stale. The run was stopped at its detailed route on that stale reading,
+  so the top has no layout, sign-off run or flat timing on the current flow
+  yet; its route step takes about two hours before the detailed route.
   Its figures in this README are still those of runs/r08: setup -355.1 ps
   and hold -235.0 ps at sign-off, flat timing -537.0 ps (configuration
   registers into the lanes' coefficient registers) and -252.1 ps, 261
@@ -213,7 +215,8 @@ Liberty and SPEF by corner, netlists and SDCs of both levels in
 `make images-final-lane`, and the clock-tree probes `make probe-tree-lane`
 and `make probe-tree-top` (`PROBE_CTS_ARGS`, `PROBE_MAX_WIRE_LENGTH`; see
 mk/probes.mk), which build a tree on the placed database and write no
-database.
+database, and `make probe-guides-lane` and `make probe-guides-top`, which
+time the written global route in a session of their own.
 
 Tools it needs, as installed on the build machine: `signoff` (the
 project's sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`,
