@@ -268,7 +268,7 @@ images: place-lane place-top
 	cp $(TOP)/reports/asap7/pru_top/base/3_place.png doc/images/pru_top_place.png
 	@ls -l doc/images/pru_lane_place.png doc/images/pru_top_place.png
 
-# The routed top, from the final report's routing picture
+# The routed lane and top, from the final reports' routing pictures
 images-final-lane: final-lane
 	@echo "images-final-lane: drawing the routed lane"
 	convert $(LANE)/reports/asap7/pru_lane/base/final_routing.webp.png -resize 800x -strip PNG8:doc/images/pru_lane_route.png

@@ -178,6 +178,36 @@ says otherwise; hold is at FF.
      - n/a
      - longest clock net 84 um, against 229 um
      - Buffered clock wires and a repair on the global route
+   * - Top tree step, lanes hung by the former score (stopped)
+     - pru_top
+     - clock tree, then stopped by hand
+     - +0.8 after repair
+     - n/a
+     - +10.0 after repair
+     - n/a
+     - n/a
+     - lanes 52 to 204 ps late (two runs); 6,439 and 6,655 hold buffers
+     - Buffered clock wires and a repair on the global route
+   * - Lane tree step, hung wires buffered at 50 um or wire delay counted (not taken)
+     - pru_lane
+     - clock tree
+     - -4.5 / +0.3
+     - n/a
+     - +15.0 with 3,552 hold buffers / -31.3, RSZ-0060 at 6,172 buffers
+     - n/a
+     - n/a
+     - one run also stopped on EST-0104 before the estimate was renewed
+     - Buffered clock wires and a repair on the global route
+   * - Top route step, first start (failed)
+     - pru_top
+     - global route and its repair, then DPL-0036
+     - -224.8 on the guides; -69.4 after the repair
+     - -50,520.5; -8,358.7 after the repair
+     - -78.9; +10.0 after the repair
+     - 0
+     - not run
+     - ten slew buffers in a 5.7 um channel found no site; nothing written
+     - Buffered clock wires and a repair on the global route
    * - Lane, clock wires buffered, repair on the global route
      - pru_lane
      - GDS and a whole sign-off run, recorded

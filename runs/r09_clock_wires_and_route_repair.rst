@@ -259,14 +259,39 @@ runs/signoff.csv) against runs/r08:
      - 46.09 mW
 
 The run ended FAIL only on drc, whose pending row no longer fails; the row
-is removed, and the lane's verdict reads OPEN on the rest.
+is removed, and every other miss of the run has its row. The run was not
+made again after that.
 
 The project's checks on the routed lane: the shift simulation passes all
 four chains (1,559 to 1,560 flops), SLVT is 17.34% of 36,917 logic cells,
 the IR check on the bump plan reads 0.57% against the lane's 1% share, the
 near-point latency is 9 cycles, and the clock-slew check reads a worst
-clock-pin slew of 126.4 ps (shift, FF, at a leaf buffer of u_color's
-product clock) and fails for want of an SDC limit, as before.
+clock-pin slew of 133.6 ps at SS and 126.4 ps at FF (8,855 clock-tree pins,
+all annotated; at a leaf buffer of u_color's product clock) and fails for
+want of an SDC limit, as before::
+
+    check-clock-slew: func/SS: 8855 clock tree pins read, 0 of them on nets without parasitics
+    check-clock-slew: func/SS: worst slew 133.6 ps (rise) at clkbuf_leaf_11_u_color/product_clock/A (BUFx12_ASAP7_75t_R, tree) of core_clk
+    check-clock-slew: func/SS: FAIL the SDC sets no clock-path set_max_transition for both edges of clock core_clk
+
+The lane's sign-off run, in excerpt (each line cut at its pending reason,
+and the long lines at "..."):
+
+.. code-block:: text
+
+    OPEN  lvs          6 of 7 items passed, 147 s
+            fail shorts: 1 shorts: VDD to VSS to geometry_read_data[38] to geometry_read_data[7]
+    OPEN  electrical   7 of 13 items passed, 185 s
+            fail slew/func/SS: 88 pins over; worst u_memories/attribute_address[3]$_DFF_P_/D 0.7401 ns (at most 0.32), ...
+    OPEN  slack        35 of 36 items passed, 188 s
+            fail setup/func/SS: -0.018285 ns (at least 0), fill_kind[0] to u_attribute_fill/gen_buffer[1].gen_slice[4].u_slice_gate/u_gate/ENA; 36 of 12896 endpoints miss, by 0.2378 ns in all
+    OPEN  clocks       8 of 10 items passed, 1075 s
+            fail slew/func/TT: 97.806 ps (at most 60), u_access/access_u[3]$_DFF_P_/CLK; 19 of 6239 pins over
+    OPEN  routing      4 of 8 items passed, 1140 s
+            fail rules/Short/M4: 33 in .../routing/violations.txt: VDD and geometry_read_data[38] at 14.393 60.492 um, ...
+            fail shorts: 14 shorts: VDD to u_geometry/u_local_gate/delaynet_8_core_clk on M4 at 15.756 53.532 um, ...
+    FAIL  drc          3 of 4 items passed, 1465 s
+            fail pending/*: nothing fails under the pending row pru_lane:drc: remove the row
 
 The top's route
 ---------------

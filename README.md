@@ -165,8 +165,8 @@ Open (each miss is listed in `signoff/pending`):
   1% share, runs/r09) and fails the top (2.58% against 2%, at the lanes'
   via stacks by the die's corners, runs/r08).
 * The clock-slew check fails because the SDCs set no clock-path slew limit.
-  It reads sign-off's SPEF; the lane's worst clock-pin slew is 126.4 ps
-  (runs/r09).
+  It reads sign-off's SPEF; the lane's worst clock-pin slew is 133.6 ps at
+  SS (runs/r09).
 * The kit-update ECO.
 * The lane's own RTL assertions fire when a simulation starts from a random
   state before reset. The bench now turns assertions on after the power-up
