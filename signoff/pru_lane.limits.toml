@@ -29,3 +29,8 @@ top_supply_layer = "M5"
 [power]
 macro_mw.fakeram_256x64 = 4.0
 macro_mw.fakeram7_256x32 = 2.5
+
+# Outline fixed at RTL freeze: 137.970 x 93.150 um
+[[goal]]
+figure = "die_area_um2"
+max = 12853

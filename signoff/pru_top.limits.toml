@@ -124,3 +124,8 @@ top_supply_layer = "M9"
 figure = "points_per_lane_cycle"
 value = "bench_points_per_cycle / bench_lanes"
 min = 0.95
+
+# Outline fixed at RTL freeze: 427.622 x 213.840 um, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 91443
