@@ -5,6 +5,10 @@ create_clock -name core_clk -period 1000 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
+# Hold the clock-tree slew to 75 ps at every corner. Sign-off allows 60 ps at
+# TT, and a clock buffer's output slew is about 1.5 times larger at SS.
+set_max_transition -clock_path 75 [all_clocks]
+
 # Propagate the clock once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]

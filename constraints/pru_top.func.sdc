@@ -10,6 +10,10 @@ set_clock_uncertainty -setup 25 [get_clocks bus_clk]
 set_clock_uncertainty -setup 30 [get_clocks ring_clk]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# Hold the clock-tree slew to 75 ps at every corner. Sign-off allows 60 ps at
+# TT, and a clock buffer's output slew is about 1.5 times larger at SS.
+set_max_transition -clock_path 75 [all_clocks]
+
 # Propagate the clocks once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]

@@ -91,6 +91,36 @@ foreach clock [all_clocks] {
     [get_name $clock] [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] \
     [tcl::mathfunc::max {*}$arrivals] [expr {$total / [llength $arrivals]}]]
 }
+# Worst slew at the clock nets' sink pins (the latest over the loaded corners)
+set worst 0.0
+set worst_pin ""
+set over 0
+set unread 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} {
+      incr unread
+      continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > 75.0} {
+      incr over
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+}
+utl::report [format "Clock pin slew: worst %.1f ps at %s, %d pins over 75 ps, %d pins not found by the timer" \
+  $worst $worst_pin $over $unread]
 report_clock_skew
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

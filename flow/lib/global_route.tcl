@@ -58,19 +58,35 @@ proc report_guides_timing {label} {
 set_propagated_clock [all_clocks]
 report_guides_timing "Timing on the global route"
 
-# Repair on the global route's wires, then route again
+# Repair on the global route's wires and route the changed nets
 # The placement estimates missed what routing gives the long nets: on the
 # routed top, 3,024 pins broke the slew limit (the scan enable's buffers
 # drove up to 262 um) and hold moved by up to 235 ps. The level's script
-# repairs on the guides' parasitics, the cells are legalized, and the
-# global route runs again in full, since an incremental route stops on any
-# overflow (GRT-0116). New cells get their access points first.
+# repairs on the guides' parasitics and legalizes. The repairs reroute each
+# net they change as they go, and the legalizer's moves are rerouted by an
+# incremental route at the end, so the last reading is the router's own.
+# A second full route after the repair took as long as the first, and the
+# timer then read stale parasitics on over 1,000 pins (EST-0026, runs/r09).
+proc route_changed_nets {} {
+  set plain_masters {}
+  if {[info exists ::env(GRT_PLAIN_MASTERS)]} {
+    foreach name $::env(GRT_PLAIN_MASTERS) {
+      set master [[ord::get_db] findMaster $name]
+      $master setType CORE
+      lappend plain_masters $master
+    }
+  }
+  global_route -end_incremental -allow_congestion -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+  foreach master $plain_masters {
+    $master setType BLOCK
+  }
+}
 if {[info exists ::env(ROUTE_REPAIR_TCL)]} {
+  global_route -start_incremental
   source $::env(ROUTE_REPAIR_TCL)
-  detailed_placement
   check_placement -verbose
-  pin_access
-  route_globally
+  route_changed_nets
   report_guides_timing "Timing on the global route after the repair"
 }
 

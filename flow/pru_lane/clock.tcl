@@ -17,3 +17,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 proc macro_clock_lead {master} {
   return $::env(LANE_SRAM_CLOCK_LEAD)
 }
+
+# Size the clock gates for the clock-path slew limit
+source $::env(PROJECT_ROOT)/flow/lib/size_clock_gates.tcl

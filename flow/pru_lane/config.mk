@@ -43,14 +43,10 @@ export MACRO_PLACEMENT_TCL = $(BLOCK_FLOW)/floorplan.tcl
 # facing pair may share.
 export LANE_PIN_CHANNEL = 6.0
 export LANE_PIN_CHANNEL_USE = 0.5
-# The lane is shaped for the top's plan. TOP_COLUMNS follows the package's
-# LANES. The spine is the top's first six-lane synthesis (4,618 um2 of
-# cells), grown 15% in placement, at 52% over a core about 411 um wide, with
-# a 0.54 um lane halo on each side. The top widens its channels from the
-# planned 6 um, up to 12 um, as its cells need.
-export TOP_COLUMNS
-export TOP_PLAN_CHANNEL = 6.0
-export TOP_PLAN_SPINE = 26.0
+# The outline is fixed at RTL freeze: a core of 135.810 x 90.990 um inside
+# a 1.08 um margin, which the top's plan of three columns with 5.728 um
+# channels and a 25.380 um spine makes a 2:1 rectangle.
+export LANE_CORE_SIZE = 135.810 90.990
 export CORE_MARGIN = 1.08
 export IO_PLACER_V = M5
 export PDN_TCL = $(BLOCK_FLOW)/pdn.tcl
@@ -93,6 +89,9 @@ export MACRO_CLOCK_BUFFER_DELAY = 20
 export MACRO_CLOCK_WIRE_DELAY = 0
 export MACRO_CLOCK_DISTANCE_COST = 0.2
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+# Every clock gate takes this drive before the tree is built, for the
+# clock-path slew limit (see the clock gate script).
+export CLOCK_GATE_CELL = ICGx3_ASAP7_75t_R
 # The step after the tree buffers every clock wire over 50 um (see the
 # shared script). A probe on the placed lane left one clock net over 50 um,
 # against nine, with the register arrivals at 365 to 455 ps against 377 to

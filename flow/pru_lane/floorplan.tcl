@@ -66,9 +66,16 @@ if {$spare < 0} {
 # The SRAM pins are all on its left edge, so the west SRAM of a pair is
 # mirrored and the pair's pins face one channel. The patch pair sits in the
 # middle, next to the index lookup, with geometry to the west and attribute to
-# the east. The pairs stand back to back in the middle of the edge, and the
-# width that they leave goes to logic at both ends of the row.
-set x [expr {round(($core_lx + $spare / 2) / $track) * $track}]
+# the east. The outer SRAMs stand against the core's west and east edges, and
+# the width that the row leaves is one gap between the geometry and patch
+# pairs, where only SRAM backs face the logic, which puts the patch pair at
+# the lane's centre. Logic left between an outer SRAM and the core edge
+# could leave only southwards: its wires to the SRAM's pins crossed the SRAM
+# (36 routing violations over the west geometry SRAM), and nets between the
+# two end pockets ran 116 um over the SRAMs, where no repair buffer can
+# stand (740 ps of slew at an attribute address register, runs/r09).
+set gap [expr {floor($spare / $track) * $track}]
+set x [expr {ceil($core_lx / $track) * $track}]
 foreach pair [list $geometry $patch $attribute] channel $channels {
   lassign $pair west east
   set width [ord::dbu_to_microns [[$west getMaster] getWidth]]
@@ -85,8 +92,11 @@ foreach pair [list $geometry $patch $attribute] channel $channels {
   $blockage setSoft
   utl::report [format "Pin channel of %s %.3f um" [$west getName] $channel]
   set x [expr {$x + 2 * $width + $channel}]
+  if {$pair eq $geometry} {
+    set x [expr {$x + $gap}]
+  }
 }
-utl::report [format "Logic beside the SRAM row %.3f um at each end" [expr {$spare / 2}]]
+utl::report [format "Logic between the geometry and patch pairs %.3f um" $gap]
 
 # Fix the SRAMs
 foreach inst [concat $geometry $patch $attribute] {

@@ -3,3 +3,6 @@
 # the repair after the tree, so that the shift paths get hold repair too.
 repair_design_helper
 repair_timing_helper
+
+# Legalize the new and resized cells
+detailed_placement

@@ -28,14 +28,14 @@ export ADDER_MAP_FILE =
 export ABC_AREA = 0
 
 # Floorplan
-# Channels between lane columns start at 4 um and widen, up to 12 um, until
-# the spine and channel rows hold the top's placed cells at 52%. Placement
-# added 15% to the synthesized cell area in the first full-size run. The
+# The channels between lane columns are fixed at RTL freeze at 5.728 um,
+# to which they were widened from the planned 4 um so that the spine and
+# channel rows held the top's cells at 52%, with the 15% that placement
+# added to the synthesized cell area in the first full-size run. The
 # channels keep rows for the passing-bus stages.
 export PRE_FLOORPLAN_TCL = $(BLOCK_FLOW)/outline.tcl
 export CORE_MARGIN = 1.08
-export TOP_LANE_CHANNEL = 4.0
-export TOP_LANE_CHANNEL_MAX = 12.0
+export TOP_LANE_CHANNEL = 5.728
 export TOP_UTILIZATION = 52
 export TOP_CELL_GROWTH = 1.15
 export MACRO_PLACE_HALO = 0.54 0.54
