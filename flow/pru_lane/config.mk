@@ -92,13 +92,17 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
 # Every clock gate takes this drive before the tree is built, for the
 # clock-path slew limit (see the clock gate script).
 export CLOCK_GATE_CELL = ICGx3_ASAP7_75t_R
-# The step after the tree buffers every clock wire over 50 um (see the
-# shared script). A probe on the placed lane left one clock net over 50 um,
-# against nine, with the register arrivals at 365 to 455 ps against 377 to
-# 468 ps. Dropping the balancing on the clock gates' insertion delay, as the
-# top does, spread them from 263 to 465 ps here, so the lane keeps it
-# (runs/r09).
-export CTS_MAX_WIRE_LENGTH = 50
+# The step after the tree buffers every clock wire over CTS_MAX_WIRE_LENGTH
+# (see the shared script), and the leaf clusters are held to 16 sinks within
+# 25 um. On the routed lane of runs/r09, with 50 um and the builder's own
+# clusters, a buffer that fed nine leaf buffers over about 70 um of wire gave
+# them 133.6 ps of slew at SS. On the placed lane, probes read a worst
+# clock-pin slew of 60.5 ps with the builder's own settings, 54.8 ps with
+# the smaller clusters and 44.8 ps with 30 um wires as well, on placement
+# estimates, which miss the routed wires' detours.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 25
+export CTS_MAX_WIRE_LENGTH = 30
 
 # Routing
 # Global routing goes on with the overflows left beside the west geometry
