@@ -441,7 +441,9 @@ ten core cycles there, since it changes only in shift mode, at 100 MHz, and
 the shift SDC times them for sign-off.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``pru_clock_gate``, with
-the test enable on ``scan_en`` so that every gated register shifts. Wide registers
+the test enable on ``scan_en`` so that every gated register shifts. The
+flow gives them the drive of ``CLOCK_GATE_CELL`` (``ICGx3_ASAP7_75t_R`` in
+the lane) before the tree is built, for the clock-path slew limit below. Wide registers
 that load rarely, such as the passing-bus data bits and the beat buffers,
 are gated by their load enables. The valid flops of the passing-bus stages are
 never gated, because a gated valid would hold its last 1 and repeat the last
@@ -476,6 +478,22 @@ The tree builder would otherwise put the macros on a tree of their own,
 clocked well ahead of the registers. Repair after the tree sees the slow
 corner for setup and the fast one for hold, with a hold margin of 15 ps in
 the lane and 10 ps at the top.
+
+Both modes' SDCs limit the slew on every clock path to 75 ps
+(``set_max_transition -clock_path``). Sign-off allows 60 ps at TT on the
+clock pins of an ASAP7 design. The output slew of the tree's ``BUFx12`` at
+SS is 1.53 times that at TT over its Liberty table (67.2 against 43.8 ps at
+46 fF and 40 ps input slew), so 60 ps at TT is 92 ps at SS for a
+cell-driven slew. 75 ps leaves room for the part of the slew that the wire
+gives, which does not scale with the corner. The tree is built to meet it
+at SS, and ``make check-clock-slew-lane check-clock-slew-top`` read every
+clock-tree pin of the final layouts at each corner and mode against it.
+
+In the lane the tree's leaf clusters hold at most 16 sinks within 25 um,
+and every clock wire over 30 um is buffered after the tree. With the
+builder's own clusters and 50 um wires, one buffer fed nine leaf buffers
+through about 70 um of wire on the routed lane, and their inputs saw
+133.6 ps at SS.
 
 Floorplan
 =========
@@ -547,12 +565,24 @@ area, gives a quadratic in w. The lane flow solves it with planned values of
 c and s and rounds w to the 0.054 um site and h to the 0.27 um row. The top
 then settles the channels and the spine for the lane that results.
 
+The outline was fixed at RTL freeze at a core of 135.810 x 90.990 um (die
+137.970 x 93.150 um), and later RTL changes keep it. The flow takes it from
+``LANE_CORE_SIZE`` and reports the utilization that the cells then give.
+
 The six SRAMs stand along the lane's outer edge in three facing pairs. In
 each pair the west macro is mirrored (MY) so that both macros' pins face one
 channel, where the shared write data and addresses join across on M4. The
 geometry pair is at the west end, the patch pair in the middle, nearest the
-index lookup, and the attribute pair at the east end. The pairs stand back
-to back, because a thin row between two pairs would get no supply strap.
+index lookup, and the attribute pair at the east end. The outer macros
+stand against the core's west and east edges. The width that the row leaves
+(23 um) is one gap between the geometry and patch pairs, where only macro
+backs face the logic, so the patch pair sits at the lane's centre. The patch
+and attribute pairs stand back to back, because a thin row between two pairs
+would get no supply strap. Logic must never stand between an outer macro and
+the core edge: such a pocket is open only to the south, and its wires to the
+macro's pins cross the macro (routing violations over the west geometry
+macro, and 740 ps of slew on nets between the two end pockets, in the run
+record *Buffered clock wires and a repair on the global route*).
 Macros are 42 um tall, 16.72 um wide (``fakeram_256x64``) or 8.36 um wide
 (``fakeram7_256x32``), with their pins on M4 along one side. Each pin
 channel is sized from the pins that it carries at half the capacity of its
@@ -581,9 +611,10 @@ The die margins hold no cells. The channels keep rows, with a 0.54 um halo
 to each lane, and hold the two passing-bus stages and nothing else during
 global placement. The top routes over the lanes on M6 and M7.
 
-The flow computes the outline from these sums at each run, and the run
-records give the measured lane, spine and die. The outline is fixed at RTL
-freeze from the measured areas.
+These sums were made at each run until RTL freeze, which fixed the channels
+at 5.728 um, the spine at 25.380 um and the die at 427.622 x 213.840 um. The
+flow now takes the channel from ``TOP_LANE_CHANNEL`` and reports the
+utilization that the top's cells give.
 
 .. list-table:: Positions (W is the die width)
    :header-rows: 1
