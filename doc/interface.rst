@@ -646,7 +646,7 @@ line-buffer read of its pixel, when the merger is empty and ``pt_ready`` is
 high. The bound is 10 cycles. The read is not visible at the ports, so the
 RTL checks this bound with assertions.
 
-At the ports, the first point of a stripe row transfers at most 52
+At the ports, the first point of a stripe row transfers at most 53
 ``core_clk`` cycles after the data handshake of the row's last beat, while
 ``pt_ready`` is held high. This holds when the row's lane has no earlier row
 to finish. That is the case for the first ``LANES`` stripe rows of the first

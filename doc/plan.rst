@@ -63,9 +63,10 @@ points meet in the merger, which packs them into output words.
      - top
      - ``core_clk``
      - Registers ``axi_rdata`` under its read port and again in the spine,
-       and broadcasts the second register as ``fill_data`` with the tag's
-       kind, the beat number, stripe and row and a per-lane ``fill_valid``.
-       Patch beats go to every lane at once.
+       and broadcasts the tag's kind, the beat number, stripe and row with a
+       per-lane ``fill_valid``. The data passes a third register and follows
+       its controls one cycle later on ``fill_data``. Patch beats go to every
+       lane at once.
    * - Merger
      - top
      - ``core_clk``
@@ -133,7 +134,20 @@ Lane ports
 ==========
 
 Every lane input and output is registered inside the lane, and the top
-drives and captures every lane port from its own flops.
+drives and captures every lane port from its own flops. The lane registers
+``fill_valid``, ``fill_kind``, ``fill_beat``, ``fill_stripe`` and
+``fill_row`` at its port and unpacks nothing before that register.
+``fill_data`` arrives one cycle after its controls and goes straight into
+the beat buffer that the registered controls select, so the beat buffer is
+its port register. ``cfg_coef`` and ``cfg_offset`` go straight into the
+color unit's coefficient registers, ``point_credit`` into the queue's credit
+register and ``core_rst_n`` into the lane's reset register.
+
+The data is delayed once in the top rather than in each lane. A 512-bit
+port register in every lane would add 6 x 512 = 3,072 flops, and the shared
+stage in the distributor adds 512 flops, its load flag and eight clock
+gates. The broadcast wire from the spine to the lanes is the same in both
+cases.
 
 .. list-table:: Ports of pru_lane
    :header-rows: 1
@@ -175,7 +189,8 @@ drives and captures every lane port from its own flops.
    * - ``fill_data``
      - in
      - 512
-     - Beat data, broadcast to every lane
+     - Beat data, broadcast to every lane one cycle after the beat's
+       ``fill_valid`` and the other controls
    * - ``fill_geometry_credit``
      - out
      - 1
@@ -292,13 +307,20 @@ their halves freed, so they stay out of step.
 
 Four attribute beat buffers hold one beat being unpacked and three bunched
 by gaps in the read data. Two geometry buffers do the same at half the beat
-rate. The merger's credit loop (lane output register, merger input
-register, FIFO, credit pulse, lane credit register) takes about four cycles,
-so the four places per lane sustain one point per cycle.
+rate. A freed buffer is full again 8 cycles after the lane frees it at the
+earliest: the credit pulse, the top's return register and credit count,
+``axi_rready``, the handshake, the registered beat, ``fill_valid`` and the
+lane's port register. The other buffers hold 24 cycles (attribute) or 16
+cycles (geometry) of unpacking meanwhile, so the credit loop never leaves a
+lane without a beat when the read data is there.
+
+The merger's credit loop (lane output register, merger input register,
+FIFO, credit pulse, lane credit register) takes about four cycles, so the
+four places per lane sustain one point per cycle.
 
 A frame ends when the last stripe row has been issued, no read is
 outstanding, every lane reports ``status_idle`` and the merger is empty. A
-lane's status lags a delivered beat by up to four cycles, so the drain check
+lane's status lags a delivered beat by up to five cycles, so the drain check
 trusts it only after 7 cycles without a delivered beat. The merger then sends
 the end-of-frame word.
 

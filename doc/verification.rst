@@ -270,7 +270,7 @@ frame drains. The run ends with ``FIGURE latency_worst_cycles`` and
 ``FIGURE latency_points``, the number of near points judged.
 
 The bench itself checks a bound that it can see at the ports: with
-``pt_ready`` high, the first point of a stripe row transfers at most 52
+``pt_ready`` high, the first point of a stripe row transfers at most 53
 ``core_clk`` cycles after the data handshake of the row's last beat. The
 worst case in a run is printed as ``FIGURE first_point_worst_cycles``.
 
@@ -280,8 +280,9 @@ worst case in a run is printed as ``FIGURE first_point_worst_cycles``.
 
    * - Step
      - Cycles
-   * - Beat registered by the distributor and at the lane input
-     - 2
+   * - Beat registered by the distributor, at the lane's port and in a
+       beat buffer
+     - 3
    * - Beats ahead of it in the lane's buffers: one geometry beat of 16
        entries, or three attribute beats of 8 entries, then the beat itself
      - 32
@@ -290,7 +291,7 @@ worst case in a run is printed as ``FIGURE first_point_worst_cycles``.
    * - Line-buffer read to the port (requirement)
      - 10
    * - Total
-     - 52
+     - 53
 
 A row can also wait for earlier rows of its lane. The bench checks a row
 only where that wait is known: the first ``LANES`` stripe rows of the first
@@ -442,7 +443,7 @@ Review findings
      - Far-point decision
      - ``shapes``: frame ``tall`` alternates far and near pixels at 25%
        occupancy, frame ``sparse`` at 4%. First points checked against the
-       52-cycle bound.
+       53-cycle bound.
    * - 7
      - Kit SRAM models OR writes
      - ``workload`` and ``shapes`` write each half many times, ``config``
@@ -488,7 +489,7 @@ probe. All eleven runs pass.
      -
    * - ``first_point_worst_cycles`` over all runs
      - 42
-     - 52
+     - 53
    * - ``latency_bound_checks`` over all runs
      - 87
      -

@@ -13,7 +13,7 @@ package pru_tb_pkg;
   localparam int MAX_POINTS = 65536;
 
   // port-side bound from a stripe row's last beat to its first point, in core cycles
-  localparam int LATENCY_BOUND = 52;
+  localparam int LATENCY_BOUND = 53;
 
   // sustained rate of the workload frame, points per lane per core cycle
   localparam real RATE_BOUND = 0.95;

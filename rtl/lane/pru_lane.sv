@@ -30,6 +30,12 @@ module pru_lane
 
   logic                  reset_n;
 
+  logic                  beat_valid;
+  logic [1:0]            beat_kind;
+  logic [5:0]            beat_number;
+  logic [2:0]            beat_stripe;
+  logic [10:0]           beat_row;
+
   logic                  geometry_write;
   logic                  geometry_write_half;
   logic [7:0]            geometry_write_address;
@@ -96,16 +102,33 @@ module pru_lane
     reset_n <= core_rst_n;
   end
 
+  // Register the fill controls at the port. The top presents fill_data one
+  // cycle after them, so the data goes straight into the beat buffers.
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= fill_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    beat_kind <= fill_kind;
+    beat_number <= fill_beat;
+    beat_stripe <= fill_stripe;
+    beat_row <= fill_row;
+  end
+
   // fill
   pru_lane_geometry_fill u_geometry_fill (
     .clk(core_clk),
     .reset_n(reset_n),
     .scan_en(scan_en),
-    .fill_valid(fill_valid),
-    .fill_kind(fill_kind),
-    .fill_beat(fill_beat[3:0]),
-    .fill_stripe(fill_stripe),
-    .fill_row(fill_row),
+    .fill_valid(beat_valid),
+    .fill_kind(beat_kind),
+    .fill_beat(beat_number[3:0]),
+    .fill_stripe(beat_stripe),
+    .fill_row(beat_row),
     .fill_data(fill_data),
     .fill_credit(fill_geometry_credit),
     .write_enable(geometry_write),
@@ -127,9 +150,9 @@ module pru_lane
     .clk(core_clk),
     .reset_n(reset_n),
     .scan_en(scan_en),
-    .fill_valid(fill_valid),
-    .fill_kind(fill_kind),
-    .fill_beat(fill_beat),
+    .fill_valid(beat_valid),
+    .fill_kind(beat_kind),
+    .fill_beat(beat_number),
     .fill_data(fill_data),
     .fill_credit(fill_attribute_credit),
     .patch_busy(read_valid),

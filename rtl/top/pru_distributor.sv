@@ -25,6 +25,8 @@ module pru_distributor
 );
 
   logic [511:0] beat_data;
+  logic [511:0] held_data;
+  logic         data_load;
 
   // capture the beat at the port
   pru_gated_register #(
@@ -55,7 +57,27 @@ module pru_distributor
     .scan_en(scan_en),
     .enable(beat),
     .data_in({beat_kind, beat_number, beat_stripe, beat_row, beat_data}),
-    .data_out({fill_kind, fill_beat, fill_stripe, fill_row, fill_data})
+    .data_out({fill_kind, fill_beat, fill_stripe, fill_row, held_data})
+  );
+
+  // Present the data one cycle after its controls, which every lane
+  // registers at its port before the beat buffers.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      data_load <= 1'b0;
+    end else begin
+      data_load <= beat;
+    end
+  end
+
+  pru_gated_register #(
+    .WIDTH(512)
+  ) u_data (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable(data_load),
+    .data_in(held_data),
+    .data_out(fill_data)
   );
 
 endmodule

@@ -50,8 +50,8 @@ module pru_fetcher
   // most one a cycle, so allowing it up to this value keeps it within
   // MAX_OUTSTANDING.
   localparam int ISSUE_LIMIT = MAX_OUTSTANDING - 2;
-  // Lane status lags a delivered beat by up to four cycles (lane input
-  // register, buffer, status register, capture here), so the drain check
+  // Lane status lags a delivered beat by up to five cycles (distributor,
+  // lane port register, buffer, status register, capture here), so the drain check
   // waits this many quiet cycles before it trusts status_idle.
   localparam int QUIET_CYCLES = 7;
 
