@@ -263,7 +263,10 @@ to ``pt_data`` without output stall. The pipeline uses 9.
      - Packing into the output register, on ``pt_data`` from here
 
 Immediate assertions in the RTL check on every point the 6 cycles to the
-lane output register and the 3 in the merger.
+lane output register and the 3 in the merger. Every assertion at both
+levels is judged only after its module has seen its reset, so a simulation
+that starts from random register values does not fire them before the
+reset.
 
 Only the addressed patch bank is enabled for a read, and the bank select
 still completes with the read in cycle 2. The SRAM's clock-to-output is

@@ -594,9 +594,14 @@ The lane's mutants check takes about 4 minutes and the top's about
 
 The same runs also passed from random and from all-ones initial values of
 every variable and memory, built with ``--x-initial unique`` and
-``--no-assert``. With assertions on and such a start, the assertions in the
-lane fire at the first ``core_clk`` edge, before the synchronized reset has
-reached them, because they are enabled by the lane's reset alone.
+``--no-assert``. With assertions on, the lane's assertions once fired at the
+first ``core_clk`` edge of such a start, before the synchronized reset had
+reached them. They now wait for the lane's reset as the top's do. A build
+with ``--x-initial unique``, assertions on, the bench's power-up
+``$assertoff`` removed and the latency probe left out (the probe has no such
+guard) passed ``workload``, ``reset_core``, ``reset_all`` and ``config``
+with ``+verilator+rand+reset+2`` and seeds 1 to 3, with no assertion
+message.
 
 Each check was seen to fail once. A case with one point changed fails the
 ``workload`` run and the model's own check. A behavioural stand-in of

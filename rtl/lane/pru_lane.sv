@@ -304,12 +304,23 @@ module pru_lane
     end
   end
 
+  // Judge only once the lane has been through a reset. A 2-state flop
+  // starts at 0 in simulation from any start state, and synthesis drops it
+  // with the assertions.
+  bit checking;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Every point read at cycle 0 is in exactly one stage register or in the
   // queue until it is loaded into the output register. With no stage enables
   // this puts a near point in the output register six cycles after its read
   // whenever the queue is empty and a credit is available.
   always_ff @(posedge core_clk) begin
-    if (reset_n) begin
+    if (checking && reset_n) begin
       assert (32'(reserved) == 32'(lookup_valid) + 32'(access_valid) + 32'(patch_valid)
                              + 32'(local_valid) + 32'(finish_valid) + 32'(queue_count))
         else $error("point lost or held in the pixel pipeline");

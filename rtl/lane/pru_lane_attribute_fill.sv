@@ -161,9 +161,20 @@ module pru_lane_attribute_fill
 
   assign idle = !(|full) && beat_count == 5'd0 && !(|attribute_done);
 
+  // Judge only once the lane has been through a reset. A 2-state flop
+  // starts at 0 in simulation from any start state, and synthesis drops it
+  // with the assertions.
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // check the credit and the half
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (checking && reset_n) begin
       assert (!(|(capture & full)))
         else $error("attribute beat buffer overrun");
       assert (!(attribute_write && attribute_done[fill_half]))

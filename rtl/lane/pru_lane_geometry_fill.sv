@@ -288,9 +288,20 @@ module pru_lane_geometry_fill
 
   assign idle = !(|full) && !index_seen && beat_count == 4'd0 && !(|geometry_done);
 
+  // Judge only once the lane has been through a reset. A 2-state flop
+  // starts at 0 in simulation from any start state, and synthesis drops it
+  // with the assertions.
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // check the credit and row order
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (checking && reset_n) begin
       assert (!(|(capture & full)))
         else $error("geometry beat buffer overrun");
       assert (!(index_step && index_seen))

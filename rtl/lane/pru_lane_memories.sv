@@ -170,9 +170,20 @@ module pru_lane_memories (
     assign attribute_read_data[h] = attribute_word[h][59:0];
   end
 
+  // Judge only once the lane has been through a reset. A 2-state flop
+  // starts at 0 in simulation from any start state, and synthesis drops it
+  // with the assertions.
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // check the port sharing
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (checking && reset_n) begin
       assert (!(scan_active && geometry_write && geometry_write_half == scan_half))
         else $error("geometry fill and scan on one half");
       assert (!(scan_active && attribute_write && attribute_write_select == scan_half))

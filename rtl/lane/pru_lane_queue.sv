@@ -114,9 +114,20 @@ module pru_lane_queue
 
   assign idle = empty && !point_valid;
 
+  // Judge only once the lane has been through a reset. A 2-state flop
+  // starts at 0 in simulation from any start state, and synthesis drops it
+  // with the assertions.
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // check the near-point latency and the counts
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (checking && reset_n) begin
       assert (!(finish_valid && !finish_point[63] && empty && available) || output_load)
         else $error("near point missed the output register at cycle 6");
       assert (!(queue_write && !queue_read && count == 3'(QUEUE_DEPTH)))
