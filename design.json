@@ -19,6 +19,7 @@
     "rtl/lane/pru_lane_queue.sv",
     "rtl/lane/pru_lane_scan.sv",
     "rtl/top/pru_config.sv",
+    "rtl/top/pru_config_stage.sv",
     "rtl/top/pru_distributor.sv",
     "rtl/top/pru_fetcher.sv",
     "rtl/top/pru_fifo.sv",

@@ -35,6 +35,7 @@
     "top": "pru_tb",
     "files": [
       "rtl/top/pru_config.sv",
+      "rtl/top/pru_config_stage.sv",
       "rtl/top/pru_distributor.sv",
       "rtl/top/pru_fetcher.sv",
       "rtl/top/pru_fifo.sv",

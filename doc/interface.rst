@@ -382,6 +382,10 @@ The core runs one frame at a time. A frame starts when the engine is idle
 and the shadow is armed. The core then copies the shadow to its active
 settings, clears the armed flag and starts the frame. The frame uses only
 the active settings, so an apply during a frame never changes it.
+The color settings (COEF and OFFSET) reach the lanes through two more
+registers, so a lane converts with them from the third ``core_clk`` cycle
+after the frame starts. The frame's first beat arrives later than that, so
+every point of a frame is converted with the settings of its own apply.
 
 A frame reads the patch table first and then every stripe row, rows 0 to
 FRAME_ROWS - 1 and within each row stripes 0 to FRAME_STRIPES - 1. A stripe

@@ -50,8 +50,9 @@ points meet in the merger, which packs them into output words.
      - ``core_clk``
      - Shadow copy of the settings with the armed flag, loaded by the apply
        handshake, and the active copy for the running frame. Drives
-       ``cfg_coef`` and ``cfg_offset`` to every lane through one register
-       stage.
+       ``cfg_coef`` and ``cfg_offset`` from the active copy to one more
+       register stage in each lane column, which feeds that column's two
+       lanes.
    * - Fetcher
      - top
      - ``core_clk``
@@ -206,7 +207,8 @@ cases.
    * - ``cfg_coef``, ``cfg_offset``
      - in
      - 126, 30
-     - COEF(k) at ``[14k+13:14k]``, OFFSET(j) at ``[10j+9:10j]``
+     - COEF(k) at ``[14k+13:14k]``, OFFSET(j) at ``[10j+9:10j]``, from the
+       lane column's register stage
    * - ``point_valid``, ``point_data``
      - out
      - 1, 64
@@ -511,7 +513,19 @@ every lane's pin edge faces the spine. The top's cells are in the spine,
 except the passing-bus stages, which fill the channels. The
 fetcher, distributor and merger sit at its middle, and the ring interface
 and configuration at its west end. Lanes 0 to 2 form the north row and
-lanes 3 to 5 the south row, west to east.
+lanes 3 to 5 the south row, west to east, so lanes i and i + 3 share
+column i.
+
+The color settings cross up to about 400 um of spine from the configuration
+registers to the east column, which does not fit one cycle at SS (flat
+timing of the top, setup -537.0 ps into the lanes' coefficient registers).
+Each column therefore has its own register stage for ``cfg_coef`` and
+``cfg_offset`` (``gen_column[c].u_cfg_stage``, 156 flops), which its two
+lanes share, so the long run along the spine and the wire into a lane's
+coefficient registers fall in different cycles. Three shared stages cost 468 flops, against 936 for a stage per
+lane. The stages have no enable and no reset, because the settings change
+only at frame start. The floorplan does not place them yet, and the placer
+puts them near their lanes.
 
 Size and lane count
 -------------------

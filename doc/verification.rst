@@ -337,7 +337,7 @@ directory.
      - Case ``mixed``, three frames back to back, each applied while the
        previous one runs, with ``pt_ready`` low 40% of cycles and in runs of
        8 to 60 cycles
-     - 11,992
+     - 11,822
      - 0.9 s
    * - ``gaps``
      - 3, 7
@@ -345,14 +345,14 @@ directory.
        to 40 cycles in 0.3% of slots, and ``axi_arready`` low 10% of
        cycles. Prints
        ``gap_points_per_cycle``.
-     - 7,197 and 7,335
+     - 7,197 and 7,315
      - 1.0 s each
    * - ``reset_core``
      - 4
      - Core reset alone for 40 ns at five phases of ``core_clk`` in
        mid-traffic, with the next apply written during the reset and taken
        after it. Then a core reset on each core cycle of an apply transfer.
-     - 41,896
+     - 42,156
      - 2.5 s
    * - ``reset_bus``
      - 5
@@ -366,13 +366,13 @@ directory.
        frame running and the next one armed, register reads in the first
        cycle after it. Then a ring reset on each core cycle of an apply
        transfer.
-     - 48,119
+     - 48,149
      - 3.1 s
    * - ``reset_all``
      - 7
      - All three resets together for exactly 40 ns from three random states,
        then on each core cycle of an apply transfer
-     - 51,677
+     - 50,656
      - 3.0 s
    * - ``config``
      - 8
@@ -380,20 +380,20 @@ directory.
        written and applied during a frame, a write dropped while pending,
        an armed frame overwritten by a later apply and one cancelled by an
        apply without START.
-     - 13,418
+     - 13,398
      - 1.3 s
    * - ``shapes``
      - 9
      - Case ``shapes``, six frames back to back. In frame ``single`` the
        end-of-frame word is due right behind the frame's only point.
-     - 10,410
+     - 10,530
      - 1.2 s
    * - ``limits``
      - 10
      - Case ``limits``: the three frames with sizes outside the supported
        ranges back to back. Then, six times, a core reset of 40 ns, frame
        ``ahead1`` to ``ahead5`` (none the first time) and frame ``late``.
-     - 18,949
+     - 18,769
      - 1.8 s
 
 The cycles and times are those of ``signoff run signoff/pru_top.toml --only
@@ -479,7 +479,7 @@ probe. All eleven runs pass.
      - 0.992
      - 0.95
    * - ``gap_points_per_cycle`` (``gaps``)
-     - 5.953
+     - 5.931
      - none
    * - ``latency_worst_cycles``, every run with the probe
      - 9

@@ -45,6 +45,7 @@ module pru_top
 );
 
   localparam int LANE_BITS = $clog2(LANES);
+  localparam int COLUMNS = (LANES + 1) / 2;
   localparam int TOP_CHAINS = TOP_CORE_CHAINS + TOP_BUS_CHAINS + TOP_RING_CHAINS;
 
   // resets
@@ -90,6 +91,8 @@ module pru_top
   logic                     rows_empty;
   logic [125:0]             cfg_coef;
   logic [29:0]              cfg_offset;
+  logic [COLUMNS-1:0][125:0] column_coef;
+  logic [COLUMNS-1:0][29:0] column_offset;
 
   // reads and fill
   logic                     issue;
@@ -324,6 +327,19 @@ module pru_top
     .fill_data(fill_data)
   );
 
+  // Register the settings once more in each lane column, between its two
+  // lanes, because the configuration registers sit at the spine's west end.
+  // Lane i stands in column i % COLUMNS, north of the spine for i < COLUMNS.
+  for (genvar column = 0; column < COLUMNS; column++) begin : gen_column
+    pru_config_stage u_cfg_stage (
+      .clk(core_clk),
+      .cfg_coef_in(cfg_coef),
+      .cfg_offset_in(cfg_offset),
+      .cfg_coef(column_coef[column]),
+      .cfg_offset(column_offset[column])
+    );
+  end
+
   // place the lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
     pru_lane u_lane (
@@ -341,8 +357,8 @@ module pru_top
       .fill_geometry_credit(fill_geometry_credit[lane]),
       .fill_attribute_credit(fill_attribute_credit[lane]),
       .fill_row_credit(fill_row_credit[lane]),
-      .cfg_coef(cfg_coef),
-      .cfg_offset(cfg_offset),
+      .cfg_coef(column_coef[lane % COLUMNS]),
+      .cfg_offset(column_offset[lane % COLUMNS]),
       .point_valid(point_valid[lane]),
       .point_data(point_data[lane]),
       .point_credit(point_credit[lane]),

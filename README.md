@@ -118,6 +118,22 @@ words). Icarus then could not elaborate the four-state check's bench, which
 `make check-fourstate-fails` caught in CI; the credits are now copied whole
 before their bits are read (commit 3b2fb60), and `signoff run --only
 equiv,rtl` passes this RTL against the synthesis netlist of commit b2e4e40.
+Three more changes were made after the reports of runs/r08 and runs/r09,
+and no layout has been made of them yet:
+
+* The lane registers its fill controls at its port, and the distributor
+  presents `fill_data` one cycle after them, because the lane's worst setup
+  path ran from `fill_kind` through up to five gates to a beat buffer's
+  clock gate (-18.3 ps at SS, runs/r09).
+* The lane's assertions are judged only after the lane has seen its reset,
+  as the top's are, because they fired in simulations started from random
+  register values.
+* The color settings pass one more register stage in each lane column
+  (`gen_column[c].u_cfg_stage`), because flat timing read -537.0 ps from
+  the configuration registers into the lanes' coefficient registers
+  (runs/r08). The lanes take new settings one cycle later, still well
+  before a frame's first beat.
+
 Known candidates are listed below.
 
 Open (each miss is listed in `signoff/pending`):
@@ -140,7 +156,8 @@ Open (each miss is listed in `signoff/pending`):
   drew those straps up to the edge), 4 LVS shorts, 3,024 slew pins and
   clock slew of 289.7 ps, with port skew of 174.3 ps (core_clk).
 * The lane's setup misses by 18.3 ps at SS, from its unregistered fill
-  inputs to a clock gate's enable (runs/r09).
+  inputs to a clock gate's enable (runs/r09). The fill controls are now
+  registered at the lane's port; no layout of that RTL has been made yet.
 * The lane's 36 routing violations lie over the west geometry SRAM (23 in
   runs/r08, before the repair on the global route). The logic in the
   pocket between that SRAM and the core's edge is open only to the south
@@ -168,13 +185,6 @@ Open (each miss is listed in `signoff/pending`):
   It reads sign-off's SPEF; the lane's worst clock-pin slew is 133.6 ps at
   SS (runs/r09).
 * The kit-update ECO.
-* The lane's own RTL assertions fire when a simulation starts from a random
-  state before reset. The bench now turns assertions on after the power-up
-  reset; the RTL guard that the top's assertions have is still missing in
-  the lane.
-* The lane's fill inputs (`fill_valid`, `fill_kind`) pass through up to five
-  gates before their first register, where the plan asks for every lane
-  port to be registered; the lane's worst setup path starts there.
 * The top's own logic is about 34,100 cells, not the planned 16,000; it is
   within the sign-off size bar (1.5 times 32,000).
 * Repeated code to fold together: the SDC copy without `set_driving_cell`
