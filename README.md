@@ -43,7 +43,7 @@ row says otherwise. Each names the run that made it; the records are in
 | Latency | a near point at the port within 10 core cycles of its line-buffer read | 9 cycles over 16,384 near points (`make check-latency`), also checked by RTL assertions | bench run `workload` |
 | Patch read with bank select | one cycle | one cycle (pipeline cycle 2) | RTL |
 | Throughput | 0.95 points per lane per cycle | 5.953 points per cycle at 6 lanes (0.992 per lane), also under address-channel gaps; the workload run fails below the bound | bench runs `workload`, `gaps` |
-| Size | about 192,000 cells | synthesis: lane 26,894, top 34,112 (also with the read tracker's change of commit b2e4e40), six lanes: 195,476 | synthesis counts |
+| Size | about 192,000 cells | synthesis: lane 26,955 with 6,360 flops (`make synth-lane` on the RTL with the lane's port registers; 26,894 and 6,337 before), top 34,112 (read tracker's change of commit b2e4e40, before the distributor's data stage and the column stages, about 990 cells more, were added; not synthesized since), six lanes: 195,842 | synthesis counts |
 | Scan | full scan, chains within a domain | lane 4 chains of 1,559 to 1,560; top 4 core of 1,770 to 1,771, 2 bus of 600, 1 ring of 415; all 31 chains of the top with its lanes shift on the final netlists (`make check-scan-lane check-scan-top`, runs/r08); the lane's 4 shift on its netlist of runs/r09 | runs/r08, runs/r09 |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels; mutants 29 of 30 with 18 of 20 control (lane) and 29 of 30 with 20 of 20 control (top) | lane sign-off run, mutants runs |
 | Power | the workload's activity on the final netlist | lane 46.09 mW (runs/r09); top 290.53 mW with each lane at its own 45.98 mW of runs/r08, at SS (SRAM power from their views only, an estimate) | sign-off runs |
