@@ -50,8 +50,9 @@ points meet in the merger, which packs them into output words.
      - ``core_clk``
      - Shadow copy of the settings with the armed flag, loaded by the apply
        handshake, and the active copy for the running frame. Drives
-       ``cfg_coef`` and ``cfg_offset`` to every lane through one register
-       stage.
+       ``cfg_coef`` and ``cfg_offset`` from the active copy to one more
+       register stage in each lane column, which feeds that column's two
+       lanes.
    * - Fetcher
      - top
      - ``core_clk``
@@ -63,9 +64,10 @@ points meet in the merger, which packs them into output words.
      - top
      - ``core_clk``
      - Registers ``axi_rdata`` under its read port and again in the spine,
-       and broadcasts the second register as ``fill_data`` with the tag's
-       kind, the beat number, stripe and row and a per-lane ``fill_valid``.
-       Patch beats go to every lane at once.
+       and broadcasts the tag's kind, the beat number, stripe and row with a
+       per-lane ``fill_valid``. The data passes a third register and follows
+       its controls one cycle later on ``fill_data``. Patch beats go to every
+       lane at once.
    * - Merger
      - top
      - ``core_clk``
@@ -133,7 +135,20 @@ Lane ports
 ==========
 
 Every lane input and output is registered inside the lane, and the top
-drives and captures every lane port from its own flops.
+drives and captures every lane port from its own flops. The lane registers
+``fill_valid``, ``fill_kind``, ``fill_beat``, ``fill_stripe`` and
+``fill_row`` at its port and unpacks nothing before that register.
+``fill_data`` arrives one cycle after its controls and goes straight into
+the beat buffer that the registered controls select, so the beat buffer is
+its port register. ``cfg_coef`` and ``cfg_offset`` go straight into the
+color unit's coefficient registers, ``point_credit`` into the queue's credit
+register and ``core_rst_n`` into the lane's reset register.
+
+The data is delayed once in the top rather than in each lane. A 512-bit
+port register in every lane would add 6 x 512 = 3,072 flops, and the shared
+stage in the distributor adds 512 flops, its load flag and eight clock
+gates. The broadcast wire from the spine to the lanes is the same in both
+cases.
 
 .. list-table:: Ports of pru_lane
    :header-rows: 1
@@ -175,7 +190,8 @@ drives and captures every lane port from its own flops.
    * - ``fill_data``
      - in
      - 512
-     - Beat data, broadcast to every lane
+     - Beat data, broadcast to every lane one cycle after the beat's
+       ``fill_valid`` and the other controls
    * - ``fill_geometry_credit``
      - out
      - 1
@@ -191,7 +207,8 @@ drives and captures every lane port from its own flops.
    * - ``cfg_coef``, ``cfg_offset``
      - in
      - 126, 30
-     - COEF(k) at ``[14k+13:14k]``, OFFSET(j) at ``[10j+9:10j]``
+     - COEF(k) at ``[14k+13:14k]``, OFFSET(j) at ``[10j+9:10j]``, from the
+       lane column's register stage
    * - ``point_valid``, ``point_data``
      - out
      - 1, 64
@@ -248,7 +265,10 @@ to ``pt_data`` without output stall. The pipeline uses 9.
      - Packing into the output register, on ``pt_data`` from here
 
 Immediate assertions in the RTL check on every point the 6 cycles to the
-lane output register and the 3 in the merger.
+lane output register and the 3 in the merger. Every assertion at both
+levels is judged only after its module has seen its reset, so a simulation
+that starts from random register values does not fire them before the
+reset.
 
 Only the addressed patch bank is enabled for a read, and the bank select
 still completes with the read in cycle 2. The SRAM's clock-to-output is
@@ -292,13 +312,20 @@ their halves freed, so they stay out of step.
 
 Four attribute beat buffers hold one beat being unpacked and three bunched
 by gaps in the read data. Two geometry buffers do the same at half the beat
-rate. The merger's credit loop (lane output register, merger input
-register, FIFO, credit pulse, lane credit register) takes about four cycles,
-so the four places per lane sustain one point per cycle.
+rate. A freed buffer is full again 8 cycles after the lane frees it at the
+earliest: the credit pulse, the top's return register and credit count,
+``axi_rready``, the handshake, the registered beat, ``fill_valid`` and the
+lane's port register. The other buffers hold 24 cycles (attribute) or 16
+cycles (geometry) of unpacking meanwhile, so the credit loop never leaves a
+lane without a beat when the read data is there.
+
+The merger's credit loop (lane output register, merger input register,
+FIFO, credit pulse, lane credit register) takes about four cycles, so the
+four places per lane sustain one point per cycle.
 
 A frame ends when the last stripe row has been issued, no read is
 outstanding, every lane reports ``status_idle`` and the merger is empty. A
-lane's status lags a delivered beat by up to four cycles, so the drain check
+lane's status lags a delivered beat by up to five cycles, so the drain check
 trusts it only after 7 cycles without a delivered beat. The merger then sends
 the end-of-frame word.
 
@@ -504,7 +531,19 @@ every lane's pin edge faces the spine. The top's cells are in the spine,
 except the passing-bus stages, which fill the channels. The
 fetcher, distributor and merger sit at its middle, and the ring interface
 and configuration at its west end. Lanes 0 to 2 form the north row and
-lanes 3 to 5 the south row, west to east.
+lanes 3 to 5 the south row, west to east, so lanes i and i + 3 share
+column i.
+
+The color settings cross up to about 400 um of spine from the configuration
+registers to the east column, which does not fit one cycle at SS (flat
+timing of the top, setup -537.0 ps into the lanes' coefficient registers).
+Each column therefore has its own register stage for ``cfg_coef`` and
+``cfg_offset`` (``gen_column[c].u_cfg_stage``, 156 flops), which its two
+lanes share, so the long run along the spine and the wire into a lane's
+coefficient registers fall in different cycles. Three shared stages cost 468 flops, against 936 for a stage per
+lane. The stages have no enable and no reset, because the settings change
+only at frame start. The floorplan does not place them yet, and the placer
+puts them near their lanes.
 
 Size and lane count
 -------------------

@@ -270,7 +270,7 @@ frame drains. The run ends with ``FIGURE latency_worst_cycles`` and
 ``FIGURE latency_points``, the number of near points judged.
 
 The bench itself checks a bound that it can see at the ports: with
-``pt_ready`` high, the first point of a stripe row transfers at most 52
+``pt_ready`` high, the first point of a stripe row transfers at most 53
 ``core_clk`` cycles after the data handshake of the row's last beat. The
 worst case in a run is printed as ``FIGURE first_point_worst_cycles``.
 
@@ -280,8 +280,9 @@ worst case in a run is printed as ``FIGURE first_point_worst_cycles``.
 
    * - Step
      - Cycles
-   * - Beat registered by the distributor and at the lane input
-     - 2
+   * - Beat registered by the distributor, at the lane's port and in a
+       beat buffer
+     - 3
    * - Beats ahead of it in the lane's buffers: one geometry beat of 16
        entries, or three attribute beats of 8 entries, then the beat itself
      - 32
@@ -290,7 +291,7 @@ worst case in a run is printed as ``FIGURE first_point_worst_cycles``.
    * - Line-buffer read to the port (requirement)
      - 10
    * - Total
-     - 52
+     - 53
 
 A row can also wait for earlier rows of its lane. The bench checks a row
 only where that wait is known: the first ``LANES`` stripe rows of the first
@@ -336,7 +337,7 @@ directory.
      - Case ``mixed``, three frames back to back, each applied while the
        previous one runs, with ``pt_ready`` low 40% of cycles and in runs of
        8 to 60 cycles
-     - 11,992
+     - 11,822
      - 0.9 s
    * - ``gaps``
      - 3, 7
@@ -344,14 +345,14 @@ directory.
        to 40 cycles in 0.3% of slots, and ``axi_arready`` low 10% of
        cycles. Prints
        ``gap_points_per_cycle``.
-     - 7,197 and 7,335
+     - 7,197 and 7,315
      - 1.0 s each
    * - ``reset_core``
      - 4
      - Core reset alone for 40 ns at five phases of ``core_clk`` in
        mid-traffic, with the next apply written during the reset and taken
        after it. Then a core reset on each core cycle of an apply transfer.
-     - 41,896
+     - 42,156
      - 2.5 s
    * - ``reset_bus``
      - 5
@@ -365,13 +366,13 @@ directory.
        frame running and the next one armed, register reads in the first
        cycle after it. Then a ring reset on each core cycle of an apply
        transfer.
-     - 48,119
+     - 48,149
      - 3.1 s
    * - ``reset_all``
      - 7
      - All three resets together for exactly 40 ns from three random states,
        then on each core cycle of an apply transfer
-     - 51,677
+     - 50,656
      - 3.0 s
    * - ``config``
      - 8
@@ -379,20 +380,20 @@ directory.
        written and applied during a frame, a write dropped while pending,
        an armed frame overwritten by a later apply and one cancelled by an
        apply without START.
-     - 13,418
+     - 13,398
      - 1.3 s
    * - ``shapes``
      - 9
      - Case ``shapes``, six frames back to back. In frame ``single`` the
        end-of-frame word is due right behind the frame's only point.
-     - 10,410
+     - 10,530
      - 1.2 s
    * - ``limits``
      - 10
      - Case ``limits``: the three frames with sizes outside the supported
        ranges back to back. Then, six times, a core reset of 40 ns, frame
        ``ahead1`` to ``ahead5`` (none the first time) and frame ``late``.
-     - 18,949
+     - 18,769
      - 1.8 s
 
 The cycles and times are those of ``signoff run signoff/pru_top.toml --only
@@ -442,7 +443,7 @@ Review findings
      - Far-point decision
      - ``shapes``: frame ``tall`` alternates far and near pixels at 25%
        occupancy, frame ``sparse`` at 4%. First points checked against the
-       52-cycle bound.
+       53-cycle bound.
    * - 7
      - Kit SRAM models OR writes
      - ``workload`` and ``shapes`` write each half many times, ``config``
@@ -478,7 +479,7 @@ probe. All eleven runs pass.
      - 0.992
      - 0.95
    * - ``gap_points_per_cycle`` (``gaps``)
-     - 5.953
+     - 5.931
      - none
    * - ``latency_worst_cycles``, every run with the probe
      - 9
@@ -488,7 +489,7 @@ probe. All eleven runs pass.
      -
    * - ``first_point_worst_cycles`` over all runs
      - 42
-     - 52
+     - 53
    * - ``latency_bound_checks`` over all runs
      - 87
      -
@@ -593,9 +594,14 @@ The lane's mutants check takes about 4 minutes and the top's about
 
 The same runs also passed from random and from all-ones initial values of
 every variable and memory, built with ``--x-initial unique`` and
-``--no-assert``. With assertions on and such a start, the assertions in the
-lane fire at the first ``core_clk`` edge, before the synchronized reset has
-reached them, because they are enabled by the lane's reset alone.
+``--no-assert``. With assertions on, the lane's assertions once fired at the
+first ``core_clk`` edge of such a start, before the synchronized reset had
+reached them. They now wait for the lane's reset as the top's do. A build
+with ``--x-initial unique``, assertions on, the bench's power-up
+``$assertoff`` removed and the latency probe left out (the probe has no such
+guard) passed ``workload``, ``reset_core``, ``reset_all`` and ``config``
+with ``+verilator+rand+reset+2`` and seeds 1 to 3, with no assertion
+message.
 
 Each check was seen to fail once. A case with one point changed fails the
 ``workload`` run and the model's own check. A behavioural stand-in of

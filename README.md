@@ -43,7 +43,7 @@ row says otherwise. Each names the run that made it; the records are in
 | Latency | a near point at the port within 10 core cycles of its line-buffer read | 9 cycles over 16,384 near points (`make check-latency`), also checked by RTL assertions | bench run `workload` |
 | Patch read with bank select | one cycle | one cycle (pipeline cycle 2) | RTL |
 | Throughput | 0.95 points per lane per cycle | 5.953 points per cycle at 6 lanes (0.992 per lane), also under address-channel gaps; the workload run fails below the bound | bench runs `workload`, `gaps` |
-| Size | about 192,000 cells | synthesis: lane 26,894, top 34,112 (also with the read tracker's change of commit b2e4e40), six lanes: 195,476 | synthesis counts |
+| Size | about 192,000 cells | synthesis: lane 26,955 with 6,360 flops (`make synth-lane` on the RTL with the lane's port registers; 26,894 and 6,337 before), top 34,112 (read tracker's change of commit b2e4e40, before the distributor's data stage and the column stages, about 990 cells more, were added; not synthesized since), six lanes: 195,842 | synthesis counts |
 | Scan | full scan, chains within a domain | lane 4 chains of 1,559 to 1,560; top 4 core of 1,770 to 1,771, 2 bus of 600, 1 ring of 415; all 31 chains of the top with its lanes shift on the final netlists (`make check-scan-lane check-scan-top`, runs/r08); the lane's 4 shift on its netlist of runs/r09 | runs/r08, runs/r09 |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels; mutants 29 of 30 with 18 of 20 control (lane) and 29 of 30 with 20 of 20 control (top) | lane sign-off run, mutants runs |
 | Power | the workload's activity on the final netlist | lane 46.09 mW (runs/r09); top 290.53 mW with each lane at its own 45.98 mW of runs/r08, at SS (SRAM power from their views only, an estimate) | sign-off runs |
@@ -118,6 +118,22 @@ words). Icarus then could not elaborate the four-state check's bench, which
 `make check-fourstate-fails` caught in CI; the credits are now copied whole
 before their bits are read (commit 3b2fb60), and `signoff run --only
 equiv,rtl` passes this RTL against the synthesis netlist of commit b2e4e40.
+Three more changes were made after the reports of runs/r08 and runs/r09,
+and no layout has been made of them yet:
+
+* The lane registers its fill controls at its port, and the distributor
+  presents `fill_data` one cycle after them, because the lane's worst setup
+  path ran from `fill_kind` through up to five gates to a beat buffer's
+  clock gate (-18.3 ps at SS, runs/r09).
+* The lane's assertions are judged only after the lane has seen its reset,
+  as the top's are, because they fired in simulations started from random
+  register values.
+* The color settings pass one more register stage in each lane column
+  (`gen_column[c].u_cfg_stage`), because flat timing read -537.0 ps from
+  the configuration registers into the lanes' coefficient registers
+  (runs/r08). The lanes take new settings one cycle later, still well
+  before a frame's first beat.
+
 Known candidates are listed below.
 
 Open (each miss is listed in `signoff/pending`):
@@ -140,7 +156,8 @@ Open (each miss is listed in `signoff/pending`):
   drew those straps up to the edge), 4 LVS shorts, 3,024 slew pins and
   clock slew of 289.7 ps, with port skew of 174.3 ps (core_clk).
 * The lane's setup misses by 18.3 ps at SS, from its unregistered fill
-  inputs to a clock gate's enable (runs/r09).
+  inputs to a clock gate's enable (runs/r09). The fill controls are now
+  registered at the lane's port; no layout of that RTL has been made yet.
 * The lane's 36 routing violations lie over the west geometry SRAM (23 in
   runs/r08, before the repair on the global route). The logic in the
   pocket between that SRAM and the core's edge is open only to the south
@@ -168,13 +185,6 @@ Open (each miss is listed in `signoff/pending`):
   It reads sign-off's SPEF; the lane's worst clock-pin slew is 133.6 ps at
   SS (runs/r09).
 * The kit-update ECO.
-* The lane's own RTL assertions fire when a simulation starts from a random
-  state before reset. The bench now turns assertions on after the power-up
-  reset; the RTL guard that the top's assertions have is still missing in
-  the lane.
-* The lane's fill inputs (`fill_valid`, `fill_kind`) pass through up to five
-  gates before their first register, where the plan asks for every lane
-  port to be registered; the lane's worst setup path starts there.
 * The top's own logic is about 34,100 cells, not the planned 16,000; it is
   within the sign-off size bar (1.5 times 32,000).
 * Repeated code to fold together: the SDC copy without `set_driving_cell`
