@@ -80,3 +80,57 @@ eco-timing-lane: kit
 	@cat $(ECO_TIMING)/pru_lane/installed_SS.summary $(ECO_TIMING)/pru_lane/installed_FF.summary \
 	  $(ECO_TIMING)/pru_lane/updated_SS.summary $(ECO_TIMING)/pru_lane/updated_FF.summary
 
+# Banned instances and the change count
+# check-banned counts DESIGN, a netlist or database, against the ban list.
+# check-changes compares FROZEN and ECO, two databases of one level.
+DESIGN ?=
+FROZEN ?=
+ECO ?=
+ECO_OPENROAD_PYTHON := openroad -python -no_splash -exit
+
+.PHONY: check-banned check-banned-fails check-changes check-changes-fails check-changes-lane-test
+
+check-banned: kit
+	@test -n "$(DESIGN)" || { echo "check-banned: FAIL give DESIGN=netlist or database"; exit 1; }
+	$(ECO_OPENROAD_PYTHON) scripts/check_banned.py $(DESIGN) --banned $(KIT)/banned.txt
+
+check-changes: kit
+	@test -n "$(FROZEN)" -a -n "$(ECO)" || { echo "check-changes: FAIL give FROZEN=database ECO=database"; exit 1; }
+	$(ECO_OPENROAD_PYTHON) scripts/check_changes.py $(FROZEN) $(ECO) --banned $(KIT)/banned.txt
+
+# Show that the banned-cell check fails on a netlist with two banned cells
+check-banned-fails: kit
+	@mkdir -p $(ECO_CHECKS)
+	@echo "check-banned-fails: counting tests/cases/eco_banned_bad.v"
+	@if $(ECO_OPENROAD_PYTHON) scripts/check_banned.py tests/cases/eco_banned_bad.v --banned $(KIT)/banned.txt \
+	  > $(ECO_CHECKS)/banned_bad.log 2>&1; then \
+	  cat $(ECO_CHECKS)/banned_bad.log; echo "check-banned-fails: the check passed a bad netlist"; exit 1; fi
+	@grep -q 'FAIL 2 banned instances of 2 masters' $(ECO_CHECKS)/banned_bad.log || { \
+	  cat $(ECO_CHECKS)/banned_bad.log; echo "check-banned-fails: the check failed, but not on the banned cells"; exit 1; }
+	@grep '^check-banned:' $(ECO_CHECKS)/banned_bad.log
+	@echo "check-banned-fails: failed as it must"
+
+# Show that the change count fails on a careless edit of the frozen lane
+# FROZEN_LANE names the frozen lane's database.
+FROZEN_LANE ?= $(BUILD)/pru_lane/results/asap7/pru_lane/base/6_final.odb
+check-changes-fails: kit
+	@mkdir -p $(ECO_CHECKS)
+	@echo "check-changes-fails: editing $(FROZEN_LANE) with tests/cases/eco_changes_bad.py"
+	$(ECO_OPENROAD_PYTHON) tests/cases/eco_changes_bad.py $(FROZEN_LANE) $(ECO_CHECKS)/changes_bad.odb $(KIT)/banned.txt
+	@if $(ECO_OPENROAD_PYTHON) scripts/check_changes.py $(FROZEN_LANE) $(ECO_CHECKS)/changes_bad.odb \
+	  --banned $(KIT)/banned.txt > $(ECO_CHECKS)/changes_bad.log 2>&1; then \
+	  cat $(ECO_CHECKS)/changes_bad.log; echo "check-changes-fails: the check passed a bad ECO"; exit 1; fi
+	@grep -q 'FAIL .* not under 3%' $(ECO_CHECKS)/changes_bad.log && \
+	  grep -q 'their replacements: 20$$' $(ECO_CHECKS)/changes_bad.log || { \
+	  cat $(ECO_CHECKS)/changes_bad.log; echo "check-changes-fails: the check failed, but not on the planted changes"; exit 1; }
+	@grep '^check-changes:' $(ECO_CHECKS)/changes_bad.log
+	@echo "check-changes-fails: failed as it must"
+
+# Compare the frozen lane with itself, and with an earlier ECO'd lane
+# OLD_ECO_LANE is that ECO's database; its figures are only shown.
+OLD_ECO_LANE ?= $(BUILD)/pru_lane/results/asap7/pru_lane/base/5_4_eco.odb
+check-changes-lane-test: kit
+	@echo "check-changes-lane-test: $(FROZEN_LANE) against itself"
+	$(ECO_OPENROAD_PYTHON) scripts/check_changes.py $(FROZEN_LANE) $(FROZEN_LANE) --banned $(KIT)/banned.txt
+	@echo "check-changes-lane-test: $(FROZEN_LANE) against $(OLD_ECO_LANE)"
+	-$(ECO_OPENROAD_PYTHON) scripts/check_changes.py $(FROZEN_LANE) $(OLD_ECO_LANE) --banned $(KIT)/banned.txt
