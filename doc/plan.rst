@@ -785,6 +785,234 @@ therefore keeps at least 30 ps of setup slack on ``core_clk`` paths as a
 planning target, so that few paths need repair after the update. The top's
 long nets on M6 and M7 are not affected except at their ends.
 
+Kit update
+==========
+
+The update is derived by script from the installed platform, and nothing of
+the updated kit is committed. ``make kit`` writes it to ``build/kit`` from
+the settings in ``eco/kit_update.toml``, and ``make check-kit`` compares every
+file with the installed one.
+
+.. list-table:: Updated kit
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - File
+     - Contents
+     - Read by
+   * - ``banned.txt``
+     - The 80 banned cells, in every threshold flavour (R, L, SL and SRAM)
+     - The ECO's checks
+   * - ``dont_use.txt``
+     - The Makefile's ``DONT_USE`` patterns, then the banned cells
+     - ``DONT_USE_CELLS`` for synthesis, repair and the clock tree
+   * - ``setRC.tcl``
+     - The platform's layer RC, with the capacitance of M2 to M5 and of both
+       wire estimates raised 10%
+     - Placement, repair and the tree
+   * - ``pru_lane_setup.tcl``, ``pru_top_setup.tcl``
+     - Each level's session setup, reading the kit's ``setRC.tcl``
+     - ``LAYER_PARASITICS_FILE``
+   * - ``rcx_patterns.rules``
+     - The platform's extraction rules, with the ground and coupling
+       capacitance of M2 to M5 raised 10%
+     - Extraction in the ECO and at sign-off (``rcx`` of each corner)
+   * - ``families.txt``
+     - Each cell family with its form, drives and verdict
+     - You
+
+Banned cells
+------------
+
+A cell is banned by its Liberty function over its input pins, never by its
+name:
+
+* An inverting AND-OR or OR-AND cell with exactly four inputs. The function
+  must be the complement of an OR of ANDs (AOI) or of an AND of ORs (OAI) in
+  which every input appears once, with at least two groups and at least one
+  group of two or more inputs.
+* An inverter or buffer (one input, function ``!A`` or ``A``) whose drive
+  field is below 2. The drive field is the name's last ``x`` and what follows
+  it, read with ``p`` as the decimal point and a trailing letter dropped, so
+  ``x1`` is 1, ``xp67`` is 0.67, ``x1p5`` is 1.5 and ``x12f`` is 12.
+
+Every corner's and flavour's Liberty (88 files) gives each cell name the same
+function, so one list serves them all. The families and their verdicts:
+
+.. list-table:: Cell families under the rule
+   :header-rows: 1
+   :widths: 30 10 14 12 34
+
+   * - Family
+     - Inputs
+     - Form
+     - Verdict
+     - Reason
+   * - ``AOI211``, ``OAI211``
+     - 4
+     - 2-1-1
+     - banned
+     - four inputs
+   * - ``AOI22``, ``OAI22``
+     - 4
+     - 2-2
+     - banned
+     - four inputs
+   * - ``AOI31``, ``OAI31``
+     - 4
+     - 3-1
+     - banned
+     - four inputs
+   * - ``AOI21``, ``OAI21``
+     - 3
+     - 2-1
+     - allowed
+     - three inputs
+   * - ``AOI221``, ``AOI311``, ``AOI32`` and their OAI twins
+     - 5
+     - 2-2-1, 3-1-1, 3-2
+     - allowed
+     - five inputs
+   * - ``AOI222`` to ``AOI333`` and their OAI twins
+     - 6 to 9
+     - 2-2-2 to 3-3-3
+     - allowed
+     - more than four inputs
+   * - ``AO22``, ``AO211``, ``AO31``, ``OA22``, ``OA211``, ``OA31``
+     - 4
+     - none
+     - allowed
+     - not inverting
+   * - ``A2O1A1I``, ``O2A1O1I``
+     - 4
+     - none
+     - allowed
+     - inverting, but of three levels (``!((A1 A2 + B) C)``), which is
+       neither AOI nor OAI
+   * - ``NAND4``, ``NOR4``
+     - 4
+     - none
+     - allowed
+     - a single AND or OR
+   * - ``INV`` at ``xp33``, ``xp67`` and ``x1``
+     - 1
+     - inverter
+     - banned
+     - drive below 2
+   * - ``HB1`` to ``HB4`` (all ``xp67``)
+     - 1
+     - buffer
+     - banned
+     - drive 0.67
+   * - ``INV`` at ``x2`` to ``x13``, ``BUF`` at ``x2`` to ``x24``,
+       ``CKINVDC`` at ``x5p33`` to ``x20``
+     - 1
+     - inverter, buffer
+     - allowed
+     - drive 2 or more
+
+No inverter or buffer of the kit has an ``x1p5`` drive, which would be
+banned. ``NAND2x1p5`` and ``NOR2x1p5`` have one, but they are neither.
+The flow's own ``*xp*`` and ``*x1p*`` patterns already kept most banned
+cells out, so what the update removes from the design is ``INVx1``,
+``AOI211x1``, ``AOI22x1`` and ``OAI22x1``. The frozen lane of runs/r09
+holds 3,812 banned instances (3,642 ``INVx1``, 89 ``AOI22x1``, 61
+``OAI22x1`` and 20 ``AOI211x1``). The don't-use list keeps the Makefile's
+patterns, which are the platform's without ``ICG*``, so the clock gates stay
+usable.
+
+Wire capacitance
+----------------
+
+In ``setRC.tcl`` the ``-capacitance`` of M2, M3, M4 and M5 is multiplied by
+1.10, and every resistance, every other layer and every via stays as
+installed. The two plain wire estimates (``set_wire_rc -signal`` and
+``-clock``) are raised by the same factor, because they stand for wires on M2
+to M5. The lane estimates its signal wires with the plain value and routes on
+M2 to M5 only. The top estimates signal wires on M6 and M7, which are
+unchanged, and both levels estimate clock wires on M5, which is raised.
+
+In the extraction rules every table of Metal 2 to Metal 5 (``OVER``,
+``UNDER``, ``OVERUNDER`` and ``DIAGUNDER``) has its coupling and ground
+columns multiplied by 1.10, while its spacing and resistance columns stay.
+The ``RESOVER`` tables and every table of Metal 1 and Metal 6 to 10 are
+unchanged. The capacitance between an M5 wire and an M6 wire above it
+therefore rises in the Metal 5 tables but not in the Metal 6 tables, since
+the rule raises the wires of M2 to M5 only. On the frozen lane the extracted
+wire capacitance rises from 43.870 pF to 48.258 pF.
+
+ECO checks
+----------
+
+Each check is seen to fail on its bad case with the target beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Target
+     - Holds
+     - Bad case
+   * - ``check-kit``
+     - The ban list against the rule, and exactly the capacitances of M2 to
+       M5 (ground and coupling) at 1.10 times the installed values, with
+       every other line identical
+     - ``check-kit-fails``, ``tests/cases/kit_bad.toml``
+   * - ``check-banned DESIGN=file``
+     - No banned instance in a netlist or database, counted by master
+     - ``check-banned-fails``, ``tests/cases/eco_banned_bad.v``
+   * - ``check-changes FROZEN=file ECO=file``
+     - Under 3% of the level's instances changed beyond the banned cells
+     - ``check-changes-fails``, ``tests/cases/eco_changes_bad.py``
+
+The change count compares the two databases by instance name, without fill
+and decap cells. An instance is added, removed, resized (another master),
+moved (another location or orientation) or reconnected (another net on a pin
+that both masters have). The frozen database's banned instances are left out
+whatever becomes of them, and so are their replacements: added cells wired
+only to the banned cells' signal nets and to new nets that reach no other
+cell and no port, in groups joined by those new nets, each touching a banned
+cell's net. Each changed instance counts once in the total, which is judged
+against the frozen database's logic and macro instances.
+
+Pre-ECO timing
+--------------
+
+``make eco-timing-lane`` extracts a layout with the installed and with the
+updated rules in OpenROAD, and times each set of parasitics in mode
+``func`` at SS for setup and at FF for hold, each corner in a session of its
+own, with propagated clocks. The cut layers take the via resistance of the
+kit's ``setRC.tcl``, and the clock gates' falling arc is read without its
+condition, as in flat timing. On the installed kit the extraction is line
+for line the flow's ``6_final.spef``, and the slacks are those of the lane's
+sign-off run. Set ``ECO_TIMING_ODB`` to time the ECO'd lane the same way.
+
+.. list-table:: Frozen lane of runs/r09 (``make eco-timing-lane``)
+   :header-rows: 1
+
+   * - Kit
+     - Setup at SS, WNS
+     - TNS
+     - Failing endpoints
+     - Hold at FF, WNS
+     - TNS
+   * - Installed
+     - -18.3 ps
+     - -237.8 ps
+     - 36
+     - +0.7 ps
+     - 0.0 ps
+   * - Updated
+     - -37.4 ps
+     - -501.5 ps
+     - 44
+     - -0.4 ps
+     - -0.4 ps (1 endpoint)
+
+The update costs the lane 19.1 ps of setup, within the 30 ps (3% of the
+period) that the readiness section plans for, and 1.1 ps of hold. The lane
+had no margin left for it, since it already missed setup on the installed kit.
+
 Estimates and the runs that replace them
 ========================================
 

@@ -42,43 +42,50 @@ check-kit-fails:
 	@echo "check-kit-fails: failed as it must"
 
 # Pre-ECO and post-ECO timing
-# The layout is extracted with the installed and with the updated rules, and
-# each set of parasitics is timed in a session of its own at SS (setup) and
-# FF (hold), as sign-off does. ECO_TIMING_ODB names the layout to time.
+# The layout is extracted with each kit's rules, and each set of parasitics
+# is timed in a session of its own at SS (setup) and FF (hold), as sign-off
+# does. ECO_TIMING_ODB names the layout, ECO_TIMING_NAME its folder, and
+# ECO_TIMING_KITS the kits to time it on.
 ECO_TIMING ?= $(BUILD)/eco/timing
 ECO_TIMING_ODB ?= $(BUILD)/pru_lane/results/asap7/pru_lane/base/6_final.odb
+ECO_TIMING_NAME ?= pru_lane
+ECO_TIMING_KITS ?= installed updated
 ECO_TIMING_THREADS ?= 2
+ECO_TIMING_DIR = $(ECO_TIMING)/$(ECO_TIMING_NAME)
 ECO_OPENROAD = openroad -no_splash -no_init -threads $(ECO_TIMING_THREADS) -exit
+eco_rules_installed = $(KIT_PLATFORM)/rcx_patterns.rules
+eco_rc_installed = $(KIT_PLATFORM)/setRC.tcl
+eco_rules_updated = $(KIT)/rcx_patterns.rules
+eco_rc_updated = $(KIT)/setRC.tcl
 
 .PHONY: eco-timing-lane
 
-# Extract and time one kit: name, rules, RC script
+# Extract and time one kit
 define eco_timing_kit
 	@echo "eco-timing-lane: $(1) kit"
-	@ECO_TIMING_ODB=$(ECO_TIMING_ODB) ECO_TIMING_RULES=$(2) ECO_TIMING_RC=$(3) \
-	  ECO_TIMING_SPEF=$(ECO_TIMING)/pru_lane/$(1).spef \
-	  $(ECO_OPENROAD) scripts/eco_extract.tcl > $(ECO_TIMING)/pru_lane/$(1)_extract.log 2>&1 || \
-	  { cat $(ECO_TIMING)/pru_lane/$(1)_extract.log; exit 1; }
-	@grep '^eco-timing:' $(ECO_TIMING)/pru_lane/$(1)_extract.log
+	@ECO_TIMING_ODB=$(ECO_TIMING_ODB) ECO_TIMING_RULES=$(eco_rules_$(1)) ECO_TIMING_RC=$(eco_rc_$(1)) \
+	  ECO_TIMING_SPEF=$(ECO_TIMING_DIR)/$(1).spef \
+	  $(ECO_OPENROAD) scripts/eco_extract.tcl > $(ECO_TIMING_DIR)/$(1)_extract.log 2>&1 || \
+	  { cat $(ECO_TIMING_DIR)/$(1)_extract.log; exit 1; }
+	@grep '^eco-timing:' $(ECO_TIMING_DIR)/$(1)_extract.log
 	@for corner in SS FF; do \
 	  libs="$(LANE_LIBS_SS)"; [ $$corner = FF ] && libs="$(LANE_LIBS_FF)"; \
 	  ECO_TIMING_LABEL=$(1) ECO_TIMING_CORNER=$$corner ECO_TIMING_ODB=$(ECO_TIMING_ODB) \
-	    ECO_TIMING_SPEF=$(ECO_TIMING)/pru_lane/$(1).spef ECO_TIMING_SDC=constraints/pru_lane.func.sdc \
-	    ECO_TIMING_OUT=$(ECO_TIMING)/pru_lane ECO_TIMING_LIBS="$$libs" \
-	    $(ECO_OPENROAD) scripts/eco_timing.tcl > $(ECO_TIMING)/pru_lane/$(1)_$$corner.log 2>&1 || \
-	    { cat $(ECO_TIMING)/pru_lane/$(1)_$$corner.log; exit 1; }; \
-	  grep '^eco-timing:' $(ECO_TIMING)/pru_lane/$(1)_$$corner.log; \
+	    ECO_TIMING_SPEF=$(ECO_TIMING_DIR)/$(1).spef ECO_TIMING_SDC=constraints/pru_lane.func.sdc \
+	    ECO_TIMING_OUT=$(ECO_TIMING_DIR) ECO_TIMING_LIBS="$$libs" \
+	    $(ECO_OPENROAD) scripts/eco_timing.tcl > $(ECO_TIMING_DIR)/$(1)_$$corner.log 2>&1 || \
+	    { cat $(ECO_TIMING_DIR)/$(1)_$$corner.log; exit 1; }; \
+	  grep '^eco-timing:' $(ECO_TIMING_DIR)/$(1)_$$corner.log; \
 	done
+
 endef
 
 eco-timing-lane: kit
-	@rm -rf $(ECO_TIMING)/pru_lane && mkdir -p $(ECO_TIMING)/pru_lane
-	@echo "eco-timing-lane: timing $(ECO_TIMING_ODB) on the installed and the updated kit"
-	$(call eco_timing_kit,installed,$(KIT_PLATFORM)/rcx_patterns.rules,$(KIT_PLATFORM)/setRC.tcl)
-	$(call eco_timing_kit,updated,$(KIT)/rcx_patterns.rules,$(KIT)/setRC.tcl)
+	@rm -rf $(ECO_TIMING_DIR) && mkdir -p $(ECO_TIMING_DIR)
+	@echo "eco-timing-lane: timing $(ECO_TIMING_ODB), kits: $(ECO_TIMING_KITS)"
+	$(foreach kit,$(ECO_TIMING_KITS),$(call eco_timing_kit,$(kit)))
 	@echo "eco-timing-lane: kit        corner check"
-	@cat $(ECO_TIMING)/pru_lane/installed_SS.summary $(ECO_TIMING)/pru_lane/installed_FF.summary \
-	  $(ECO_TIMING)/pru_lane/updated_SS.summary $(ECO_TIMING)/pru_lane/updated_FF.summary
+	@cat $(foreach kit,$(ECO_TIMING_KITS),$(ECO_TIMING_DIR)/$(kit)_SS.summary $(ECO_TIMING_DIR)/$(kit)_FF.summary)
 
 # Banned instances and the change count
 # check-banned counts DESIGN, a netlist or database, against the ban list.

@@ -216,7 +216,11 @@ Liberty and SPEF by corner, netlists and SDCs of both levels in
 and `make probe-tree-top` (`PROBE_CTS_ARGS`, `PROBE_MAX_WIRE_LENGTH`; see
 mk/probes.mk), which build a tree on the placed database and write no
 database, and `make probe-guides-lane` and `make probe-guides-top`, which
-time the written global route in a session of their own.
+time the written global route in a session of their own. The kit update
+has `make kit` (the updated kit in `build/kit`), `make check-kit`, `make
+check-banned DESIGN=file`, `make check-changes FROZEN=file ECO=file` and
+`make eco-timing-lane` (`ECO_TIMING_ODB`), with the failing cases `make
+check-kit-fails check-banned-fails check-changes-fails` (see mk/eco.mk).
 
 Tools it needs, as installed on the build machine: `signoff` (the
 project's sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`,
