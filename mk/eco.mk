@@ -13,7 +13,7 @@ ECO_CHECKS ?= $(BUILD)/eco/checks
 # Derive the updated kit from the installed platform
 kit: $(KIT)/stamp
 
-$(KIT)/stamp: $(KIT_SETTINGS) scripts/kit_update.py $(KIT_SETUPS) $(KIT_PLATFORM)/setRC.tcl $(KIT_PLATFORM)/rcx_patterns.rules
+$(KIT)/stamp: Makefile $(KIT_SETTINGS) scripts/kit_update.py $(KIT_SETUPS) $(KIT_PLATFORM)/setRC.tcl $(KIT_PLATFORM)/rcx_patterns.rules
 	@rm -f $@
 	python3 scripts/kit_update.py --settings $(KIT_SETTINGS) --platform $(KIT_PLATFORM) \
 	  --flow-dont-use '$(DONT_USE)' $(addprefix --setup ,$(KIT_SETUPS)) --out $(KIT)
