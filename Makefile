@@ -92,7 +92,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/pru_top/config.mk WORK_HOME=$(TOP)
 # lane's pins are ordered after its global placement.
 TOP_SYNTH_KEY := $(call key,$(TOP_RTL) $(TOP_SDC) flow/lib/count_cells.tcl,$(DONT_USE) $(TOP_RTL) $(LANE_SYNTH_KEY) $(call synth_settings,flow/pru_top/config.mk))
 TOP_FLOORPLAN_KEY := $(call key,$(addprefix flow/pru_top/,setup.tcl outline.tcl floorplan.tcl pdn.tcl) flow/lib/scan_swap.tcl flow/lib/cell_area.tcl,$(TOP_SYNTH_KEY) $(LANE_EARLY_ABSTRACT_KEY) $(call place_settings,flow/pru_top/config.mk))
-TOP_PLACE_KEY := $(call key,flow/pru_top/place.tcl flow/lib/scan_stitch.tcl flow/lib/connect_supplies.tcl flow/lib/judge_place.tcl,$(TOP_FLOORPLAN_KEY))
+TOP_PLACE_KEY := $(call key,flow/pru_top/place.tcl flow/lib/control_trees.tcl flow/lib/scan_stitch.tcl flow/lib/connect_supplies.tcl flow/lib/judge_place.tcl,$(TOP_FLOORPLAN_KEY))
 TOP_CTS_KEY := $(call key,flow/pru_top/clock.tcl flow/pru_top/setup_tree.tcl flow/pru_top/after_tree.tcl flow/lib/after_tree.tcl,$(TOP_PLACE_KEY) $(LANE_TREE_ABSTRACT_KEY) $(call cts_settings,flow/pru_top/config.mk))
 TOP_ROUTE_KEY := $(call key,flow/pru_top/config.mk flow/pru_top/fastroute.tcl flow/pru_top/route_repair.tcl flow/lib/global_route.tcl,$(TOP_CTS_KEY))
 TOP_ECO_KEY := $(call key,flow/pru_top/eco.tcl flow/pru_top/setup_eco.tcl flow/lib/extract.tcl flow/lib/eco_repair.tcl,$(TOP_ROUTE_KEY))

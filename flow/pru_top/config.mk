@@ -71,6 +71,22 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY_LB_ADDON = 0.10
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/place.tcl
+# Control trees, built after global placement (see the shared script): the
+# scan enable, the reset pins and the synchronized resets, and every other
+# net over 64 sinks. A leaf buffer drives up to 32 sinks within 40 um, a
+# branch up to 12 buffers within 100 um, and no link runs over 100 um
+# without a repeater. Buffers are sized for 120 ps at their loads on the
+# placement estimate, 320 ps being the limit at SS.
+export CONTROL_NETS = scan_en core_rst_n bus_rst_n ring_rst_n core_reset_n bus_reset_n ring_reset_n
+export CONTROL_FANOUT = 64
+export CONTROL_LEAF_FANOUT = 32
+export CONTROL_LEAF_SPAN = 40
+export CONTROL_BRANCH_FANOUT = 12
+export CONTROL_BRANCH_SPAN = 100
+export CONTROL_LINK = 100
+export CONTROL_BUFFER = BUFx4_ASAP7_75t_R
+export CONTROL_BUFFERS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+export CONTROL_SLEW = 120
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/connect_supplies.tcl
 export SKIP_REPORT_METRICS = 1
 

@@ -61,3 +61,6 @@ foreach inst [$block getInsts] {
   }
 }
 utl::report "Moved $moved cells from over the lanes into the spine"
+
+# Buffer the ports and build the control trees on the global placement
+source $::env(PROJECT_ROOT)/flow/lib/control_trees.tcl
