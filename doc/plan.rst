@@ -666,6 +666,32 @@ wire, so a stage flop or the port buffer drives it with a wide margin to the
 Liberty limit of 320 ps. The sign-off slew check measures the transition on
 the layout. The delay of the longest run is far inside the 1,250 ps period.
 
+Control nets and port buffers
+-----------------------------
+
+Every port that switches has a buffer of its own. The floorplan puts the
+AXI, point and passing-bus port buffers in their regions, across the lane
+row from their pins. After global placement the flow buffers the other
+ports (ring, resets, scan and ``scan_en``) with a ``BUFx4`` beside the pin,
+moves any older buffer of such a port there, and keeps each port net as it
+stands, so that no repair moves its buffer away or removes it.
+
+The same step builds a tree for every control net: ``scan_en``, the three
+reset pins, the synchronized resets of each domain and every other net of
+more than 64 sinks that is no clock. The flow takes out the net's buffers
+and groups its sinks by repeated median cuts across the longer side of
+their spread. A leaf buffer drives at most 32 sinks within 40 um of half
+perimeter, about 33 fF of scan-enable pins and 10 fF of wire, and each
+level above drives at most 12 buffers within 100 um. A buffer stands at the
+centre of its group. Where that falls over a lane, it moves to the nearest
+side of the lane, which is either the spine (425 x 25 um) or a channel
+(5.7 um wide). A link over 100 um gets a repeater every 100 um. On M4, the
+worst layer that such a link is routed on, 100 um is about 2 kOhm and
+19 fF, so the far end of a ``BUFx4`` repeater stays near 100 ps. Each buffer starts as a
+``BUFx4`` and steps up the drive list until the slew at its loads is below
+120 ps on the placement estimate. That is under half the Liberty limit of
+320 ps at SS, and leaves the rest for routing detours and the lower layers.
+
 Power grid and IR drop
 ======================
 

@@ -24,3 +24,19 @@ probe-guides-lane:
 
 probe-guides-top:
 	$(TOP_TREE_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/probe_guides_timing.tcl RUN_LOG_NAME_STEM=probe_guides
+
+# Slew and fanout of the control nets and the port buffers, on the placed
+# top (PROBE_ODB, 3_place.odb by default) in each mode, shift with scan_en
+# free, and the control trees built on the placed top beside it. These read
+# the files as they stand and start no stage.
+.PHONY: probe-control-top probe-control-trees-top
+PROBE_ODB ?= 3_place.odb
+
+probe-control-top:
+	for mode in func shift; do \
+	  SCAN_EN_FREE=1 PROBE_SDC=$(ROOT)/constraints/pru_top.$$mode.sdc PROBE_ODB=$(PROBE_ODB) \
+	    $(TOP_EARLY_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/probe_control_nets.tcl RUN_LOG_NAME_STEM=probe_control_$$mode || exit 1; \
+	done
+
+probe-control-trees-top:
+	$(TOP_EARLY_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/probe_control_trees.tcl RUN_LOG_NAME_STEM=probe_control_trees
