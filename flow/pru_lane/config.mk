@@ -93,15 +93,14 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
 # clock-path slew limit (see the clock gate script).
 export CLOCK_GATE_CELL = ICGx3_ASAP7_75t_R
 # The step after the tree buffers every clock wire over CTS_MAX_WIRE_LENGTH
-# (see the shared script), and the leaf clusters are held to 16 sinks within
-# 25 um. On the routed lane of runs/r09, with 50 um and the builder's own
-# clusters, a buffer that fed nine leaf buffers over about 70 um of wire gave
-# them 133.6 ps of slew at SS. On the placed lane, probes read a worst
-# clock-pin slew of 60.5 ps with the builder's own settings, 54.8 ps with
-# the smaller clusters and 44.8 ps with 30 um wires as well, on placement
-# estimates, which miss the routed wires' detours.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
-  -sink_clustering_size 16 -sink_clustering_max_diameter 25
+# (see the shared script). On the routed lane of runs/r09, with 50 um, a
+# buffer that fed nine leaf buffers over about 70 um of wire gave them
+# 133.6 ps of slew at SS. On the placed lane of this RTL, probes read a worst
+# clock-pin slew of 63.8 ps at 50 um and 52.9 ps at 30 um on placement
+# estimates. Leaf clusters held to 16 sinks within 25 um read 50.2 ps, but
+# spread the register arrivals from 308 to 487 ps (367 to 470 ps with the
+# builder's own clusters), and hold repair then ran out of buffers at
+# -67.8 ps (RSZ-0060).
 export CTS_MAX_WIRE_LENGTH = 30
 
 # Routing
