@@ -516,11 +516,11 @@ gives, which does not scale with the corner. The tree is built to meet it
 at SS, and ``make check-clock-slew-lane check-clock-slew-top`` read every
 clock-tree pin of the final layouts at each corner and mode against it.
 
-In the lane the tree's leaf clusters hold at most 16 sinks within 25 um,
-and every clock wire over 30 um is buffered after the tree. With the
-builder's own clusters and 50 um wires, one buffer fed nine leaf buffers
-through about 70 um of wire on the routed lane, and their inputs saw
-133.6 ps at SS.
+In the lane every clock wire over 30 um is buffered after the tree. With
+50 um wires, one buffer fed nine leaf buffers through about 70 um of wire
+on the routed lane, and their inputs saw 133.6 ps at SS. Smaller leaf
+clusters (16 sinks within 25 um) lowered the slew further but spread the
+register arrivals over 179 ps, so the builder keeps its own clusters.
 
 Floorplan
 =========
