@@ -1,5 +1,9 @@
 # Port buffers and control trees
 
+# Share the state below with this file's procedures, because the flow
+# sources its hook scripts inside a procedure
+global blocked inner created serial tree_master moved_buffers
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 proc microns {value} {
@@ -7,10 +11,11 @@ proc microns {value} {
 }
 
 # Find the blocks that no cell may sit over
-# A point over a block, or inside its halo, moves to the nearest of the
-# block's four sides that leaves it inside the core and off every block.
+# A point over a block, or within CONTROL_KEEPOUT of it, moves to the
+# nearest of the block's four sides that leaves it inside the core and off
+# every block.
 set blocked {}
-set halo [microns [expr {$::env(MACRO_ROWS_HALO_X) + 0.5}]]
+set halo [microns $::env(CONTROL_KEEPOUT)]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]

@@ -87,6 +87,8 @@ export CONTROL_LINK = 100
 export CONTROL_BUFFER = BUFx4_ASAP7_75t_R
 export CONTROL_BUFFERS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
 export CONTROL_SLEW = 120
+# A tree buffer keeps the lanes' 0.54 um halo and half a micron more
+export CONTROL_KEEPOUT = 1.04
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/connect_supplies.tcl
 export SKIP_REPORT_METRICS = 1
 
