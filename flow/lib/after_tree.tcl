@@ -151,15 +151,16 @@ foreach inst [$block getInsts] {
       [$inst getName] [$mterm getName] $name [$net getName] $target $arrival $distance]
   }
 }
-# Buffer the hung pins' wires where they are over twice the tree's limit
+# Buffer the hung pins' wires where they are over MACRO_CLOCK_MAX_WIRE_LENGTH
 # The choice above reckons an unbuffered wire. Buffered at the tree's own
 # limit, the lane's SRAM wires of 54 to 73 um came 56 to 76 ps later than
-# wanted, and hold repair took 3,552 buffers against 1,284. The buffers
-# above were made in the database, so the estimate is renewed first
-# (EST-0104 without it).
-if {[info exists ::env(CTS_MAX_WIRE_LENGTH)]} {
+# wanted, and hold repair took 3,552 buffers against 1,284. Buffered over
+# 60 um, they came 78 to 102 ps late, and hold repair stopped at 6,130
+# buffers (RSZ-0060). The buffers above were made in the database, so the
+# estimate is renewed first (EST-0104 without it).
+if {[info exists ::env(MACRO_CLOCK_MAX_WIRE_LENGTH)]} {
   estimate_parasitics -placement
-  repair_clock_nets -max_wire_length [expr {2 * $::env(CTS_MAX_WIRE_LENGTH)}]
+  repair_clock_nets -max_wire_length $::env(MACRO_CLOCK_MAX_WIRE_LENGTH)
 }
 global_connect
 detailed_placement

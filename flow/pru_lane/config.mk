@@ -102,6 +102,10 @@ export CLOCK_GATE_CELL = ICGx3_ASAP7_75t_R
 # builder's own clusters), and hold repair then ran out of buffers at
 # -67.8 ps (RSZ-0060).
 export CTS_MAX_WIRE_LENGTH = 30
+# The SRAMs' hung clock wires are buffered only over 100 um, because a
+# buffer on them clocks the SRAM late and every SRAM input then needs more
+# hold buffers (see the shared script).
+export MACRO_CLOCK_MAX_WIRE_LENGTH = 100
 
 # Routing
 # Global routing goes on with the overflows left beside the west geometry

@@ -134,6 +134,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 # The step after the tree buffers every clock wire over 50 um (see the
 # shared script); the probe's longest clock net fell from 229 to 84 um.
 export CTS_MAX_WIRE_LENGTH = 50
+export MACRO_CLOCK_MAX_WIRE_LENGTH = 100
 
 # Routing
 # Global routing goes on with a few overflows, for the detailed router to
