@@ -24,3 +24,15 @@ probe-guides-lane:
 
 probe-guides-top:
 	$(TOP_TREE_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/probe_guides_timing.tcl RUN_LOG_NAME_STEM=probe_guides
+
+# Clock tree without repair, then its arrivals, slew and slack one corner at
+# a time, as sign-off reads them (placement estimates). The tree's probe
+# writes 4_probe.odb beside the level's results.
+.PHONY: probe-clock-top
+
+probe-clock-top: place-top
+	$(TOP_TREE_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/probe_clock_tree.tcl RUN_LOG_NAME_STEM=probe_clock_tree
+	for corner in slow fast; do \
+	  $(TOP_TREE_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/probe_clock_corner.tcl RUN_LOG_NAME_STEM=probe_clock_$$corner \
+	    CORNERS=$$corner PROBE_TREE_DB=4_probe PROBE_TAPS='$(PROBE_TAPS)' || exit 1; \
+	done
