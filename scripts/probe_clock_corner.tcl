@@ -87,12 +87,14 @@ dict for {clock pins} $latencies {
   utl::report "Probe $corner port registers $clock: [llength $values], [ps [tcl::mathfunc::min {*}$values]] to [ps [tcl::mathfunc::max {*}$values]] ps, furthest [ps $worst] ps from the mean"
 }
 
-# Report the taps and lanes
+# Report the taps and lanes, each lane's pin midway between its early and
+# late arrival as the registers' latencies are
 set lead [string trim [read [open $::env(LANE_VIEWS)/pru_lane_latency_${corner}.txt]]]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] isBlock]} {
-    set arrival [get_property [get_pins $name/core_clk] arrival_max_rise]
+    set pin [get_pins $name/core_clk]
+    set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
     utl::report [format "Probe %s lane %s: pin %.1f ps, registers %.1f ps against the top's %.1f ps" $corner $name \
       $arrival [expr {$arrival + $lead}] [expr {[dict get $means core_clk] * 1e12}]]
   } elseif {[regexp $::env(PROBE_TAPS) $name]} {

@@ -87,34 +87,29 @@ export CORNERS = slow fast
 export HOLD_SLACK_MARGIN = 10
 
 # Clock tree
-# The lanes' clock pins leave the clock net for the tree builder and join
-# the tree after it, on the net whose arrival brings each lane's registers
-# level with the top's.
+# The top builds its own trunks and taps before the tree builder
+# (clock_trunk.tcl), and the builder makes only the leaf level below the tap
+# nets and the clock gates. The plan derives the structure and its counts.
 export PRE_CTS_TCL = $(BLOCK_FLOW)/clock.tcl
 export POST_CTS_TCL = $(BLOCK_FLOW)/after_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_R
+export TOP_CLOCK_TAP_BUFFER = BUFx12_ASAP7_75t_R
+export TOP_CLOCK_BUFFER_SPACING = 45
+export TOP_CLOCK_CORE_TAPS = 16
+export TOP_CLOCK_REGISTER_STAGES = 3
+export TOP_CLOCK_STAGE_DELAY = 27
+# The shared step after the tree hangs macro clock pins left off the tree.
+# The trunk connects every lane, so none is left at the top.
 export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_R
 export MACRO_CLOCK_BUFFER_DELAY = 20
-# Each lane is hung on the buffered net whose arrival plus its wire's delay,
-# about 1 ps a micron, is nearest its target, with 0.05 ps a micron to
-# prefer the nearer of two. With 0.2 ps a micron counted as a penalty only,
-# every lane hung on the root's net through 81 to 225 um and came 52 to 153
-# ps late (runs/r09).
 export MACRO_CLOCK_WIRE_DELAY = 1.0
 export MACRO_CLOCK_DISTANCE_COST = 0.05
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
-# The tree builder gives the clock gates a tree of their own and clusters
-# them in fours up to 276 um across. Such a leaf net read 229 ps on the
-# placement estimate and 33 ps on global-route wires, and the register
-# tree, delayed to match the estimate, then ran 283 ps late.
-# The builder's balancing on the clock gates' insertion delay put the
-# register tree 290 ps behind the gates' clock pins and the worst setup path
-# on a gate's enable: without it (-no_insertion_delay) a probe on the placed
-# top read -150.7 ps of setup before repair, against -328.6 ps (runs/r09).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
-  -macro_clustering_size 8 -macro_clustering_max_diameter 20 -no_insertion_delay
+  -sink_clustering_size 20 -sink_clustering_max_diameter 30 -no_insertion_delay
 # The step after the tree buffers every clock wire over 50 um (see the
-# shared script); the probe's longest clock net fell from 229 to 84 um.
+# shared script).
 export CTS_MAX_WIRE_LENGTH = 50
 
 # Routing
