@@ -452,30 +452,128 @@ clock tree, and an enable from a lane's fill port then missed its setup.
 Clock trees
 -----------
 
-Each level's tree is built by the flow's tree builder with ``BUFx12``
-buffers, on wires estimated as M5. Macros are taken off the clock net before
-the tree is built and hung on it afterwards, each through a clock buffer of
-its own beside its clock pin, fed from the tree net whose arrival comes
-closest to the registers' mean arrival less the macro's lead:
+The lane's tree is built by the flow's tree builder with ``BUFx12``
+buffers, on wires estimated as M5. The lane's SRAMs are taken off the clock
+net before the tree is built and hung on it afterwards, each through a clock
+buffer of its own beside its clock pin, fed from the tree net whose arrival
+comes closest to the registers' mean arrival less 60 ps. Their inputs ask
+50 ps of hold at every corner, which otherwise took about 600 hold buffers
+in the pin channels.
 
-.. list-table::
+The top's clocks enter on the west edge at the spine's height, its
+registers are spread along the whole spine, and each lane has a tree of its
+own behind its clock pin. The tree builder alone left wires of up to 229 um
+unbuffered there and spread the ``core_clk`` registers over 232 ps at SS.
+The top therefore places its own trunks and taps
+(``flow/pru_top/clock_trunk.tcl``), and the tree builder adds only the leaf
+level below each tap net and each clock gate's output net
+(``clock_tree_synthesis -clk_nets``). Every buffer of the trunks stands in
+the spine or in a channel, since no top cell can sit over a lane.
+
+.. list-table:: Top clock structure (die of 427.6 x 213.8 um, spine from
+   y = 94.3 to 119.6 um)
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Clock
+     - Structure
+   * - ``core_clk``
+     - A trunk along the spine's middle (y = 106.9 um) from the west pin to
+       the east lane column, 288 um in 9 buffers, with stops at the lane
+       columns' clock pins (x = 2.5, 146.1 and 289.8 um) and at the spine's
+       centre (x = 213.8 um). At the centre, 3 buffers of register delay and
+       then a binary tree of four levels along the spine, whose branches of
+       106.3, 53.2, 26.6 and 13.3 um take 3, 2, 1 and 1 buffers. Every one of
+       the 16 taps, 26.6 um apart, is 7 buffers from the centre. Each lane
+       hangs on its column's stop through a chain ending in a buffer beside
+       its clock pin.
+   * - ``bus_clk``
+     - A trunk 4 um below the spine's middle from the west pin to the first
+       channel (x = 141.9 um, 4 buffers) and on to the second (x = 285.6 um,
+       4 more). The first channel is fed through 4 buffers beside the trunk,
+       so that both channels start together. In each channel a branch of
+       2 buffers runs north and one south from the spine to a tap at the
+       middle of that half's clock gates (y = 54 um and y = 140 to 150 um).
+   * - ``ring_clk``
+     - One tap among the ring's registers at the spine's west end
+       (x = 23 um).
+
+Each tap drives two nets through ``BUFx12`` buffers: one to the clock gates
+of its stretch of the spine and one to the registers there that have no
+gate. A gated register waits for its gate and the gate's own small tree, so
+after the tree is built the plain net is delayed by as many trunk buffers as
+the difference of the two branches' mean arrivals takes (4 to 7 buffers,
+101 to 194 ps at SS). A clock gate is counted at the centre of its
+registers, since that is where its tree ends up. The tree builder clusters
+at most 20 sinks within 30 um behind each ``BUFx12``.
+
+Trunk buffers are ``BUFx16f``, at most 45 um apart. A 45 um stage of M5
+(19 ohm and 0.17 fF per um) has an RC of 0.87 kOhm x 7.7 fF, so its wire
+adds about 3 ps to a stage of about 36 ps at SS, and the stage is almost
+all cell delay. It therefore scales between corners as the lane's own tree
+does, which is what keeps a lane level with the top's registers at both
+corners. The slew at a trunk buffer's input stays under 30 ps at SS. The
+clock-path slew limit of 75 ps at SS binds the leaf level instead, which the
+cluster size and diameter above keep at 60 ps or less on placement
+estimates (68 ps at a ring gate).
+
+Each lane must be clocked ahead of the top's registers by its own tree's
+latency, which its views give (407.4 ps at SS, 289.6 ps at TT, 222.1 ps at
+FF). The trunk reaches the east lane column after 9 stages, about 330 ps
+at SS, and its buffer beside the pin adds about 30 ps, so the top's
+registers must arrive at 770 ps or later at SS. The 3 register-delay
+buffers at the centre bring their mean to 786 ps. After the tree, with the
+constraints' derates off, each lane's chain is sized to bring its pin to
+the registers' mean arrival less 407.4 ps, in two passes of whole buffers
+of about 27 ps each. The lanes then come within a stage of the top's
+registers at both corners.
+
+Repair after the tree sees the slow corner for setup and the fast one for
+hold, with a hold margin of 15 ps in the lane and 10 ps at the top.
+
+.. list-table:: Top clock on the placed top of runs/r09, before repair
+   (placement estimates, one corner a session, ``make probe-clock-top``)
    :header-rows: 1
 
-   * - Macro
-     - Lead
-     - Reason
-   * - SRAM in the lane
-     - 60 ps
-     - Its inputs ask 50 ps of hold at every corner, which otherwise took
-       about 600 hold buffers in the pin channels.
-   * - Lane at the top
-     - the lane's mean clock arrival at its registers, from its views
-     - The lane's registers then switch with the top's.
+   * - Figure
+     - Tree builder alone (SS / FF)
+     - Own trunks (SS / FF)
+   * - ``core_clk`` register arrivals (ps)
+     - 488 to 720 / 271 to 399
+     - 755 to 901 / 425 to 508
+   * - ``core_clk`` port registers, furthest from the mean (ps)
+     - 127.6 / 66.7
+     - 28.7 / 18.7
+   * - ``bus_clk`` register arrivals (ps)
+     - 238 to 492 / 133 to 273
+     - 531 to 572 / 293 to 324
+   * - ``bus_clk`` port registers, furthest from the mean (ps)
+     - 158.0 / 85.1
+     - 21.5 / 15.5
+   * - ``ring_clk`` port registers, furthest from the mean (ps)
+     - 88.1 / 45.1
+     - 11.3 / 5.1
+   * - Lane registers against the top's mean (ps)
+     - -86 to +37 / -44 to +27
+     - -18 to +17 / -22 to +9
+   * - Worst clock-pin slew (ps)
+     - 69.8 / 62.8
+     - 68.0 / 48.4
+   * - Setup WNS at SS (ps)
+     - -164.4
+     - -251.2
+   * - Hold WNS (ps)
+     - -135.2 / -84.2
+     - -95.9 / -74.1
+   * - Hold endpoints missing
+     - 1,652 / 2,396
+     - 967 / 1,539
 
-The tree builder would otherwise put the macros on a tree of their own,
-clocked well ahead of the registers. Repair after the tree sees the slow
-corner for setup and the fast one for hold, with a hold margin of 15 ps in
-the lane and 10 ps at the top.
+The port-register limits are the specification's 5% of the period or 30 ps
+(50 ps for ``core_clk``, 62.5 ps for ``bus_clk``). The own trunks cost
+setup on the clock gates' enables, whose gates are clocked ahead of their
+registers by the gate and its tree (``u_fetcher``'s job gates, launched from
+plain registers that are now delayed to meet the gated ones).
 
 Floorplan
 =========

@@ -29,6 +29,7 @@ probe-guides-top:
 # a time, as sign-off reads them (placement estimates). The tree's probe
 # writes 4_probe.odb beside the level's results.
 .PHONY: probe-clock-top
+PROBE_TAPS ?= ^clock_.*_(gates|plain)$$|^clock_lane_[0-9]+$$
 
 probe-clock-top: place-top
 	$(TOP_TREE_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/probe_clock_tree.tcl RUN_LOG_NAME_STEM=probe_clock_tree
