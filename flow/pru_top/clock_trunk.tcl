@@ -96,26 +96,31 @@ proc is_gate {iterm} {
   return [string match ICG* [[[$iterm getInst] getMaster] getName]]
 }
 
-# Count a clock gate where its registers are
-# A gate placed away from its registers by its enable logic was found among
-# them once the tree was built, on a 65 um wire from another tap.
-proc sink_x {iterm} {
-  set inst [$iterm getInst]
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
-      set total 0
-      set count 0
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal]} {
-          lassign [$load getAvgXY] found x y
-          incr total $x
-          incr count
-        }
-      }
-      return [ord::dbu_to_microns [expr {$total / $count}]]
+# Move each clock gate to the centre of its registers
+# The tree builder moves a gate there itself, but only after it has built
+# the tree above it, which then reached the gate over a 65 um wire from
+# another tap. Moved first, the gate joins the tap of its registers.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set xs {}
+  set ys {}
+  foreach load [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+    if {[$load isInputSignal]} {
+      lassign [$load getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
     }
   }
+  if {[llength $xs]} {
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [[$inst getMaster] getWidth] / 2}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [[$inst getMaster] getHeight] / 2}]
+  }
+}
+
+proc sink_x {iterm} {
   lassign [$iterm getAvgXY] found x y
   return [ord::dbu_to_microns $x]
 }
