@@ -502,10 +502,13 @@ Each tap drives two nets through ``BUFx12`` buffers: one to the clock gates
 of its stretch of the spine and one to the registers there that have no
 gate. A gated register waits for its gate and the gate's own small tree, so
 after the tree is built the plain net is delayed by as many trunk buffers as
-the difference of the two branches' mean arrivals takes (4 to 7 buffers,
-101 to 194 ps at SS). A clock gate is counted at the centre of its
-registers, since that is where its tree ends up. The tree builder clusters
-at most 20 sinks within 30 um behind each ``BUFx12``.
+the difference of the two branches' mean arrivals takes (3 to 7 buffers,
+91 to 177 ps at SS). Each clock gate is moved to the centre of its
+registers before the tree is built and joins the tap of that stretch. The
+tree builder moves a gate there itself, but only after building the tree
+above it, which then reached the gate over a 65 um wire from another tap.
+The tree builder clusters at most 20 sinks within 30 um behind each
+``BUFx12``.
 
 Trunk buffers are ``BUFx16f``, at most 45 um apart. A 45 um stage of M5
 (19 ohm and 0.17 fF per um) has an RC of 0.87 kOhm x 7.7 fF, so its wire
@@ -514,15 +517,15 @@ all cell delay. It therefore scales between corners as the lane's own tree
 does, which is what keeps a lane level with the top's registers at both
 corners. The slew at a trunk buffer's input stays under 30 ps at SS. The
 clock-path slew limit of 75 ps at SS binds the leaf level instead, which the
-cluster size and diameter above keep at 60 ps or less on placement
-estimates (68 ps at a ring gate).
+cluster size and diameter above keep at 55 ps or less on placement
+estimates.
 
 Each lane must be clocked ahead of the top's registers by its own tree's
 latency, which its views give (407.4 ps at SS, 289.6 ps at TT, 222.1 ps at
 FF). The trunk reaches the east lane column after 9 stages, about 330 ps
 at SS, and its buffer beside the pin adds about 30 ps, so the top's
 registers must arrive at 770 ps or later at SS. The 3 register-delay
-buffers at the centre bring their mean to 786 ps. After the tree, with the
+buffers at the centre bring their mean to 778 ps. After the tree, with the
 constraints' derates off, each lane's chain is sized to bring its pin to
 the registers' mean arrival less 407.4 ps, in two passes of whole buffers
 of about 27 ps each. The lanes then come within a stage of the top's
@@ -540,37 +543,44 @@ hold, with a hold margin of 15 ps in the lane and 10 ps at the top.
      - Own trunks (SS / FF)
    * - ``core_clk`` register arrivals (ps)
      - 488 to 720 / 271 to 399
-     - 755 to 901 / 425 to 508
+     - 756 to 858 / 425 to 482
    * - ``core_clk`` port registers, furthest from the mean (ps)
      - 127.6 / 66.7
-     - 28.7 / 18.7
+     - 22.2 / 8.6
    * - ``bus_clk`` register arrivals (ps)
      - 238 to 492 / 133 to 273
-     - 531 to 572 / 293 to 324
+     - 540 to 589 / 299 to 331
    * - ``bus_clk`` port registers, furthest from the mean (ps)
      - 158.0 / 85.1
-     - 21.5 / 15.5
+     - 25.0 / 16.1
+   * - ``ring_clk`` register arrivals (ps)
+     - 112 to 220 / 58 to 114
+     - 235 to 250 / 124 to 129
    * - ``ring_clk`` port registers, furthest from the mean (ps)
      - 88.1 / 45.1
-     - 11.3 / 5.1
+     - 9.4 / 2.9
    * - Lane registers against the top's mean (ps)
      - -86 to +37 / -44 to +27
-     - -18 to +17 / -22 to +9
+     - -14 to +1 / -17 to +1
    * - Worst clock-pin slew (ps)
      - 69.8 / 62.8
-     - 68.0 / 48.4
+     - 54.9 / 33.1
    * - Setup WNS at SS (ps)
      - -164.4
-     - -251.2
+     - -255.9
    * - Hold WNS (ps)
      - -135.2 / -84.2
-     - -95.9 / -74.1
+     - -109.9 / -72.8
    * - Hold endpoints missing
      - 1,652 / 2,396
-     - 967 / 1,539
+     - 853 / 1,472
 
 The port-register limits are the specification's 5% of the period or 30 ps
-(50 ps for ``core_clk``, 62.5 ps for ``bus_clk``). The own trunks cost
+(50 ps for ``core_clk``, 62.5 ps for ``bus_clk``). All of these figures are
+placement estimates. On the routed top of runs/r08, built by the tree
+builder alone, sign-off read 289.7 ps of clock slew at TT where the same
+kind of estimate read under 70 ps at SS, so the routed trunks must be
+measured before the slew limit is taken as met. The own trunks cost
 setup on the clock gates' enables, whose gates are clocked ahead of their
 registers by the gate and its tree (``u_fetcher``'s job gates, launched from
 plain registers that are now delayed to meet the gated ones).
