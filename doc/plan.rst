@@ -50,8 +50,9 @@ points meet in the merger, which packs them into output words.
      - ``core_clk``
      - Shadow copy of the settings with the armed flag, loaded by the apply
        handshake, and the active copy for the running frame. Drives
-       ``cfg_coef`` and ``cfg_offset`` to every lane through one register
-       stage.
+       ``cfg_coef`` and ``cfg_offset`` from the active copy to one more
+       register stage in each lane column, which feeds that column's two
+       lanes.
    * - Fetcher
      - top
      - ``core_clk``
@@ -63,9 +64,10 @@ points meet in the merger, which packs them into output words.
      - top
      - ``core_clk``
      - Registers ``axi_rdata`` under its read port and again in the spine,
-       and broadcasts the second register as ``fill_data`` with the tag's
-       kind, the beat number, stripe and row and a per-lane ``fill_valid``.
-       Patch beats go to every lane at once.
+       and broadcasts the tag's kind, the beat number, stripe and row with a
+       per-lane ``fill_valid``. The data passes a third register and follows
+       its controls one cycle later on ``fill_data``. Patch beats go to every
+       lane at once.
    * - Merger
      - top
      - ``core_clk``
@@ -133,7 +135,20 @@ Lane ports
 ==========
 
 Every lane input and output is registered inside the lane, and the top
-drives and captures every lane port from its own flops.
+drives and captures every lane port from its own flops. The lane registers
+``fill_valid``, ``fill_kind``, ``fill_beat``, ``fill_stripe`` and
+``fill_row`` at its port and unpacks nothing before that register.
+``fill_data`` arrives one cycle after its controls and goes straight into
+the beat buffer that the registered controls select, so the beat buffer is
+its port register. ``cfg_coef`` and ``cfg_offset`` go straight into the
+color unit's coefficient registers, ``point_credit`` into the queue's credit
+register and ``core_rst_n`` into the lane's reset register.
+
+The data is delayed once in the top rather than in each lane. A 512-bit
+port register in every lane would add 6 x 512 = 3,072 flops, and the shared
+stage in the distributor adds 512 flops, its load flag and eight clock
+gates. The broadcast wire from the spine to the lanes is the same in both
+cases.
 
 .. list-table:: Ports of pru_lane
    :header-rows: 1
@@ -175,7 +190,8 @@ drives and captures every lane port from its own flops.
    * - ``fill_data``
      - in
      - 512
-     - Beat data, broadcast to every lane
+     - Beat data, broadcast to every lane one cycle after the beat's
+       ``fill_valid`` and the other controls
    * - ``fill_geometry_credit``
      - out
      - 1
@@ -191,7 +207,8 @@ drives and captures every lane port from its own flops.
    * - ``cfg_coef``, ``cfg_offset``
      - in
      - 126, 30
-     - COEF(k) at ``[14k+13:14k]``, OFFSET(j) at ``[10j+9:10j]``
+     - COEF(k) at ``[14k+13:14k]``, OFFSET(j) at ``[10j+9:10j]``, from the
+       lane column's register stage
    * - ``point_valid``, ``point_data``
      - out
      - 1, 64
@@ -248,7 +265,10 @@ to ``pt_data`` without output stall. The pipeline uses 9.
      - Packing into the output register, on ``pt_data`` from here
 
 Immediate assertions in the RTL check on every point the 6 cycles to the
-lane output register and the 3 in the merger.
+lane output register and the 3 in the merger. Every assertion at both
+levels is judged only after its module has seen its reset, so a simulation
+that starts from random register values does not fire them before the
+reset.
 
 Only the addressed patch bank is enabled for a read, and the bank select
 still completes with the read in cycle 2. The SRAM's clock-to-output is
@@ -292,13 +312,20 @@ their halves freed, so they stay out of step.
 
 Four attribute beat buffers hold one beat being unpacked and three bunched
 by gaps in the read data. Two geometry buffers do the same at half the beat
-rate. The merger's credit loop (lane output register, merger input
-register, FIFO, credit pulse, lane credit register) takes about four cycles,
-so the four places per lane sustain one point per cycle.
+rate. A freed buffer is full again 8 cycles after the lane frees it at the
+earliest: the credit pulse, the top's return register and credit count,
+``axi_rready``, the handshake, the registered beat, ``fill_valid`` and the
+lane's port register. The other buffers hold 24 cycles (attribute) or 16
+cycles (geometry) of unpacking meanwhile, so the credit loop never leaves a
+lane without a beat when the read data is there.
+
+The merger's credit loop (lane output register, merger input register,
+FIFO, credit pulse, lane credit register) takes about four cycles, so the
+four places per lane sustain one point per cycle.
 
 A frame ends when the last stripe row has been issued, no read is
 outstanding, every lane reports ``status_idle`` and the merger is empty. A
-lane's status lags a delivered beat by up to four cycles, so the drain check
+lane's status lags a delivered beat by up to five cycles, so the drain check
 trusts it only after 7 cycles without a delivered beat. The merger then sends
 the end-of-frame word.
 
@@ -441,7 +468,9 @@ ten core cycles there, since it changes only in shift mode, at 100 MHz, and
 the shift SDC times them for sign-off.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``pru_clock_gate``, with
-the test enable on ``scan_en`` so that every gated register shifts. Wide registers
+the test enable on ``scan_en`` so that every gated register shifts. The
+flow gives them the drive of ``CLOCK_GATE_CELL`` (``ICGx3_ASAP7_75t_R`` in
+the lane) before the tree is built, for the clock-path slew limit below. Wide registers
 that load rarely, such as the passing-bus data bits and the beat buffers,
 are gated by their load enables. The valid flops of the passing-bus stages are
 never gated, because a gated valid would hold its last 1 and repeat the last
@@ -459,6 +488,22 @@ buffer of its own beside its clock pin, fed from the tree net whose arrival
 comes closest to the registers' mean arrival less 60 ps. Their inputs ask
 50 ps of hold at every corner, which otherwise took about 600 hold buffers
 in the pin channels.
+
+In the lane every clock wire over 30 um is buffered after the tree. With
+50 um wires, one buffer fed nine leaf buffers through about 70 um of wire
+on the routed lane, and their inputs saw 133.6 ps at SS. Smaller leaf
+clusters (16 sinks within 25 um) lowered the slew further but spread the
+register arrivals over 179 ps, so the builder keeps its own clusters.
+
+Both modes' SDCs limit the slew on every clock path to 75 ps
+(``set_max_transition -clock_path``). Sign-off allows 60 ps at TT on the
+clock pins of an ASAP7 design. The output slew of the tree's ``BUFx12`` at
+SS is 1.53 times that at TT over its Liberty table (67.2 against 43.8 ps at
+46 fF and 40 ps input slew), so 60 ps at TT is 92 ps at SS for a
+cell-driven slew. 75 ps leaves room for the part of the slew that the wire
+gives, which does not scale with the corner. The tree is built to meet it
+at SS, and ``make check-clock-slew-lane check-clock-slew-top`` read every
+clock-tree pin of the final layouts at each corner and mode against it.
 
 The top's clocks enter on the west edge at the spine's height, its
 registers are spread along the whole spine, and each lane has a tree of its
@@ -594,7 +639,19 @@ every lane's pin edge faces the spine. The top's cells are in the spine,
 except the passing-bus stages, which fill the channels. The
 fetcher, distributor and merger sit at its middle, and the ring interface
 and configuration at its west end. Lanes 0 to 2 form the north row and
-lanes 3 to 5 the south row, west to east.
+lanes 3 to 5 the south row, west to east, so lanes i and i + 3 share
+column i.
+
+The color settings cross up to about 400 um of spine from the configuration
+registers to the east column, which does not fit one cycle at SS (flat
+timing of the top, setup -537.0 ps into the lanes' coefficient registers).
+Each column therefore has its own register stage for ``cfg_coef`` and
+``cfg_offset`` (``gen_column[c].u_cfg_stage``, 156 flops), which its two
+lanes share, so the long run along the spine and the wire into a lane's
+coefficient registers fall in different cycles. Three shared stages cost 468 flops, against 936 for a stage per
+lane. The stages have no enable and no reset, because the settings change
+only at frame start. The floorplan does not place them yet, and the placer
+puts them near their lanes.
 
 Size and lane count
 -------------------
@@ -655,12 +712,24 @@ area, gives a quadratic in w. The lane flow solves it with planned values of
 c and s and rounds w to the 0.054 um site and h to the 0.27 um row. The top
 then settles the channels and the spine for the lane that results.
 
+The outline was fixed at RTL freeze at a core of 135.810 x 90.990 um (die
+137.970 x 93.150 um), and later RTL changes keep it. The flow takes it from
+``LANE_CORE_SIZE`` and reports the utilization that the cells then give.
+
 The six SRAMs stand along the lane's outer edge in three facing pairs. In
 each pair the west macro is mirrored (MY) so that both macros' pins face one
 channel, where the shared write data and addresses join across on M4. The
 geometry pair is at the west end, the patch pair in the middle, nearest the
-index lookup, and the attribute pair at the east end. The pairs stand back
-to back, because a thin row between two pairs would get no supply strap.
+index lookup, and the attribute pair at the east end. The outer macros
+stand against the core's west and east edges. The width that the row leaves
+(23 um) is one gap between the geometry and patch pairs, where only macro
+backs face the logic, so the patch pair sits at the lane's centre. The patch
+and attribute pairs stand back to back, because a thin row between two pairs
+would get no supply strap. Logic must never stand between an outer macro and
+the core edge: such a pocket is open only to the south, and its wires to the
+macro's pins cross the macro (routing violations over the west geometry
+macro, and 740 ps of slew on nets between the two end pockets, in the run
+record *Buffered clock wires and a repair on the global route*).
 Macros are 42 um tall, 16.72 um wide (``fakeram_256x64``) or 8.36 um wide
 (``fakeram7_256x32``), with their pins on M4 along one side. Each pin
 channel is sized from the pins that it carries at half the capacity of its
@@ -689,9 +758,10 @@ The die margins hold no cells. The channels keep rows, with a 0.54 um halo
 to each lane, and hold the two passing-bus stages and nothing else during
 global placement. The top routes over the lanes on M6 and M7.
 
-The flow computes the outline from these sums at each run, and the run
-records give the measured lane, spine and die. The outline is fixed at RTL
-freeze from the measured areas.
+These sums were made at each run until RTL freeze, which fixed the channels
+at 5.728 um, the spine at 25.380 um and the die at 427.622 x 213.840 um. The
+flow now takes the channel from ``TOP_LANE_CHANNEL`` and reports the
+utilization that the top's cells give.
 
 .. list-table:: Positions (W is the die width)
    :header-rows: 1
@@ -773,6 +843,32 @@ of about 0.9 RC at its far end. A 150 um run gives about 43 ps from the
 wire, so a stage flop or the port buffer drives it with a wide margin to the
 Liberty limit of 320 ps. The sign-off slew check measures the transition on
 the layout. The delay of the longest run is far inside the 1,250 ps period.
+
+Control nets and port buffers
+-----------------------------
+
+Every port that switches has a buffer of its own. The floorplan puts the
+AXI, point and passing-bus port buffers in their regions, across the lane
+row from their pins. After global placement the flow buffers the other
+ports (ring, resets, scan and ``scan_en``) with a ``BUFx4`` beside the pin,
+moves any older buffer of such a port there, and keeps each port net as it
+stands, so that no repair moves its buffer away or removes it.
+
+The same step builds a tree for every control net: ``scan_en``, the three
+reset pins, the synchronized resets of each domain and every other net of
+more than 64 sinks that is no clock. The flow takes out the net's buffers
+and groups its sinks by repeated median cuts across the longer side of
+their spread. A leaf buffer drives at most 32 sinks within 40 um of half
+perimeter, about 33 fF of scan-enable pins and 10 fF of wire, and each
+level above drives at most 12 buffers within 100 um. A buffer stands at the
+centre of its group. Where that falls over a lane, it moves to the nearest
+side of the lane, which is either the spine (425 x 25 um) or a channel
+(5.7 um wide). A link over 100 um gets a repeater every 100 um. On M4, the
+worst layer that such a link is routed on, 100 um is about 2 kOhm and
+19 fF, so the far end of a ``BUFx4`` repeater stays near 100 ps. Each buffer starts as a
+``BUFx4`` and steps up the drive list until the slew at its loads is below
+120 ps on the placement estimate. That is under half the Liberty limit of
+320 ps at SS, and leaves the rest for routing detours and the lower layers.
 
 Power grid and IR drop
 ======================
@@ -892,6 +988,234 @@ load on M2 to M5 makes up roughly a third of a typical core path's delay, so
 therefore keeps at least 30 ps of setup slack on ``core_clk`` paths as a
 planning target, so that few paths need repair after the update. The top's
 long nets on M6 and M7 are not affected except at their ends.
+
+Kit update
+==========
+
+The update is derived by script from the installed platform, and nothing of
+the updated kit is committed. ``make kit`` writes it to ``build/kit`` from
+the settings in ``eco/kit_update.toml``, and ``make check-kit`` compares every
+file with the installed one.
+
+.. list-table:: Updated kit
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - File
+     - Contents
+     - Read by
+   * - ``banned.txt``
+     - The 80 banned cells, in every threshold flavour (R, L, SL and SRAM)
+     - The ECO's checks
+   * - ``dont_use.txt``
+     - The Makefile's ``DONT_USE`` patterns, then the banned cells
+     - ``DONT_USE_CELLS`` for synthesis, repair and the clock tree
+   * - ``setRC.tcl``
+     - The platform's layer RC, with the capacitance of M2 to M5 and of both
+       wire estimates raised 10%
+     - Placement, repair and the tree
+   * - ``pru_lane_setup.tcl``, ``pru_top_setup.tcl``
+     - Each level's session setup, reading the kit's ``setRC.tcl``
+     - ``LAYER_PARASITICS_FILE``
+   * - ``rcx_patterns.rules``
+     - The platform's extraction rules, with the ground and coupling
+       capacitance of M2 to M5 raised 10%
+     - Extraction in the ECO and at sign-off (``rcx`` of each corner)
+   * - ``families.txt``
+     - Each cell family with its form, drives and verdict
+     - You
+
+Banned cells
+------------
+
+A cell is banned by its Liberty function over its input pins, never by its
+name:
+
+* An inverting AND-OR or OR-AND cell with exactly four inputs. The function
+  must be the complement of an OR of ANDs (AOI) or of an AND of ORs (OAI) in
+  which every input appears once, with at least two groups and at least one
+  group of two or more inputs.
+* An inverter or buffer (one input, function ``!A`` or ``A``) whose drive
+  field is below 2. The drive field is the name's last ``x`` and what follows
+  it, read with ``p`` as the decimal point and a trailing letter dropped, so
+  ``x1`` is 1, ``xp67`` is 0.67, ``x1p5`` is 1.5 and ``x12f`` is 12.
+
+Every corner's and flavour's Liberty (88 files) gives each cell name the same
+function, so one list serves them all. The families and their verdicts:
+
+.. list-table:: Cell families under the rule
+   :header-rows: 1
+   :widths: 30 10 14 12 34
+
+   * - Family
+     - Inputs
+     - Form
+     - Verdict
+     - Reason
+   * - ``AOI211``, ``OAI211``
+     - 4
+     - 2-1-1
+     - banned
+     - four inputs
+   * - ``AOI22``, ``OAI22``
+     - 4
+     - 2-2
+     - banned
+     - four inputs
+   * - ``AOI31``, ``OAI31``
+     - 4
+     - 3-1
+     - banned
+     - four inputs
+   * - ``AOI21``, ``OAI21``
+     - 3
+     - 2-1
+     - allowed
+     - three inputs
+   * - ``AOI221``, ``AOI311``, ``AOI32`` and their OAI twins
+     - 5
+     - 2-2-1, 3-1-1, 3-2
+     - allowed
+     - five inputs
+   * - ``AOI222`` to ``AOI333`` and their OAI twins
+     - 6 to 9
+     - 2-2-2 to 3-3-3
+     - allowed
+     - more than four inputs
+   * - ``AO22``, ``AO211``, ``AO31``, ``OA22``, ``OA211``, ``OA31``
+     - 4
+     - none
+     - allowed
+     - not inverting
+   * - ``A2O1A1I``, ``O2A1O1I``
+     - 4
+     - none
+     - allowed
+     - inverting, but of three levels (``!((A1 A2 + B) C)``), which is
+       neither AOI nor OAI
+   * - ``NAND4``, ``NOR4``
+     - 4
+     - none
+     - allowed
+     - a single AND or OR
+   * - ``INV`` at ``xp33``, ``xp67`` and ``x1``
+     - 1
+     - inverter
+     - banned
+     - drive below 2
+   * - ``HB1`` to ``HB4`` (all ``xp67``)
+     - 1
+     - buffer
+     - banned
+     - drive 0.67
+   * - ``INV`` at ``x2`` to ``x13``, ``BUF`` at ``x2`` to ``x24``,
+       ``CKINVDC`` at ``x5p33`` to ``x20``
+     - 1
+     - inverter, buffer
+     - allowed
+     - drive 2 or more
+
+No inverter or buffer of the kit has an ``x1p5`` drive, which would be
+banned. ``NAND2x1p5`` and ``NOR2x1p5`` have one, but they are neither.
+The flow's own ``*xp*`` and ``*x1p*`` patterns already kept most banned
+cells out, so what the update removes from the design is ``INVx1``,
+``AOI211x1``, ``AOI22x1`` and ``OAI22x1``. The frozen lane of runs/r09
+holds 3,812 banned instances (3,642 ``INVx1``, 89 ``AOI22x1``, 61
+``OAI22x1`` and 20 ``AOI211x1``). The don't-use list keeps the Makefile's
+patterns, which are the platform's without ``ICG*``, so the clock gates stay
+usable.
+
+Wire capacitance
+----------------
+
+In ``setRC.tcl`` the ``-capacitance`` of M2, M3, M4 and M5 is multiplied by
+1.10, and every resistance, every other layer and every via stays as
+installed. The two plain wire estimates (``set_wire_rc -signal`` and
+``-clock``) are raised by the same factor, because they stand for wires on M2
+to M5. The lane estimates its signal wires with the plain value and routes on
+M2 to M5 only. The top estimates signal wires on M6 and M7, which are
+unchanged, and both levels estimate clock wires on M5, which is raised.
+
+In the extraction rules every table of Metal 2 to Metal 5 (``OVER``,
+``UNDER``, ``OVERUNDER`` and ``DIAGUNDER``) has its coupling and ground
+columns multiplied by 1.10, while its spacing and resistance columns stay.
+The ``RESOVER`` tables and every table of Metal 1 and Metal 6 to 10 are
+unchanged. The capacitance between an M5 wire and an M6 wire above it
+therefore rises in the Metal 5 tables but not in the Metal 6 tables, since
+the rule raises the wires of M2 to M5 only. On the frozen lane the extracted
+wire capacitance rises from 43.870 pF to 48.258 pF.
+
+ECO checks
+----------
+
+Each check is seen to fail on its bad case with the target beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Target
+     - Holds
+     - Bad case
+   * - ``check-kit``
+     - The ban list against the rule, and exactly the capacitances of M2 to
+       M5 (ground and coupling) at 1.10 times the installed values, with
+       every other line identical
+     - ``check-kit-fails``, ``tests/cases/kit_bad.toml``
+   * - ``check-banned DESIGN=file``
+     - No banned instance in a netlist or database, counted by master
+     - ``check-banned-fails``, ``tests/cases/eco_banned_bad.v``
+   * - ``check-changes FROZEN=file ECO=file``
+     - Under 3% of the level's instances changed beyond the banned cells
+     - ``check-changes-fails``, ``tests/cases/eco_changes_bad.py``
+
+The change count compares the two databases by instance name, without fill
+and decap cells. An instance is added, removed, resized (another master),
+moved (another location or orientation) or reconnected (another net on a pin
+that both masters have). The frozen database's banned instances are left out
+whatever becomes of them, and so are their replacements: added cells wired
+only to the banned cells' signal nets and to new nets that reach no other
+cell and no port, in groups joined by those new nets, each touching a banned
+cell's net. Each changed instance counts once in the total, which is judged
+against the frozen database's logic and macro instances.
+
+Pre-ECO timing
+--------------
+
+``make eco-timing-lane`` extracts a layout with the installed and with the
+updated rules in OpenROAD, and times each set of parasitics in mode
+``func`` at SS for setup and at FF for hold, each corner in a session of its
+own, with propagated clocks. The cut layers take the via resistance of the
+kit's ``setRC.tcl``, and the clock gates' falling arc is read without its
+condition, as in flat timing. On the installed kit the extraction is line
+for line the flow's ``6_final.spef``, and the slacks are those of the lane's
+sign-off run. Set ``ECO_TIMING_ODB`` to time the ECO'd lane the same way.
+
+.. list-table:: Frozen lane of runs/r09 (``make eco-timing-lane``)
+   :header-rows: 1
+
+   * - Kit
+     - Setup at SS, WNS
+     - TNS
+     - Failing endpoints
+     - Hold at FF, WNS
+     - TNS
+   * - Installed
+     - -18.3 ps
+     - -237.8 ps
+     - 36
+     - +0.7 ps
+     - 0.0 ps
+   * - Updated
+     - -37.4 ps
+     - -501.5 ps
+     - 44
+     - -0.4 ps
+     - -0.4 ps (1 endpoint)
+
+The update costs the lane 19.1 ps of setup, within the 30 ps (3% of the
+period) that the readiness section plans for, and 1.1 ps of hold. The lane
+had no margin left for it, since it already missed setup on the installed kit.
 
 Estimates and the runs that replace them
 ========================================

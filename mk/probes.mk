@@ -37,3 +37,19 @@ probe-clock-top: place-top
 	  $(TOP_TREE_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/probe_clock_corner.tcl RUN_LOG_NAME_STEM=probe_clock_$$corner \
 	    CORNERS=$$corner PROBE_TREE_DB=4_probe PROBE_TAPS='$(PROBE_TAPS)' || exit 1; \
 	done
+
+# Slew and fanout of the control nets and the port buffers, on the placed
+# top (PROBE_ODB, 3_place.odb by default) in each mode, shift with scan_en
+# free, and the control trees built on the placed top beside it. These read
+# the files as they stand and start no stage.
+.PHONY: probe-control-top probe-control-trees-top
+PROBE_ODB ?= 3_place.odb
+
+probe-control-top:
+	for mode in func shift; do \
+	  SCAN_EN_FREE=1 PROBE_SDC=$(ROOT)/constraints/pru_top.$$mode.sdc PROBE_ODB=$(PROBE_ODB) \
+	    $(TOP_EARLY_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/probe_control_nets.tcl RUN_LOG_NAME_STEM=probe_control_$$mode || exit 1; \
+	done
+
+probe-control-trees-top:
+	$(TOP_EARLY_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/probe_control_trees.tcl RUN_LOG_NAME_STEM=probe_control_trees

@@ -28,14 +28,14 @@ export ADDER_MAP_FILE =
 export ABC_AREA = 0
 
 # Floorplan
-# Channels between lane columns start at 4 um and widen, up to 12 um, until
-# the spine and channel rows hold the top's placed cells at 52%. Placement
-# added 15% to the synthesized cell area in the first full-size run. The
+# The channels between lane columns are fixed at RTL freeze at 5.728 um,
+# to which they were widened from the planned 4 um so that the spine and
+# channel rows held the top's cells at 52%, with the 15% that placement
+# added to the synthesized cell area in the first full-size run. The
 # channels keep rows for the passing-bus stages.
 export PRE_FLOORPLAN_TCL = $(BLOCK_FLOW)/outline.tcl
 export CORE_MARGIN = 1.08
-export TOP_LANE_CHANNEL = 4.0
-export TOP_LANE_CHANNEL_MAX = 12.0
+export TOP_LANE_CHANNEL = 5.728
 export TOP_UTILIZATION = 52
 export TOP_CELL_GROWTH = 1.15
 export MACRO_PLACE_HALO = 0.54 0.54
@@ -71,6 +71,24 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY_LB_ADDON = 0.10
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/place.tcl
+# Control trees, built after global placement (see the shared script): the
+# scan enable, the reset pins and the synchronized resets, and every other
+# net over 64 sinks. A leaf buffer drives up to 32 sinks within 40 um, a
+# branch up to 12 buffers within 100 um, and no link runs over 100 um
+# without a repeater. Buffers are sized for 120 ps at their loads on the
+# placement estimate, 320 ps being the limit at SS.
+export CONTROL_NETS = scan_en core_rst_n bus_rst_n ring_rst_n core_reset_n bus_reset_n ring_reset_n
+export CONTROL_FANOUT = 64
+export CONTROL_LEAF_FANOUT = 32
+export CONTROL_LEAF_SPAN = 40
+export CONTROL_BRANCH_FANOUT = 12
+export CONTROL_BRANCH_SPAN = 100
+export CONTROL_LINK = 100
+export CONTROL_BUFFER = BUFx4_ASAP7_75t_R
+export CONTROL_BUFFERS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+export CONTROL_SLEW = 120
+# A tree buffer keeps the lanes' 0.54 um halo and half a micron more
+export CONTROL_KEEPOUT = 1.04
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/connect_supplies.tcl
 export SKIP_REPORT_METRICS = 1
 
@@ -105,11 +123,17 @@ export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_R
 export MACRO_CLOCK_BUFFER_DELAY = 20
 export MACRO_CLOCK_WIRE_DELAY = 1.0
 export MACRO_CLOCK_DISTANCE_COST = 0.05
+# The builder's leaf clusters of at most 20 sinks within 30 um kept every
+# clock pin under 55 ps at SS on the placement estimate, against the 75 ps
+# limit. It balances nothing across the tap nets, so its balancing on the
+# clock gates' insertion delay is left off (runs/r09).
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
   -sink_clustering_size 20 -sink_clustering_max_diameter 30 -no_insertion_delay
 # The step after the tree buffers every clock wire over 50 um (see the
-# shared script).
+# shared script). The trunk's 45 um spacing keeps its own wires under it:
+# at 80 um the repair split every trunk wire and put the registers 180 ps
+# behind the lanes it had just hung.
 export CTS_MAX_WIRE_LENGTH = 50
 
 # Routing
