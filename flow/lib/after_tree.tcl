@@ -175,6 +175,10 @@ foreach entry $hung {
 
 # Repair setup and hold against the hung macros, then legalize the repair
 report_clock_skew
-repair_timing_helper
+if {[info exists ::env(REPAIR_MAX_BUFFER_PERCENT)]} {
+  repair_timing_helper -max_buffer_percent $::env(REPAIR_MAX_BUFFER_PERCENT)
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
