@@ -66,16 +66,18 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/lib/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/lib/scan_stitch.tcl
 
 # Timing corners
-# Repair sees the slow corner for setup and the fast one for hold. The hold
-# margin covers the 4 to 6 ps that a lane loses when it is timed flat inside
-# the top. At 15 ps, hold repair after the tree faced 6,634 endpoints, most
-# of them inside the margin, and stopped at its buffer limit (RSZ-0060 at
-# 6,130 buffers), so the margin is 8 ps and the limit 30% of the cells.
+# Repair sees the slow corner for setup and the fast one for hold.
 export CORNERS = slow fast
-export HOLD_SLACK_MARGIN = 8
-export REPAIR_MAX_BUFFER_PERCENT = 30
+export HOLD_SLACK_MARGIN = 15
 
 # Clock tree
+# Hold repair after the tree and on the global route keeps a margin for the
+# 4 to 6 ps that a lane loses when it is timed flat inside the top. At 15 ps,
+# hold repair after the tree faced 6,634 endpoints, most of them inside the
+# margin, and stopped at its buffer limit (RSZ-0060 at 6,130 buffers), so
+# the margin is 8 ps from here on and the limit 30% of the cells.
+export HOLD_SLACK_MARGIN = 8
+export REPAIR_MAX_BUFFER_PERCENT = 30
 # The SRAM clock pins leave the clock net for the tree builder and join the
 # register tree after it, 60 ps ahead of the registers' mean arrival.
 export PRE_CTS_TCL = $(BLOCK_FLOW)/clock.tcl
