@@ -58,9 +58,16 @@ export TOP_PIN_LAYER_WEST = M4
 export IO_PLACER_H = $(TOP_PIN_LAYER_H)
 export IO_PLACER_V = $(TOP_PIN_LAYER_V)
 export PDN_TCL = $(BLOCK_FLOW)/pdn.tcl
+# Power grid, derived in the plan's power grid section. The M8 pitch is
+# fitted to the lane rows (10.771 um on the frozen outline), and each M9
+# net's pitch is half the bump pitch. Ten cut rows a stack take about 240
+# of the 1,455 M6 tracks over a lane row.
+export TOP_M8_WIDTH = 0.96
+export TOP_M8_SPACING = 0.5
 export TOP_M8_PITCH = 10.8
+export TOP_M9_WIDTH = 6.0
 export TOP_M9_PITCH = 20.0
-export TOP_STACK_ROWS = 2
+export TOP_STACK_ROWS = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
