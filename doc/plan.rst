@@ -672,36 +672,200 @@ Power grid and IR drop
 The lane has VDD and VSS follow-pin rails on M1 and M2 and pairs of 0.12 um
 M5 straps every 2.88 um. The straps cross each 256x64 macro three times and
 each 256x32 macro once or twice, and connect to the macros' M4 supply pins
-where they cross. The lane's supply pins are these M5 straps.
+where they cross. The lane's supply pins are these M5 straps, 48 of each
+net, 91 um long.
 
 The spine has the same rails and M5 straps. Above everything, the top has
-1 um straps on M8 (horizontal), a VDD and VSS pair every 10.8 um, and 1.6 um
-straps on M9 (vertical), a pair every 20 um. Via stacks join M8 to the
-lanes' and the spine's M5 straps where they cross, with a cut pitch of
-0.078 um up to M8 and 0.114 um between M8 and M9. Each stack is two cut rows
-tall, because its M6 and M7 pads block the M6 tracks that the top's buses
-need over the lanes. A stack as tall as the M8 strap blocked about a fifth
-of them. Supply enters
-from bumps on M9, each net on a 40 um grid with the two grids offset by
-20 um, so each net has one bump per 1,600 um² of die. They are given to
-sign-off as sources.
+0.96 um M8 straps (horizontal) in VSS and VDD pairs 0.5 um apart, and 6 um
+M9 straps (vertical), with VDD and VSS alternating every 10 um and a VDD
+strap on the die's centre line. Via stacks of ten cut rows join M8 to the
+lanes' and the spine's M5 straps wherever they cross, with a cut pitch of
+0.078 um up to M8 and 0.114 um between M8 and M9. Supply enters from bumps on
+M9, each net on a 40 um grid with the two grids offset by 20 um in x and y
+and centred on the die, so each net has one bump per 1,600 um² of die. Each
+bump is a 16 um pad on an M9 strap of its net.
 
 The static drop limit of 3% is shared as 1% in the lane and 2% in the top,
 because the drops of the two levels add. The lane's current flows at most
 2.7 um along a rail to a strap and then into its pins, while the top carries
 the current of all six lanes from the bumps through the mesh and the via
-stacks, so the top gets the larger share.
+stacks, so the top gets the larger share. The top's part is taken from the
+bumps to the landings of its via stacks on the lane straps, and the lane's
+part from those landings to its cells.
 
-For IR analysis each 256x64 SRAM draws 4 mW and each 256x32 2.5 mW, 21 mW
-per lane. With the lane's logic at about 15 mW and the top's at about
-25 mW, the block draws about 240 mW, about 0.34 A at 0.7 V. The current per
-unit area is set by a lane and its share of the spine, so it does not change
-with the lane count. A resistive model of the M8 and M9 mesh at this current
-density gives about 7 mV (1.0%) between a bump and the farthest point of its
-cell, which leaves the other 1% of the top's share for the stacks and the
-spine grid. The logic powers and this drop are estimates until the workload
-run gives the activity and the IR runs give the drop, and the SRAM figures
-are the requirement's, not measured.
+Currents
+--------
+
+A lane draws 46.09 mW at SS in the workload run (run record *Buffered clock
+wires and a repair on the global route*), with each 256x64 SRAM counted at
+4 mW and each 256x32 at 2.5 mW. At 0.63 V that is 73.2 mA on each rail,
+1.52 mA on each of the lane's 48 M5 straps of a net, and 5.7 uA per um² of
+lane. The top's own logic adds 14.6 mW in the spine, so the die draws about
+291 mW, 0.46 A on each rail. A bump serves 1,600 um², 9.1 mA over a lane.
+The top's share is 2% of 0.63 V, 12.6 mV, and the grid is sized for about
+1.5%, 9.5 mV.
+
+Resistances
+-----------
+
+The figures below are the kit's, as sign-off's drop analysis uses them: the
+platform's per-micrometre resistance at each layer's minimum width, taken as
+ohms per square, and its resistance per cut. The platform states none for M8
+and M9, and sign-off takes 0.401 ohm per square there. The project's own
+check takes the extraction rules' 8.4 and 8.9 ohm per micrometre at the
+0.04 um minimum width instead (0.336 and 0.356 ohm per square), so its
+figures come out a little lower.
+
+.. list-table:: Sheet and cut resistance
+   :header-rows: 1
+
+   * - Layer
+     - Resistance
+   * - M5
+     - 0.463 ohm per square
+   * - M8, M9
+     - 0.401 ohm per square
+   * - V5 (M5 to M6)
+     - 11.8 ohm per cut
+   * - V6, V7 (up to M8)
+     - 8.2 ohm per cut
+   * - V8 (M8 to M9)
+     - 6.3 ohm per cut
+
+A lane's M5 strap has one cut column at the 0.078 um cut pitch, so a stack
+of N cut rows has (11.8 + 8.2 + 8.2) / N = 28.2 / N ohm.
+
+.. list-table:: Paths from a bump to a lane strap
+   :header-rows: 1
+
+   * - Path
+     - Earlier grid (runs/r08)
+     - This grid
+   * - Lane M5 strap, 0.12 um
+     - 3.86 ohm per um
+     - 3.86 ohm per um
+   * - Stack from M5 to M8
+     - 2 rows, 14.1 ohm
+     - 10 rows, 2.82 ohm
+   * - M8 strap
+     - 1 um, 0.401 ohm per um
+     - 0.96 um, 0.418 ohm per um
+   * - M8 as a sheet (pitch over width)
+     - 10.8 um pitch, 4.3 ohm per square
+     - 10.77 um pitch, 4.5 ohm per square
+   * - M9 strap
+     - 1.6 um, 0.25 ohm per um
+     - 6 um, 0.067 ohm per um
+   * - M9 as a sheet (20 um pitch of a net)
+     - 5.0 ohm per square
+     - 1.34 ohm per square
+   * - V8 array at a crossing
+     - under 0.1 ohm
+     - under 0.1 ohm
+
+Drop on the bump plan
+---------------------
+
+The project's check (``make check-ir-top``) feeds each net at its bumps and
+draws each lane's current evenly at the landings of its stacks, about 427 a
+net over a lane. A stack then carries 0.17 mA and drops 0.5 mV (2.4 mV with
+two cut rows). The rest is the spread of each bump's current through the M8
+and M9 sheets, which scales with the square root of the product of their
+sheet resistances: 4.65 ohm before, 2.45 ohm now. The spread fell by that
+ratio, about half, and the stacks' part fell by 1.9 mV.
+
+Drop at the lane's pin middles
+------------------------------
+
+Sign-off's drop analysis (``signoff run signoff/pru_top.toml --only ir``)
+draws a hardened block's current at the middle of each of its pin shapes,
+all tied together, so each lane strap takes its 1.52 mA at its middle. The
+stacks along a strap are a ladder of M5 sections, r P = 3.86 x 10.77 = 41.6
+ohm, with a stack of R to M8 at each rung. Its resistance from one rung
+outwards is Z = R (r P + Z) / (R + r P + Z): 11.1 ohm with two rows and 2.65
+ohm with ten. A strap middle d um from the nearest rung then sees
+(r d + Z) in parallel with (r (P - d) + Z).
+
+The M8 pitch is therefore fitted so that a pair is centred on each lane
+row's pin middle: the two middles are 118.48 um apart, which is 11 pitches of
+10.771 um. With 0.96 um straps 0.5 um apart, each strap's centre lies
+0.73 um from the middle, and the stack's ten rows reach to 0.35 um from it.
+A middle sees 5.5 ohm in parallel with 41.4 ohm, 4.8 ohm, which drops
+7.4 mV. On the earlier grid, with a middle about 1 um from a two-row stack,
+it saw 11.5 ohm and dropped 17.5 mV. Nearly 90% of a lane's current then
+enters through the pair at its middle and runs along those M8 straps to the
+M9 crossings, which adds a few millivolts more.
+
+Sign-off feeds the top at all its M9 straps (its configuration gives no
+bump sources), so it sees the stacks, M8 and the lane's M5 up to the pin
+middles, and not the bump spread. The two checks together cover every path
+from a bump to a lane strap, each under the top's share.
+
+Results
+-------
+
+.. list-table:: Static drop of the top (worst of VDD and VSS)
+   :header-rows: 1
+
+   * - Grid
+     - Sign-off's ir check
+     - Project's check on the bump plan
+   * - Earlier (two-row stacks, 1 um M8, 1.6 um M9)
+     - 3.81% (VDD), 4.21% (VSS) at lane 5 (runs/r08)
+     - 2.58% at the stacks by the die's corners (runs/r08)
+   * - This grid
+     - 1.31% (VDD) at lane 2, 1.47% (VSS) at lane 4
+     - 1.04% (VDD), 1.32% (VSS)
+
+Sign-off's figures for this grid come from the final top of runs/r08 with
+its grid taken up and this one built in its place by ``flow/pru_top/pdn.tcl``
+(its signal routing was not redone, so its M6 and M7 wires may cross the new
+stacks' pads), each lane at the 46.09 mW of its own run. The project's check was run on the top's floorplan with this grid,
+with each lane at 46.09 mW and the spine's cells unplaced, and read 2.74%
+and 2.78% on the earlier grid there. A resistive model of the floorplan in
+the way sign-off draws the lanes' current read 3.82% and 4.22% on the
+earlier grid, which matches sign-off, and 1.31% and 1.47% on this one.
+
+If sign-off were given the bumps as sources, it would count the bump spread
+and the lane's M5 up to its pin middles at once. The same model then reads
+2.25% (VDD) and 2.11% (VSS) on this grid.
+
+Tracks taken by the stacks
+--------------------------
+
+Every stack has an M6 pad as tall as its cut rows (0.756 um for ten rows)
+and an M7 pad 0.054 um wide. The pads stand on every lane strap at each M8
+strap of its net, so an M6 track that passes through a pad's height, or an
+M7 track through its width, is lost over the whole lane row.
+
+.. list-table:: Tracks over one lane, counted on the grid's geometry
+   :header-rows: 1
+
+   * - Layer
+     - Tracks
+     - Taken, two-row stacks
+     - Taken, ten-row stacks
+     - Worst demand, global route of runs/r09
+   * - M6 (horizontal)
+     - 1,456
+     - 67 (4.6%)
+     - 244 (16.8%)
+     - 667 nets across a lane
+   * - M7 (vertical)
+     - 2,156
+     - 285 (13.2%)
+     - 285 (13.2%)
+     - 739 nets across a lane
+
+The M6 tracks must carry half the passing bus over each lane row (300
+bits), and the fill broadcast (512 bits), settings and the lane outputs
+(6 x 64 bits) where they leave the spine. M7 carries the AXI port (580
+pins) over the north row and the point output (519 pins) over the south
+row. Ten-row stacks leave 1,212 M6 and 1,871 M7 tracks over a lane, against
+a worst demand of 667 and 739. The global router takes the stacks' pads as
+obstructions in the cells that hold them, so it sees them without a layer
+adjustment of their own. In a global-route probe on the placed top of
+runs/r09, M6 resources fell from 2,484,391 to 2,426,619 with this grid.
 
 Timing budgets
 ==============

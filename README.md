@@ -39,7 +39,7 @@ row says otherwise. Each names the run that made it; the records are in
 | SLVT share | at most 35% at each level | lane 17.34% of 36,917 logic cells (runs/r09), top 0.00% of 46,174 (runs/r08), on the final layouts (`make check-slvt-lane check-slvt-top`) | runs/r08, runs/r09 |
 | Starting utilization | 54% lane, 52% top free area | lane 52.2%, top 49.8%, judged on the placed databases by the final-layout floorplan check, which passes at both levels | runs/r08 |
 | Channels between lanes | at most 12 um | 5.73 um, holding the passing-bus stages | runs/r06 |
-| Static IR drop | 3% (1% lane, 2% top) | sign-off's ir check: the lane passes with ideal supplies at its M5 pins (runs/r09); the top reads 3.81% (VDD) and 4.21% (VSS) at lane 5 with ideal supplies at its M9 pins. The project's check on the bump plan: see Status | sign-off runs, runs/r08 |
+| Static IR drop | 3% (1% lane, 2% top) | sign-off's ir check: the lane passes with ideal supplies at its M5 pins (runs/r09); the top reads 3.81% (VDD) and 4.21% (VSS) at lane 5 with ideal supplies at its M9 pins (runs/r08), and 1.31% and 1.47% with the current grid built on that layout. The project's check on the bump plan: see Status | sign-off runs, runs/r08, plan (power grid) |
 | Latency | a near point at the port within 10 core cycles of its line-buffer read | 9 cycles over 16,384 near points (`make check-latency`), also checked by RTL assertions | bench run `workload` |
 | Patch read with bank select | one cycle | one cycle (pipeline cycle 2) | RTL |
 | Throughput | 0.95 points per lane per cycle | 5.953 points per cycle at 6 lanes (0.992 per lane), also under address-channel gaps; the workload run fails below the bound | bench runs `workload`, `gaps` |
@@ -160,10 +160,16 @@ Open (each miss is listed in `signoff/pending`):
   (commit f190332), so that the LEFs of the lane with its tree and of the
   routed lane are the same file; no top has been routed on it yet.
 * The top's static drop is 3.81% (VDD) and 4.21% (VSS) at lane 5 in
-  sign-off's ir check, against its 2% share.
-* The project's IR check on the bump plan passes the lane (0.57% of its
-  1% share, runs/r09) and fails the top (2.58% against 2%, at the lanes'
-  via stacks by the die's corners, runs/r08).
+  sign-off's ir check, against its 2% share, and the project's IR check on
+  the bump plan fails the top (2.58% against 2%, at the lanes' via stacks
+  by the die's corners), both on the grid of runs/r08; it passes the lane
+  (0.57% of its 1% share, runs/r09). The grid is now derived in the plan's
+  power grid section (ten-row stacks, 0.96 um M8 pairs centred on the lane
+  rows' pin middles, 6 um M9). Built in place of the old grid on the final
+  top of runs/r08, it reads 1.31% (VDD) and 1.47% (VSS) in sign-off's ir
+  check, and 1.04% and 1.32% in the project's check on the floorplan. No
+  top has been placed and routed on it yet, and its stacks take 244 of the
+  1,456 M6 tracks over a lane, against 67 before.
 * The clock-slew check fails because the SDCs set no clock-path slew limit.
   It reads sign-off's SPEF; the lane's worst clock-pin slew is 133.6 ps at
   SS (runs/r09).
