@@ -815,14 +815,15 @@ Results
      - 2.58% at the stacks by the die's corners (runs/r08)
    * - This grid
      - 1.31% (VDD) at lane 2, 1.47% (VSS) at lane 4
-     - 1.04% (VDD), 1.32% (VSS)
+     - 1.13% (VDD), 1.33% (VSS)
 
 Sign-off's figures for this grid come from the final top of runs/r08 with
 its grid taken up and this one built in its place by ``flow/pru_top/pdn.tcl``
 (its signal routing was not redone, so its M6 and M7 wires may cross the new
-stacks' pads), each lane at the 46.09 mW of its own run. The project's check was run on the top's floorplan with this grid,
-with each lane at 46.09 mW and the spine's cells unplaced, and read 2.74%
-and 2.78% on the earlier grid there. A resistive model of the floorplan in
+stacks' pads), each lane at the 46.09 mW of its own run. The project's check was run on the same layout with sign-off's SS
+parasitics of runs/r08 and each lane at 46.09 mW. On the top's floorplan,
+with the spine's cells unplaced, it read 1.04% and 1.32% on this grid and
+2.74% and 2.78% on the earlier one. A resistive model of the floorplan in
 the way sign-off draws the lanes' current read 3.82% and 4.22% on the
 earlier grid, which matches sign-off, and 1.31% and 1.47% on this one.
 

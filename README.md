@@ -167,7 +167,7 @@ Open (each miss is listed in `signoff/pending`):
   power grid section (ten-row stacks, 0.96 um M8 pairs centred on the lane
   rows' pin middles, 6 um M9). Built in place of the old grid on the final
   top of runs/r08, it reads 1.31% (VDD) and 1.47% (VSS) in sign-off's ir
-  check, and 1.04% and 1.32% in the project's check on the floorplan. No
+  check, and 1.13% and 1.33% in the project's check on the bump plan. No
   top has been placed and routed on it yet, and its stacks take 244 of the
   1,456 M6 tracks over a lane, against 67 before.
 * The clock-slew check fails because the SDCs set no clock-path slew limit.
