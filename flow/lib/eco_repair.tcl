@@ -11,152 +11,49 @@ set_propagated_clock [all_clocks]
 # them as broken (over 400,000 violations in its first pass on the lane).
 read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 
-# Record the timing before the repair
+# Report setup and hold at each corner
 proc report_slacks {label} {
-  utl::report $label
-  report_worst_slack -max -digits 1
-  report_tns -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -min -digits 1
+  foreach name [sta::scenes] {
+    set scene [sta::find_scene $name]
+    utl::report [format "%s, %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $label $name \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+    report_checks -path_delay max -corner $name -format end -group_path_count 1
+    report_checks -path_delay min -corner $name -format end -group_path_count 1
+  }
+  utl::report "$label: [sta::max_slew_violation_count] pins over their slew limit"
 }
 report_slacks "Before the repair"
 
-# Note each signal net's pins and where they stand
-proc net_shapes {block} {
-  set shapes [dict create]
+# Note each signal net's pins, their cells and where they stand
+proc net_pins {block} {
+  set pins [dict create]
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
     }
-    set pins {}
+    set terms {}
     foreach iterm [$net getITerms] {
-      lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]]
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] {*}[$inst getLocation]]
     }
-    dict set shapes [$net getName] [lsort $pins]
+    dict set pins [$net getName] [lsort $terms]
   }
-  return $shapes
+  return $pins
+}
+proc placements {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $places
 }
 
-# Repair on the extracted parasitics, then route the changed nets
-# The fill cells leave first so that new cells find sites. Each net whose
-# pins changed or moved loses its wires, and the router reroutes only those.
-set block [ord::get_db_block]
-remove_fillers
-set before [net_shapes $block]
-set placed_before [dict create]
-foreach inst [$block getInsts] {
-  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-# Estimate the changed nets by Steiner trees
-# On a routed design repair_timing takes its wires from the global router,
-# which has no routes in a new session: it stops with RSZ-0074 after
-# global_route -start_incremental and crashes (signal 11 in
-# getPinGridPositions) without it. Counted as unrouted, the design keeps
-# the extracted parasitics on every net the repair leaves alone, and the
-# nets it changes are estimated as at placement.
-rename design_is_routed design_is_routed_as_read
-proc design_is_routed {args} {
-  return 0
-}
-est::set_parasitics_src placement
-# Slew and capacitance first: routed detours, such as those around the
-# lane's SRAMs, give slews that the placement estimate did not show
-repair_design -verbose
-report_slacks "After the electrical repair"
-repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
-report_slacks "After the repair, on extracted and estimated wires"
-
-# Only new and resized cells move in legalization
-# Every other cell is locked in place, so that the nets the repair did not
-# touch keep their wires.
-set locked {}
-set new_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $placed_before $name] || [lindex [dict get $placed_before $name] 0] ne [[$inst getMaster] getName]} {
-    incr new_cells
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-utl::report "Legalizing $new_cells new or resized cells around [llength $locked] locked ones"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Nets to reroute: those whose pins changed or moved, and those of every
-# cell that touches a new, resized or moved cell
-# A neighbour's pin can lose the access point that its old wire ends on,
-# and the detailed router then stops with DRT-1231 on a net that was not
-# otherwise touched.
-set reroute [dict create]
-dict for {name pins} [net_shapes $block] {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    dict set reroute $name 1
-  }
-}
-set changed_nets [dict size $reroute]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set changed_boxes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    set box [$inst getBBox]
-    lappend changed_boxes [list [expr {[$box xMin] - $site_width}] [$box yMin] [expr {[$box xMax] + $site_width}] [$box yMax]]
-  }
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x0 [$box xMin]
-  set y0 [$box yMin]
-  set x1 [$box xMax]
-  set y1 [$box yMax]
-  foreach cbox $changed_boxes {
-    lassign $cbox cx0 cy0 cx1 cy1
-    if {$x0 <= $cx1 && $cx0 <= $x1 && $y0 < $cy1 && $cy0 < $y1} {
-      incr neighbours
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set reroute [$net getName] 1
-        }
-      }
-      break
-    }
-  }
-}
-proc destroy_wires {block names} {
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-destroy_wires $block [dict keys $reroute]
-utl::report "Rerouting [dict size $reroute] nets: $changed_nets whose pins changed or moved, the rest on $neighbours cells beside a changed one"
-
-# Only the nets to reroute keep guides
-# The detailed router routes every net that has guides and keeps the wires
-# it reads: with the route stage's guides left on all nets, a lane ECO
-# rerouted every net over its old wires (1,238,872 violations after the
-# first pass).
-foreach net [$block getNets] {
-  $net clearGuides
-}
-
-# Route the nets without wires
-# A full global route skips the nets that keep their wires. The named
-# blocks count as plain cells while it works, as in the global route stage,
-# after the pin access has run on them as blocks.
-proc route_unrouted_nets {} {
+# Count the named blocks as plain cells while the global router works
+# The pin access runs on them as blocks first, as in the global route stage.
+proc global_route_plain {args} {
   set masters {}
   if {[info exists ::env(GRT_PLAIN_MASTERS)]} {
     foreach name $::env(GRT_PLAIN_MASTERS) {
@@ -166,56 +63,202 @@ proc route_unrouted_nets {} {
   foreach master $masters {
     $master setType CORE
   }
-  global_route -allow_congestion -verbose
+  global_route {*}$args
   foreach master $masters {
     $master setType BLOCK
   }
 }
+
+# Take the fill cells out so that new cells find sites
+set block [ord::get_db_block]
+remove_fillers
+set pins_before [net_pins $block]
+set placed_before [placements $block]
+
+# Track the nets that the repair touches
+# The global router keeps every net's route from the route stage's guides
+# and reroutes only the nets whose pins change, around the others' wires.
+global_route_plain -start_incremental
+
+# Estimate the changed nets by Steiner trees
+# On a routed design repair_timing takes its wires from the detailed
+# routes, which a new session does not hold. Counted as unrouted, with the
+# placement estimate as the source, the design keeps the extracted
+# parasitics on every net that the repair leaves alone, and only the nets
+# that it changes are estimated.
+rename design_is_routed design_is_routed_as_read
+proc design_is_routed {args} {
+  return 0
+}
+est::set_parasitics_src placement
+
+# Repair slew and capacitance, then setup and hold
+# Routed detours, such as those around the lane's SRAMs, give slews that
+# the placement estimate did not show.
+repair_design -verbose
+report_slacks "After the electrical repair"
+repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+report_slacks "After the repair, on extracted and estimated wires"
+
+# Legalize only the new and resized cells
+# Every other cell is locked in place, so that the nets that the repair
+# did not touch keep their wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed_before $name] && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Count the cells that the repair changed
+set placed_after [placements $block]
+set added 0
+set resized 0
+set moved 0
+dict for {name place} $placed_after {
+  if {![dict exists $placed_before $name]} {
+    incr added
+  } elseif {[lindex [dict get $placed_before $name] 0] ne [lindex $place 0]} {
+    incr resized
+  } elseif {[dict get $placed_before $name] ne $place} {
+    incr moved
+  }
+}
+set removed 0
+dict for {name place} $placed_before {
+  if {![dict exists $placed_after $name]} {
+    incr removed
+  }
+}
+utl::report "Repair changed [expr {$added + $resized + $removed}] of [dict size $placed_before] cells: $added added, $resized resized, $removed removed; $moved others moved"
+
+# Unroute each net whose pins changed or moved
+proc destroy_wires {block names} {
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+set changed_nets {}
+dict for {name terms} [net_pins $block] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms} {
+    lappend changed_nets $name
+  }
+}
+destroy_wires $block $changed_nets
+utl::report "Rerouting [llength $changed_nets] nets whose pins changed or moved"
+
+# Route the changed nets globally around the kept wires
 if {[info exists ::env(GRT_PLAIN_MASTERS)]} {
   pin_access
 }
-route_unrouted_nets
-# Bound the router's passes, since violations that the route stage left
-# would otherwise hold it for all 64
-# A pin can still lose the access point that its old wire ends on, and the
-# router then stops with DRT-1231. That pin's net loses its wires and the
+global_route_plain -end_incremental -allow_congestion -verbose
+set guided 0
+foreach net [$block getNets] {
+  if {[llength [$net getGuides]] > 0} {
+    incr guided
+  }
+}
+utl::report "$guided nets hold guides for the detailed router"
+
+# Route the changed nets in detail
+# A pin beside a new cell can lose the access point that its old wire ends
+# on, and the router then stops with DRT-1231 on a net that the repair did
+# not touch. Those nets lose their wires too, keep their guides, and the
 # route runs again, at most four times. The error names the pin only in
-# the log, so the log is read back.
+# the log, so the log is read back. The router's passes are bounded as in
+# the route stage.
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 set tries 0
 while 1 {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -droute_end_iter 5} message]
+  set failed [catch {detailed_route -output_drc $drc_report -verbose 1 \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)} message]
   set route_log [utl::teeStringEnd]
   if {!$failed} {
     break
   }
   incr tries
-  if {$tries > 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
+  set lost {}
+  foreach {- pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "ECO detailed route failed on pin $pin_name, whose cell is not found: $message"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "ECO detailed route failed on pin $pin_name, which has no net: $message"
+    }
+    lappend lost [[$iterm getNet] getName]
+  }
+  if {$tries > 4 || [llength $lost] == 0} {
     error "ECO detailed route failed: $message"
   }
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  set iterm NULL
-  if {$inst ne "NULL"} {
-    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-  }
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "ECO detailed route failed on pin $pin_name, which has no net: $message"
-  }
-  set net [$iterm getNet]
-  utl::report "Pin $pin_name lost its access point; rerouting net [$net getName] as well"
-  destroy_wires $block [list [$net getName]]
-  route_unrouted_nets
+  utl::report "Pins without access points on nets [join $lost {, }]: rerouting them as well"
+  destroy_wires $block $lost
 }
+
+# Compare the router's violations with those the route stage left
+# A violation that overlaps none of the route stage's markers is the
+# ECO's own, and the stage fails on it.
+proc drc_markers {file} {
+  set stream [open $file]
+  set markers {}
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set kind $type
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+      lappend markers [list $kind $layer $x0 $y0 $x1 $y1]
+    }
+  }
+  close $stream
+  return $markers
+}
+set old_markers [drc_markers $::env(REPORTS_DIR)/5_route_drc.rpt]
+set own 0
+set kept 0
+foreach marker [drc_markers $drc_report] {
+  lassign $marker kind layer x0 y0 x1 y1
+  set near 0
+  foreach old $old_markers {
+    lassign $old - old_layer ox0 oy0 ox1 oy1
+    if {$x0 <= $ox1 + 1.0 && $ox0 - 1.0 <= $x1 && $y0 <= $oy1 + 1.0 && $oy0 - 1.0 <= $y1} {
+      set near 1
+      break
+    }
+  }
+  if {$near} {
+    incr kept
+  } else {
+    incr own
+    utl::report "ECO violation: $kind on $layer at ($x0, $y0) - ($x1, $y1)"
+  }
+}
+utl::report "Routing violations after the ECO: [expr {$own + $kept}], of which $kept lie within 1 um of the route stage's [llength $old_markers] and $own elsewhere"
+if {$own > 0} {
+  error "The ECO's route left $own violations away from the route stage's"
+}
+
+# Put the fill cells back and write the database
 filler_placement $::env(FILL_CELLS)
 global_connect
-
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 
-# Record the timing after the repair, on freshly extracted wires
+# Report the timing after the repair, on freshly extracted wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_4_eco_after.spef
 write_spef $spef
 read_spef $spef
-report_slacks "After the repair"
+report_slacks "After the ECO"
