@@ -228,3 +228,13 @@ says otherwise; hold is at FF.
      - not run
      - 6,754 hold buffers after the tree
      - Buffered clock wires and a repair on the global route
+   * - Lane ECO with an incremental reroute of the changed nets only
+     - pru_lane
+     - repair and reroute, stopped on its own violations, no database written
+     - -13.5 before; -11.8 on estimates
+     - -115.2 before; -63.1 on estimates
+     - -0.2 before; +15.0 on estimates
+     - 0 (incremental, 643 nets)
+     - 906 after pass 10, 844 away from the route stage's 36
+     - 8 buffers for slew, 1 for setup, 334 for hold, 10 resized
+     - An incremental ECO on the routed lane

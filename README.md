@@ -148,9 +148,13 @@ Open (each miss is listed in `signoff/pending`):
   the pin channels removed it but made the global route worse (runs/r07).
 * Slew: 88 lane data pins exceed 320 ps at SS, and the lane's clock slew
   reaches 97.8 ps (u_access) against sign-off's 60 ps (runs/r09).
-* The ECO stage repairs a routed database (on the lane of runs/r08, hold
-  from -36.1 to +15.0 ps on its estimates), but its reroute left about
-  3,100 violations, so the final stage does not use it (runs/r08).
+* The ECO stage repairs a routed database and now reroutes only the nets
+  that the repair changed. On the lane of runs/r09 it brought hold at FF
+  from -0.2 to +15.0 ps and the slew misses from 88 to 1 pin on its
+  estimates (353 cells changed), but the detailed router left 906
+  violations, 844 of them away from the route stage's, so the stage stops
+  without writing its database and the final stage does not use it
+  (runs/r10).
 * The lane LEF that the top of runs/r08 was placed and routed with (the
   lane with its tree) differs from the routed lane's in the extent of its
   obstructions (from x = 1.080 um against 0.067 um, and to y = 92.093 um
@@ -204,7 +208,8 @@ parasitics, and the hand-off views. It takes hours and runs outside CI.
 of runs/r08 and runs/r09 used seven at both levels. `make signoff-lane
 SIGNOFF_FLAGS=--record` (and `signoff-top`) renews runs/signoff.csv. The
 ECO stage (`make eco-lane`, `make eco-top`) writes its repaired database
-beside the routed one, and the final stage does not read it yet.
+beside the routed one only when its route adds no violation, and the final
+stage does not read it yet.
 
 Other targets: `make bench` (every bench run in Verilator), `make cases`
 (regenerates tests/cases from the reference model), the flow stages
