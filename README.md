@@ -79,11 +79,15 @@ Closed:
   columns after the first routing plan failed (runs/r05).
 * Scan swap and stitching at both levels. The lane's four chains shift on
   its final netlist.
-* Clock trees at both levels, with the SRAMs and lanes hung on the register
+* Clock trees at both levels, with the lane's SRAMs hung on its register
   tree by clock buffers of their own, and a hold pass on the top's shift
-  paths. Every clock wire over 50 um is buffered after the tree, and the
-  top's tree no longer balances on the clock gates' insertion delay
-  (tree probes in runs/r09, `make probe-tree-lane`, `make probe-tree-top`).
+  paths. The top places its own buffered trunks along the spine, a 16-tap
+  tree from the spine's centre, a passing-bus trunk to both channels and a
+  lane lead sized from the lane's views, and the tree builder makes only the
+  leaf level (the plan's *Clock trees*; `make probe-clock-top`). On the
+  placed top, before repair, the core_clk port registers came within
+  22.2 ps of their mean at SS, against 127.6 ps with the tree builder alone
+  (placement estimates).
 * A repair on the global route's wires in the route step (slew, setup and
   hold), followed by a second full global route. On the lane it brought
   hold from -35.8 to +0.7 ps and the data slew misses from 170 to 88 pins
@@ -225,7 +229,10 @@ Liberty and SPEF by corner, netlists and SDCs of both levels in
 `make images-final-lane`, and the clock-tree probes `make probe-tree-lane`
 and `make probe-tree-top` (`PROBE_CTS_ARGS`, `PROBE_MAX_WIRE_LENGTH`; see
 mk/probes.mk), which build a tree on the placed database and write no
-database, and `make probe-guides-lane` and `make probe-guides-top`, which
+database, `make probe-clock-top`, which builds the top's trunks and tree
+without repair into 4_probe.odb and reads its arrivals, port-register
+spread, lanes, clock slew and slack one corner a session, and `make
+probe-guides-lane` and `make probe-guides-top`, which
 time the written global route in a session of their own. The kit update
 has `make kit` (the updated kit in `build/kit`), `make check-kit`, `make
 check-banned DESIGN=file`, `make check-changes FROZEN=file ECO=file` and
