@@ -129,6 +129,12 @@ estimate_parasitics -placement
 foreach entry $::lane_stops {
   lassign $entry iterm stop
   utl::report [format "Clock at %s/core_clk: %.1f ps, %.1f ps wanted" [[$iterm getInst] getName] [arrival $iterm] $target]
+
+  # Warn where the trunk reaches a lane too late for its lead, which more
+  # register-delay buffers at the centre (TOP_CLOCK_REGISTER_STAGES) cure
+  if {[arrival $iterm] > $target + $stage_delay} {
+    utl::warn FLW 941 [format "%s is clocked %.1f ps late for its lead" [[$iterm getInst] getName] [expr {[arrival $iterm] - $target}]]
+  }
 }
 
 # Repair as at the lane
