@@ -620,6 +620,25 @@ hold, with a hold margin of 15 ps in the lane and 10 ps at the top.
      - 1,652 / 2,396
      - 853 / 1,472
 
+The tree step's own repair then finished on both trees, and a session of
+each corner read the repaired databases:
+
+.. list-table:: After the tree step's repair (placement estimates)
+   :header-rows: 1
+
+   * - Figure
+     - Tree builder alone
+     - Own trunks
+   * - Hold endpoints before repair, hold buffers inserted
+     - 3,817, 6,754
+     - 2,388, 1,211
+   * - Time of the setup and hold repair
+     - 91 s
+     - 58 s
+   * - Setup WNS at SS, hold WNS at SS and at FF (ps)
+     - +0.8, +9.5, +6.1
+     - +2.5, +11.4, +5.7
+
 The port-register limits are the specification's 5% of the period or 30 ps
 (50 ps for ``core_clk``, 62.5 ps for ``bus_clk``). All of these figures are
 placement estimates. On the routed top of runs/r08, built by the tree
