@@ -524,7 +524,7 @@ the spine or in a channel, since no top cell can sit over a lane.
      - Structure
    * - ``core_clk``
      - A trunk along the spine's middle (y = 106.9 um) from the west pin to
-       the east lane column, 288 um in 9 buffers, with stops at the lane
+       the east lane column, 290 um in 9 buffers, with stops at the lane
        columns' clock pins (x = 2.5, 146.1 and 289.8 um) and at the spine's
        centre (x = 213.8 um). At the centre, 3 buffers of register delay and
        then a binary tree of four levels along the spine, whose branches of
@@ -535,10 +535,11 @@ the spine or in a channel, since no top cell can sit over a lane.
    * - ``bus_clk``
      - A trunk 4 um below the spine's middle from the west pin to the first
        channel (x = 141.9 um, 4 buffers) and on to the second (x = 285.6 um,
-       4 more). The first channel is fed through 4 buffers beside the trunk,
-       so that both channels start together. In each channel a branch of
-       2 buffers runs north and one south from the spine to a tap at the
-       middle of that half's clock gates (y = 54 um and y = 140 to 150 um).
+       4 more). The first channel is fed through 4 buffers beside the trunk
+       and trimmed after the tree (one buffer more, for 34.5 ps), so that
+       both channels start together. In each channel a branch of 2 buffers
+       runs north and one south from the spine to a tap at the middle of
+       that half's sinks in both channels (y = 52.7 and 149.3 um).
    * - ``ring_clk``
      - One tap among the ring's registers at the spine's west end
        (x = 23 um).
@@ -570,7 +571,9 @@ latency, which its views give (407.4 ps at SS, 289.6 ps at TT, 222.1 ps at
 FF). The trunk reaches the east lane column after 9 stages, about 330 ps
 at SS, and its buffer beside the pin adds about 30 ps, so the top's
 registers must arrive at 770 ps or later at SS. The 3 register-delay
-buffers at the centre bring their mean to 778 ps. After the tree, with the
+buffers at the centre bring the 16 taps to 633 to 640 ps at SS (362 to
+367 ps at FF) and the registers' mean to 778 ps (437 ps at FF). The top's
+tree thus grows by 1.78 times from FF to SS, and the lane's by 1.83. After the tree, with the
 constraints' derates off, each lane's chain is sized to bring its pin to
 the registers' mean arrival less 407.4 ps, in two passes of whole buffers
 of about 27 ps each. The lanes then come within a stage of the top's
@@ -594,10 +597,10 @@ hold, with a hold margin of 15 ps in the lane and 10 ps at the top.
      - 22.2 / 8.6
    * - ``bus_clk`` register arrivals (ps)
      - 238 to 492 / 133 to 273
-     - 540 to 589 / 299 to 331
+     - 562 to 589 / 311 to 331
    * - ``bus_clk`` port registers, furthest from the mean (ps)
      - 158.0 / 85.1
-     - 25.0 / 16.1
+     - 13.4 / 9.9
    * - ``ring_clk`` register arrivals (ps)
      - 112 to 220 / 58 to 114
      - 235 to 250 / 124 to 129
@@ -618,7 +621,7 @@ hold, with a hold margin of 15 ps in the lane and 10 ps at the top.
      - -109.9 / -72.8
    * - Hold endpoints missing
      - 1,652 / 2,396
-     - 853 / 1,472
+     - 854 / 1,535
 
 The tree step's own repair then finished on both trees, and a session of
 each corner read the repaired databases:

@@ -83,6 +83,18 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 
+# Trim the passing bus's two channel feeds to one arrival
+# The near channel's delay buffers stand together and run faster than the
+# trunk's, so the earlier feed gets the difference.
+lassign [lmap name $::bus_feeds {$block findNet $name}] near far
+set difference [expr {[mean_below $far] - [mean_below $near]}]
+set early [expr {$difference > 0 ? $near : $far}]
+set count [expr {int(round(abs($difference) / $stage_delay))}]
+set driver [lindex [lmap iterm [$early getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+delay_input [$driver findITerm A] $count clock_bus_trim
+utl::report [format "Passing-bus channels %.1f ps apart, %d buffers ahead of %s" $difference $count [$early getName]]
+estimate_parasitics -placement
+
 # Hang each lane on its column's trunk stop, ahead of the registers by its
 # own tree's latency
 # A buffer beside the lane's clock pin is fed from the stop through as many

@@ -241,9 +241,10 @@ if {[llength $registers]} {
 # Passing-bus clock
 # The bus clock runs its own trunk along the spine to the far channel. The
 # near channel is fed through as many buffers as the trunk has between the
-# channels. In each channel a branch runs north and one south from the
-# spine to the middle of that half, where a tap takes the half's gates and
-# plain registers.
+# channels, and the step after the tree trims the two feeds to one arrival.
+# In each channel a branch runs north and one south from the spine to the
+# middle of that half's sinks, at one height in both channels, where a tap
+# takes the half's gates and plain registers.
 lassign [clock_sinks $block bus_clk] bus_net bus_sinks
 set bus_y [expr {$spine_mid - 4.0}]
 set net [clock_buffer clock_bus_trunk_0 $::trunk_master $bus_net 3.0 $bus_y]
@@ -252,6 +253,12 @@ set near [lindex $run end]
 set run [buffer_run clock_bus_trunk_2 $::trunk_master $near [lindex $channels 0] $bus_y [lindex $channels end] $bus_y]
 set far [lindex $run end]
 set feeds [list [buffer_chain clock_bus_channel_delay $::trunk_master $near [llength $run] [lindex $channels 0] $bus_y] $far]
+set ::bus_feeds [lmap feed $feeds {$feed getName}]
+foreach half {south north} {
+  set ys [lmap iterm $bus_sinks {expr {([sink_y $iterm] < $spine_mid) == ($half eq "south") ? [sink_y $iterm] : [continue]}}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  dict set half_y $half [expr {$half eq "south" ? min($y, $spine_ly - 20) : max($y, $spine_uy + 20)}]
+}
 foreach channel $channels feed $feeds {
   foreach half {south north} {
     set members {}
@@ -263,8 +270,7 @@ foreach channel $channels feed $feeds {
     if {![llength $members]} {
       continue
     }
-    set y [expr {[tcl::mathop::+ {*}[lmap iterm $members {sink_y $iterm}]] / [llength $members]}]
-    set y [expr {$half eq "south" ? min($y, $spine_ly - 20) : max($y, $spine_uy + 20)}]
+    set y [dict get $half_y $half]
     set name clock_bus_[format %.0f $channel]_$half
     set run [buffer_run $name $::trunk_master $feed $channel $bus_y $channel $y]
     tap ${name}_tap [lindex $run end] $members $channel $y
