@@ -634,13 +634,13 @@ each corner read the repaired databases:
      - Own trunks
    * - Hold endpoints before repair, hold buffers inserted
      - 3,817, 6,754
-     - 2,388, 1,211
+     - 2,712, 1,363
    * - Time of the setup and hold repair
      - 91 s
-     - 58 s
+     - 52 s
    * - Setup WNS at SS, hold WNS at SS and at FF (ps)
      - +0.8, +9.5, +6.1
-     - +2.5, +11.4, +5.7
+     - +2.5, +9.6, +2.8
 
 The port-register limits are the specification's 5% of the period or 30 ps
 (50 ps for ``core_clk``, 62.5 ps for ``bus_clk``). All of these figures are
