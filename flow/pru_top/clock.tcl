@@ -1,5 +1,8 @@
 # Top clock tree
 
+# Size the clock gates for the clock-path slew limit
+source $::env(PROJECT_ROOT)/flow/lib/size_clock_gates.tcl
+
 # Build the trunks and taps, and list their nets for the tree builder
 source $::env(BLOCK_FLOW)/clock_trunk.tcl
 

@@ -135,6 +135,10 @@ export MACRO_CLOCK_DISTANCE_COST = 0.05
 # limit. It balances nothing across the tap nets, so its balancing on the
 # clock gates' insertion delay is left off (runs/r09).
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+# An ICGx1 output reaches the 75 ps clock-path limit at SS at 4.9 fF, less
+# than a gate's leaf buffers and their wire, so every gate takes the drive
+# of ICGx3 before the tree (see the clock gate script).
+export CLOCK_GATE_CELL = ICGx3_ASAP7_75t_R
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
   -sink_clustering_size 20 -sink_clustering_max_diameter 30 -no_insertion_delay
 # The step after the tree buffers every clock wire over 50 um (see the
