@@ -2,14 +2,14 @@
 Gumweed-PRU design review
 =========================
 
-The plan was reviewed before design work by engineers who had only the
-requirements and the plan, and who reported only faults they could show
-with a concrete case. Every finding below was worked through the plan, and
-the plan was changed where it held. A second review then checked the fixed
-plan and found four more cases. The test or run column names the testbench
-runs (``+test=NAME``) and the sign-off checks that show each fix. The
-passing channel model runs in every bench run and counts every word end to
-end.
+The plan was reviewed before design work by reviewers who had no part in
+it and had only the requirements and the plan. They reported only faults
+they could show with a concrete case. Every finding below was worked
+through the plan, and the plan was changed where it held. A second review
+then checked the fixed plan and found four more cases. The test or run
+column names the testbench runs (``+test=NAME``) and the sign-off checks
+that show each fix. The passing channel model runs in every bench run and
+counts every word end to end.
 
 Both reviews worked on the eight-lane plan, so the failing cases give their
 figures at eight lanes. After both reviews, the first synthesis set the lane
@@ -227,3 +227,125 @@ case, but no second independent review was held on it.
      - The job's waits stand still while its request sits in the skid
        entry.
      - ``gaps`` (seed 3) checks the spacing of every offered request
+
+Review of the closure changes
+=============================
+
+The changes made to close the design were reviewed in the same way, by a
+reviewer who had no part in them and had only the requirements and the
+plan: the top's own clock trunks and taps, the clock-path slew limit, the
+top's power grid, the control-net trees and port buffers, the lane's SRAM
+row, the frozen outlines, the lane's port registers with ``fill_data``
+delayed at the top, and the configuration stage in each lane column. The
+reviewer recomputed the figures from the kit's LEF and Liberty. Rows marked
+open are listed in the pending list or in the README until their run shows
+them fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - 1
+     - The top's clock gates kept the ``ICGx1`` drive. Its output reaches
+       75 ps at SS at 4.9 fF, and a 64-flop gate with four leaf buffers and
+       20 um of wire loads it with about 7.5 fF, about 117 ps.
+     - Medium
+     - The top's gates take the drive of ``ICGx3`` before the tree, as the
+       lane's do.
+     - The clock-slew check and sign-off's clocks check on the routed top
+   * - 2
+     - With M9 straps alternating VDD and VSS every 10 um, a VSS bump grid
+       offset by 20 um in x lands on VDD straps, and a 16 um pad on M9
+       overlaps the next strap of the other net by 1 um.
+     - Medium
+     - Open. The bump plan of the project's IR check needs an offset of 10
+       or 30 um in x, or pads no wider than 13 um.
+     - ``make check-ir-top`` after the change
+   * - 3
+     - The 981 flops added at the top (the delayed ``fill_data`` register
+       and the column stages) put the top's starting utilization over 52%.
+     - Medium
+     - Open. The placed top reads 53.9% of its free rows, since the outline
+       is frozen. Nothing was removed.
+     - ``make check-floorplan-top``
+   * - 4
+     - The ten-row stacks block 244 M6 and 285 M7 tracks over each lane
+       row, so about 50 ``pass_in`` bits and 77 AXI pins per row sit on
+       blocked tracks and must jog around the pads.
+     - Medium
+     - Open. Pins on free tracks only would need the pin placer to read the
+       grid.
+     - The top's global route overflow and the routing check
+   * - 5
+     - The grid was thought not to reach the channel rows, which would
+       leave the passing-bus stages unpowered.
+     - n/a
+     - Not a fault. The top's M5 straps at 2.88 um run through the
+       channels, two of each net in each channel, over the full core
+       height (read from the floorplan database).
+     - Sign-off's grid and LVS checks on the routed top
+   * - 6
+     - The control-tree step also rebuilds data nets over 64 sinks without
+       timing, such as the skid buffer's select on the 420 ps point output
+       path, which three tree levels could push to 370 to 450 ps.
+     - Medium
+     - Open. The repairs after placement, the tree and the global route
+       time these nets. If they miss, the step is limited to the enable
+       and the resets.
+     - The top's slack at sign-off (``output`` paths)
+   * - 7
+     - 75 ps at SS keeps 60 ps at TT only while the wire's share of the
+       slew stays under about 32 ps, since it does not scale with the
+       corner.
+     - Medium
+     - Sign-off's clocks check judges every clock pin at TT against 60 ps,
+       so a wire-dominated pin fails there.
+     - Sign-off's clocks check
+   * - 8
+     - A passing-bus stage flop with ``SDFHx1`` drive gives about 374 ps
+       of slew into the 143.7 um run to the next stage at SS.
+     - Low
+     - Repair upsizes the driver. The plan's figure counted the wire only.
+     - Sign-off's electrical check on the routed top
+   * - 9
+     - Nothing holds the column stages near their lanes, so a stage can be
+       placed where the second cycle still crosses 280 um.
+     - Low
+     - Open. The placer follows the nets, and flat timing shows whether the
+       stages split the run.
+     - ``make flat-timing``
+   * - 10
+     - The lane's 600/400 ps port budget leaves out the OCV of the clock
+       paths that a lane and the top do not share, about 74 ps of setup at
+       SS and 43 ps of hold at FF.
+     - Low
+     - Flat timing times these paths with both clock paths derated.
+     - ``make flat-timing``
+   * - 11
+     - Addresses cannot be shared by the two halves of a ping-ponged pair,
+       and the pin channels come out at about 8.5 and 8.8 um, not 6 um.
+     - Low
+     - The plan's text is wrong. The flow sizes each channel from its own
+       pins (6.2, 11.5 and 11.5 um in the floorplan log).
+     - Floorplan log of the lane
+   * - 12
+     - Several figures in the plan disagree with each other (the lane
+       rows' pin middles, the die's aspect of 427.622 by 213.840 um, the
+       estimates table's lane power and chain lengths).
+     - Low
+     - The die is 2:1 to within the row and site grid. The other figures
+       are corrected where the runs give them.
+     - n/a
+   * - 13
+     - The scan table predates the 981 new flops, so the top's core chains
+       grow to about 2,015 flops.
+     - Low
+     - The chains are stitched by location at each run, and the floorplan
+       check reads 2,015 to 2,016 flops on the placed top.
+     - ``make check-floorplan-top``, ``make check-scan-top``
+
