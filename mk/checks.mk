@@ -12,7 +12,7 @@ LANE_LEFS := --lef $(KIT_LEF)/asap7_tech_1x_201209.lef --lef $(KIT_LEF)/asap7sc7
   check-floorplan-fails check-floorplan-final
 
 # Run every CI step in order
-ci: ci-sources ci-mutants place-lane early-lane synth-top early-top check-floorplan check-floorplan-fails own-checks-fails
+ci: ci-sources ci-mutants place-lane early-lane synth-top early-top check-floorplan check-floorplan-fails own-checks-fails check-kit check-kit-fails check-banned-fails
 	@echo "ci: every step passed"
 
 # Lock, design description, bench and coverage at both levels
