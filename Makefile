@@ -16,7 +16,10 @@ include $(wildcard mk/*.mk)
 # command line. DFFHQx4 has no scan twin, and ICG stays usable for the gates.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's steps of one stage run one after the other, also under make -j:
+# its do- targets name no order among themselves, and a parallel make ran the
+# fill-cell step on the previous detailed route while the new one ran.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) PROJECT_ROOT=$(ROOT) \
   DONT_USE_CELLS='$(DONT_USE)'
 

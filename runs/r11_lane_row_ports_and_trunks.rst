@@ -1,0 +1,168 @@
+The lane's SRAM row, its port registers, and the top's own clock trunks
+=======================================================================
+
+Runs: the lane from synthesis to GDS on the flow of commits ddfb18e to
+d6b09ed, with the RTL of commit df8cc3f (the lane's fill controls
+registered at its port, ``fill_data`` one cycle later from the top, a
+configuration stage per lane column). The top from synthesis on the flow
+of commit c3cebb9, on the same RTL. Both started together as ``make -j2
+abstract-lane route-top NUM_CORES=6``. The top's tree step began after
+commit 11c9d7c (its clock gates sized up) and read it, but the stage's
+stamp carries the key of c3cebb9, so a later make builds that stage again.
+A validation lane (``lane_v1`` below) ran the new floorplan and tree on the
+RTL of commit 2df38b8 with the flow of commit d952efa, from placement
+through detailed routing. Timing is at SS for setup and FF for hold unless
+a line says otherwise.
+
+The lane's SRAM row
+-------------------
+
+On the routed lane of runs/r09 the detailed router left 36 violations over
+the west geometry SRAM, and the worst data slew was 740.1 ps at an
+attribute address register. Both came from the two end pockets between an
+outer SRAM and the core edge. The pocket logic could leave only
+southwards, so its wires to the SRAM's pins crossed the SRAM, and the
+placer had put the address logic in the west pocket and its register in
+the east one, 116 um apart over the SRAM row, where no repair buffer can
+stand::
+
+    u_memories/attribute_address\[3\]$_DFF_P_ D  SDFHx1  at x = 126.8 um
+    u_memories/_425_                      Y  AO21x2  at x = 10.2 um
+
+The outer SRAMs now stand against the core edges, and the 23.04 um that
+the row leaves is one gap between the geometry and patch pairs, where only
+SRAM backs face the logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Global route overflow
+     - Detailed route violations
+   * - runs/r09, end pockets
+     - 193
+     - 36 after pass 10
+   * - lane_v1, one gap (RTL of 2df38b8)
+     - 0
+     - 0 after pass 10
+   * - This run, one gap (RTL of df8cc3f)
+     - 0
+     - 0 after pass 10 (8 after pass 0's repair passes, 37 minutes)
+
+The outlines were computed from the cell area at every floorplan. They are
+now the frozen sizes (``LANE_CORE_SIZE``, ``TOP_LANE_CHANNEL``), which the
+locked die-area goals hold, and the floorplan logs report the utilization
+that results: 53.9% of the lane's free area (target 54%), and 53.9% of the
+top's free rows on the placed top (target 52%; the 981 flops added at the
+top account for the difference).
+
+The lane's clock tree
+---------------------
+
+The SDCs now limit clock-path slew to 75 ps. Probes on the placed lane
+(``make probe-tree-lane``, worst clock-pin slew on placement estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Settings
+     - Register arrivals (ps)
+     - Worst clock-pin slew (ps)
+     - Hold before repair (ps)
+   * - A
+     - builder's clusters, 50 um wires, ``ICGx3``
+     - 346.5 to 449.1
+     - 63.8
+     - -88.1
+   * - F
+     - 16 sinks within 25 um, 30 um wires
+     - 308.2 to 487.3
+     - 50.2
+     - -143.5
+   * - G
+     - builder's clusters, 30 um wires
+     - 366.6 to 470.0
+     - 52.9
+     - -81.1
+
+The flow takes G. The first two starts of the tree step failed with
+RSZ-0060 (hold repair at its buffer limit, 6,106 and 6,130 buffers). The
+first had F's clusters. In the second, hold repair stalled at -50.5 ps on
+``reset_n``, the lane's reset register, whose clock comes 115 ps after the
+mean arrival that the port budgets count from, while 6,634 other endpoints
+took the rest of the buffers. Buffering the SRAMs' hung clock wires over
+60 um was ruled out as the cause: over 100 um, as in runs/r09, the SRAMs
+still came 87 to 96 ps later than wanted. The third start held the repair
+margin to 8 ps (the flat-timing allowance of 4 to 6 ps) and allowed 30% of
+the cells as buffers: 5,065 hold endpoints took 5,390 buffers.
+
+The SRAMs hang 87 to 96 ps late (runs/r09: 60 to 77 ps), so each of their
+inputs needs about 140 ps of hold delay. That is where most of the hold
+buffers go, and it is left for the next run: an early tap of their own for
+the SRAMs.
+
+Repair on the global route, incrementally
+-----------------------------------------
+
+The route step now repairs on the guides and reroutes only the nets that
+the repair and the legalizer changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Step
+     - Overflow
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+   * - lane_v1
+     - first global route
+     - 0
+     - -8.7
+     - -126.0
+     - -6.6
+   * - lane_v1
+     - after the repair (87 slew buffers, 201 hold buffers, 82 s)
+     - 0
+     - -8.5
+     - -49.3
+     - +11.7
+   * - pru_lane
+     - first global route
+     - 0
+     - +47.2
+     - 0
+     - -13.6
+   * - pru_lane
+     - after the repair (64 slew buffers, 497 hold buffers)
+     - 0
+     - +3.8
+     - 0
+     - +7.2
+   * - pru_top
+     - first global route
+     - 0
+     - -178.2
+     - -11,772.2
+     - -63.2
+
+On the lane the step took 13 minutes, where the repair and second full
+route of runs/r09 took most of an hour.
+
+The top's clock
+---------------
+
+The top builds its own trunks before the tree builder (``clock_trunk.tcl``,
+derived in the plan). On the placed top its tree step gave setup +0.5 ps
+and hold +10.0 ps (the margin), with 3,867 hold buffers, against 6,655 in
+runs/r09. 428 clock gates took the drive of ``ICGx3``.
+
+What was not run
+----------------
+
+The top's route step and detailed route were still running when this
+record was written; the figures above stop at the top's first global
+route. The SRAMs' early tap, the ECO stage on this lane, and the top's
+sign-off are not run.
