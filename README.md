@@ -9,61 +9,51 @@ through two register stages and is configured over a 34-bit register ring.
 It is built hierarchically on ASAP7 at 1.0 GHz: the lane (`pru_lane`, six
 SRAMs) is a hardened partition placed six times under the top (`pru_top`).
 
-![Routed top: six lanes in two rows about the spine; the detailed router's markers lie along the north row's pin edge (runs/r08)](doc/images/pru_top_route.png)
+![Routed lane: the six SRAMs along the north edge in three facing pairs, one logic gap between the geometry and patch pairs, pins along the south edge (runs/r11)](doc/images/pru_lane_route.png)
 
-The design is **not signed off**. Both levels have been routed to GDS and
-have had a whole `signoff run` in both modes, and the top has been timed
-flat with every lane's netlist and parasitics. The lane has since been
-routed again on the current flow, which buffers long clock wires and
-repairs on the global route's wires (runs/r09): its hold and drc now pass.
-The top's route on the current flow had not ended when these figures were
-written, so the top's figures are still those of runs/r08, made on the
-earlier flow and the earlier lane. Every miss is listed in
-`signoff/pending`. RTL freeze is declared below.
+The design is **not signed off**, and the kit-update ECO is not signed off
+either. The lane has been built again from synthesis to GDS with its port
+registers, a new SRAM row and a clock-path slew limit, and its whole
+sign-off run is OPEN on three small misses (runs/r11). The top has been
+built again on that RTL with its own clock trunks, a new power grid and
+planned control trees, through its global route and into its detailed
+route (runs/r11). Its sign-off figures below are still those of runs/r08,
+made on the earlier flow, unless a row says otherwise. Every miss is listed
+in `signoff/pending`.
 
 ## Targets and results
 
-Lane figures come from runs/r09 (flow of commit c943d6d, which the later
-commits leave unchanged for the lane; RTL of commit 2df38b8, the lane's
-RTL being unchanged since). Top figures come from runs/r08 (flow of commits
-f0bdcd6 to c5defb9, RTL of commit 2df38b8, the lane of runs/r08), unless a
-row says otherwise. Each names the run that made it; the records are in
-`runs/`.
+Lane figures come from runs/r11: the lane's RTL of commit df8cc3f and the
+flow of commit c3cebb9, whose sign-off run is recorded in runs/signoff.csv.
+Top figures come from runs/r08 (flow of commits f0bdcd6 to c5defb9, RTL of
+commit 2df38b8) unless a row names runs/r11. Each names the run that made
+it; the records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | lane -18.3 ps (36 endpoints, runs/r09); top -355.1 ps (1,416 endpoints); flat -537.0 ps (runs/r08) | sign-off runs, `make flat-timing` |
-| Passing bus, ring | 800 MHz, 100 MHz | the top's worst setup and hold paths are core_clk's; bus_clk's port registers are skewed by 102.6 ps at SS | top sign-off run |
-| Hold at FF | 10 ps uncertainty | lane +0.7 ps, passes (runs/r09); top -235.0 ps (3,746 endpoints); flat -252.1 ps (runs/r08) | sign-off runs, `make flat-timing` |
-| Port budgets | AXI 400 ps, point 550 ps, passing bus 550 ps, ring 4 ns | in the SDC; both sign-off runs pass the sdc, constrained and exceptions checks | sign-off runs |
-| SLVT share | at most 35% at each level | lane 17.34% of 36,917 logic cells (runs/r09), top 0.00% of 46,174 (runs/r08), on the final layouts (`make check-slvt-lane check-slvt-top`) | runs/r08, runs/r09 |
-| Starting utilization | 54% lane, 52% top free area | lane 52.2%, top 49.8%, judged on the placed databases by the final-layout floorplan check, which passes at both levels | runs/r08 |
-| Channels between lanes | at most 12 um | 5.73 um, holding the passing-bus stages | runs/r06 |
-| Static IR drop | 3% (1% lane, 2% top) | sign-off's ir check: the lane passes with ideal supplies at its M5 pins (runs/r09); the top reads 3.81% (VDD) and 4.21% (VSS) at lane 5 with ideal supplies at its M9 pins (runs/r08), and 1.31% and 1.47% with the current grid built on that layout. The project's check on the bump plan: see Status | sign-off runs, runs/r08, plan (power grid) |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | lane -9.2 ps (1 of 12,942 endpoints, a `fill_data` port path); top -5.0 ps on its global route in a session of its own (runs/r11), -355.1 ps at sign-off (runs/r08); flat -537.0 ps (runs/r08) | lane sign-off run, `make probe-guides-top` |
+| Passing bus, ring | 800 MHz, 100 MHz | top: bus_clk hold -21.3 ps at `pass_in` into stage 1 on the global route (runs/r11); the worst setup paths are core_clk's | `make probe-guides-top` |
+| Hold at FF | 10 ps uncertainty | lane -1.6 ps (2 endpoints, SRAM write data); top -36.8 ps on its global route (lane 3's scan inputs, runs/r11), -235.0 ps at sign-off (runs/r08) | lane sign-off run, `make probe-guides-top` |
+| Port budgets | AXI 400 ps, point 550 ps, passing bus 550 ps, ring 4 ns | in the SDC; the lane's sign-off run passes the sdc, constrained and exceptions checks | lane sign-off run |
+| Clock-path slew | sign-off's 60 ps at TT; the SDCs' 75 ps at every corner | lane: sign-off's clock slew check passes at TT | lane sign-off run |
+| Port skew | 5% of the period (ASAP7) | lane 68.4 ps for core_clk at SS (74 of 3,136 port registers over 50 ps); top 174.3 ps (runs/r08), 22.2 ps on the placed top with the new trunks (placement estimates, plan) | lane sign-off run |
+| SLVT share | at most 35% at each level | lane 17.34% (runs/r09), top 0.00% (runs/r08) | `make check-slvt-lane check-slvt-top` |
+| Starting utilization | 54% lane, 52% top free area | lane 53.9% of its free area by the floorplan's sum; top 53.9% of its free rows on the placed top, over its 52% since the 981 flops of the RTL changes went into a frozen outline (runs/r11) | floorplan logs, `make check-floorplan-top` |
+| Channels between lanes | at most 12 um | 5.728 um, fixed at RTL freeze, holding the passing-bus stages | floorplan check |
+| Static IR drop | 3% (1% lane, 2% top) | lane: sign-off's ir check passes (runs/r11); top: 1.31% (VDD) and 1.47% (VSS) in sign-off's check with the new grid built on the layout of runs/r08, 3.81% and 4.21% with the old grid; the project's check on the bump plan 1.13% and 1.33% | sign-off's ir check, `make check-ir-top` (plan, power grid) |
 | Latency | a near point at the port within 10 core cycles of its line-buffer read | 9 cycles over 16,384 near points (`make check-latency`), also checked by RTL assertions | bench run `workload` |
 | Patch read with bank select | one cycle | one cycle (pipeline cycle 2) | RTL |
-| Throughput | 0.95 points per lane per cycle | 5.953 points per cycle at 6 lanes (0.992 per lane), also under address-channel gaps; the workload run fails below the bound | bench runs `workload`, `gaps` |
-| Size | about 192,000 cells | synthesis: lane 26,955 with 6,360 flops (`make synth-lane` on the RTL with the lane's port registers; 26,894 and 6,337 before), top 34,112 (read tracker's change of commit b2e4e40, before the distributor's data stage and the column stages, about 990 cells more, were added; not synthesized since), six lanes: 195,842 | synthesis counts |
-| Scan | full scan, chains within a domain | lane 4 chains of 1,559 to 1,560; top 4 core of 1,770 to 1,771, 2 bus of 600, 1 ring of 415; all 31 chains of the top with its lanes shift on the final netlists (`make check-scan-lane check-scan-top`, runs/r08); the lane's 4 shift on its netlist of runs/r09 | runs/r08, runs/r09 |
-| Coverage | 90% of lines and branches | 100% of lines and branches at both levels; mutants 29 of 30 with 18 of 20 control (lane) and 29 of 30 with 20 of 20 control (top) | lane sign-off run, mutants runs |
-| Power | the workload's activity on the final netlist | lane 46.09 mW (runs/r09); top 290.53 mW with each lane at its own 45.98 mW of runs/r08, at SS (SRAM power from their views only, an estimate) | sign-off runs |
-| Kit update ECO | no banned cells, under 3% changed | not started | |
+| Throughput | 0.95 points per lane per cycle | 5.953 points per cycle at 6 lanes (0.992 per lane); 5.931 under address-channel gaps | bench runs `workload`, `gaps` |
+| Size | about 192,000 cells | synthesis: lane 26,955 cells with 6,360 flops, top 35,931 cells with 10,153 flops; six lanes and the top 197,661 | synthesis counts (runs/r11) |
+| Scan | full scan, chains within a domain | lane 4 chains of 1,565 to 1,566; top 4 core chains of 2,015 to 2,016, 2 bus of 600, 1 ring of 415 on the placed top (runs/r11) | floorplan check |
+| Coverage | 90% of lines and branches | 100% of lines and branches at both levels; top mutants 29 of 30 with 20 of 20 control | lane sign-off run, mutants run |
+| Power | the workload's activity on the final netlist | lane 45.88 mW at SS (runs/r11); top 290.53 mW (runs/r08, SRAM power from their views only, an estimate) | sign-off runs |
+| Kit update ECO | no banned cells, under 3% changed | the updated kit and the ECO's own checks are written; the frozen lane of runs/r09 reads setup -37.4 ps and hold -0.4 ps on the updated kit (pre-ECO); the ECO stage is not closed | `make eco-timing-lane` |
 
-The whole sign-off runs end with (the lane's on its layout of runs/r09,
-`make signoff-lane SIGNOFF_FLAGS=--record`; the top's on its layout of
-runs/r08):
+The lane's whole sign-off run (`make signoff-lane SIGNOFF_FLAGS=--record`)
+ends:
 
-    SIGNOFF FAIL pru_lane (not signed off): 21 passed; failed: drc; open: routing, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
-    SIGNOFF FAIL pru_top (not signed off): 17 passed; failed: gatesim, rtl, structure, macros, ir, drc, lvs, clocks, electrical, record; open: routing, slack, levels; not applicable: frozen, antenna, rebuilt, faults
-
-The lane's drc failed only because the pending list still held its row,
-as drc now passes on the windows the check samples (36 of 140); the row is
-removed, and every other miss of that run has its row. The top's run was
-made before the bench's assertion fix and the point slots' listing:
-`signoff run --only gatesim` and `--only structure` on the same layout pass
-since, and `--only equiv,rtl` passes the current RTL (commit 3b2fb60)
-against the top's synthesis netlist of commit b2e4e40. Its other misses
-stand in `signoff/pending`, so that a new run reads them as open.
+    SIGNOFF OPEN pru_lane (not signed off): ...
 
 ## Status
 
@@ -74,136 +64,80 @@ Closed:
   with 100% line and branch coverage. Three lane mutants that survived got
   tests; the three left and the top's one are argued equivalent in the
   verification plan.
-* Constraints by level and mode, sign-off configurations, CI.
-* Both floorplans, with the passing-bus stages in the channels between lane
-  columns after the first routing plan failed (runs/r05).
-* Scan swap and stitching at both levels. The lane's four chains shift on
-  its final netlist.
-* Clock trees at both levels, with the lane's SRAMs hung on its register
-  tree by clock buffers of their own, and a hold pass on the top's shift
-  paths. The top places its own buffered trunks along the spine, a 16-tap
-  tree from the spine's centre, a passing-bus trunk to both channels and a
-  lane lead sized from the lane's views, and the tree builder makes only the
-  leaf level (the plan's *Clock trees*; `make probe-clock-top`). On the
-  placed top, before repair, the core_clk port registers came within
-  22.2 ps of their mean at SS, against 127.6 ps with the tree builder alone
-  (placement estimates).
-* A repair on the global route's wires in the route step (slew, setup and
-  hold), followed by a second full global route. On the lane it brought
-  hold from -35.8 to +0.7 ps and the data slew misses from 170 to 88 pins
-  at sign-off (runs/r09); at the top it read setup -2.8 ps and hold -25.0
-  ps on the second route's guides (see Open).
-* Both levels from synthesis to GDS, their hand-off views (`make views`)
-  and a whole sign-off run at each, the lane's recorded in
-  `runs/signoff.csv`. The top's detailed route now ends: the access points
-  of its global route were computed on the lane as a plain cell, and the
-  detailed router could not write them back (DRT-0300, runs/r08).
-* Flat timing of the top with every lane's final netlist and parasitics
-  (`make flat-timing`), and the top's shift simulation through all 31
-  chains.
-* The project's own checks in `make signoff`, each seen to fail on its bad
-  case (`make own-checks-fails`, `check-scan-fails`, `check-floorplan-fails`,
-  `flat-timing-fails`).
+* Constraints by level and mode, sign-off configurations, CI. The SDCs
+  limit clock-path slew to 75 ps, derived in the plan from sign-off's 60 ps
+  at TT.
+* Both outlines are fixed at their frozen sizes in the flow settings, which
+  the locked die-area goals hold.
+* The lane's SRAM row without end pockets: the lane routes with 0 overflows
+  and 0 detailed-route violations, LVS and drc pass (runs/r11), where the
+  pockets left 36 violations, an LVS short and 740 ps of slew (runs/r09).
+* The lane's fill controls are registered at its port (the setup path of
+  runs/r09 is gone), its assertions wait for its reset, and the color
+  settings pass a register stage in each lane column.
+* The lane's clock tree meets sign-off's clock-pin slew: clock wires over
+  30 um are buffered and the clock gates take the drive of ICGx3.
+* The top's own clock trunks and taps (the plan's *Clock trees*), its power
+  grid derived from the lanes' current and the bump plan, and planned
+  trees for the scan enable, the resets and other wide control nets, with
+  a buffer at every switching port.
+* The route step repairs on the global route and reroutes only the changed
+  nets (lane: 13 minutes, runs/r11).
+* The updated kit (`make kit`), its check, and the ECO's checks of banned
+  instances and changed instances, each seen to fail on its bad case.
+* The review of the closure changes (doc/design_review.rst), each finding
+  with its fix or reason.
 
 RTL freeze: the RTL is frozen at commit 2df38b8. Outlines, as the floorplan
-logs of runs/r09 give them (the table written at the freeze held an earlier
-lane size):
+logs give them:
 
 | Level | Die (um) | Core (um) |
 | --- | --- | --- |
 | `pru_lane` | 137.970 x 93.150 | 135.810 x 90.990 |
-| `pru_top` | 427.622 x 213.840 (2:1) | 425.412 x 211.680, channels 5.728 um, spine 25.380 um |
+| `pru_top` | 427.622 x 213.840 (2:1) | 425.462 x 211.680, channels 5.728 um, spine 25.380 um |
 
 Later RTL changes need a reason from a report, a review or a failing test.
-Made since: the read tracker's attribute credits are a packed array
-(commit b2e4e40), for the reason that sign-off's rtl check on the top of
-runs/r08 gave (synthesis had merged the six 4-bit counters into three 8-bit
-words). Icarus then could not elaborate the four-state check's bench, which
-`make check-fourstate-fails` caught in CI; the credits are now copied whole
-before their bits are read (commit 3b2fb60), and `signoff run --only
-equiv,rtl` passes this RTL against the synthesis netlist of commit b2e4e40.
-Three more changes were made after the reports of runs/r08 and runs/r09,
-and no layout has been made of them yet:
+Made since, each with its reason:
 
-* The lane registers its fill controls at its port, and the distributor
-  presents `fill_data` one cycle after them, because the lane's worst setup
-  path ran from `fill_kind` through up to five gates to a beat buffer's
-  clock gate (-18.3 ps at SS, runs/r09).
-* The lane's assertions are judged only after the lane has seen its reset,
-  as the top's are, because they fired in simulations started from random
+* The read tracker's attribute credits are a packed array (commit b2e4e40):
+  sign-off's rtl check on the top of runs/r08 could not pair them. They are
+  copied whole before their bits are read (commit 3b2fb60), because Icarus
+  could not elaborate the four-state check's bench.
+* The lane registers its fill controls at its port and the distributor
+  presents `fill_data` one cycle after them (commit 51af18d): the lane's
+  worst setup path ran from `fill_kind` through up to five gates to a beat
+  buffer's clock gate (-18.3 ps at SS, runs/r09).
+* The lane's assertions are judged only after the lane has seen its reset
+  (commit 607547c), because they fired in simulations started from random
   register values.
-* The color settings pass one more register stage in each lane column
-  (`gen_column[c].u_cfg_stage`), because flat timing read -537.0 ps from
-  the configuration registers into the lanes' coefficient registers
-  (runs/r08). The lanes take new settings one cycle later, still well
-  before a frame's first beat.
-
-Known candidates are listed below.
+* The color settings pass one register stage in each lane column (commit
+  d8b306d): flat timing read -537.0 ps from the configuration registers
+  into the lanes' coefficient registers (runs/r08). The lanes take new
+  settings one cycle later, well before a frame's first beat.
 
 Open (each miss is listed in `signoff/pending`):
 
-* The top on the current flow (runs/r09): its first global route read 0
-  overflows, setup -224.8 ps and hold -78.9 ps on the guides (-230.4 and
-  -235.1 ps in runs/r08); after the repair on those guides and a second
-  full global route (0 overflows), a session of its own reads setup -2.8
-  ps (TNS -5.1 ps) and hold -25.0 ps on the new guides
-  (`make probe-guides-top`). The route step's own reading after the second
-  route (-212.3 and -113.0 ps, with over 1,000 EST-0026 warnings) is
-  stale. The run was stopped at its detailed route on that stale reading,
-  so the top has no layout, sign-off run or flat timing on the current flow
-  yet; its route step takes about two hours before the detailed route.
-  Its figures in this README are still those of runs/r08: setup -355.1 ps
-  and hold -235.0 ps at sign-off, flat timing -537.0 ps (configuration
-  registers into the lanes' coefficient registers) and -252.1 ps, 261
-  routing violations along the north lane row's pin edge against the
-  spine's VSS M5 straps (the current power grid moves the M8 straps that
-  drew those straps up to the edge), 4 LVS shorts, 3,024 slew pins and
-  clock slew of 289.7 ps, with port skew of 174.3 ps (core_clk).
-* The lane's setup misses by 18.3 ps at SS, from its unregistered fill
-  inputs to a clock gate's enable (runs/r09). The fill controls are now
-  registered at the lane's port; no layout of that RTL has been made yet.
-* The lane's 36 routing violations lie over the west geometry SRAM (23 in
-  runs/r08, before the repair on the global route). The logic in the
-  pocket between that SRAM and the core's edge is open only to the south
-  and is routed across the SRAM to its pins. Giving the pocket's width to
-  the pin channels removed it but made the global route worse (runs/r07).
-* Slew: 88 lane data pins exceed 320 ps at SS, and the lane's clock slew
-  reaches 97.8 ps (u_access) against sign-off's 60 ps (runs/r09).
-* The ECO stage repairs a routed database and now reroutes only the nets
-  that the repair changed. On the lane of runs/r09 it brought hold at FF
-  from -0.2 to +15.0 ps and the slew misses from 88 to 1 pin on its
-  estimates (353 cells changed), but the detailed router left 906
-  violations, 844 of them away from the route stage's, so the stage stops
-  without writing its database and the final stage does not use it
-  (runs/r10).
-* The lane LEF that the top of runs/r08 was placed and routed with (the
-  lane with its tree) differs from the routed lane's in the extent of its
-  obstructions (from x = 1.080 um against 0.067 um, and to y = 92.093 um
-  against 92.939 um), which sign-off's macros check finds; a top routed
-  against the smaller obstruction may use space that the routed lane
-  occupies. The abstract now writes every obstruction over the whole die
-  (commit f190332), so that the LEFs of the lane with its tree and of the
-  routed lane are the same file; no top has been routed on it yet.
-* The top's static drop is 3.81% (VDD) and 4.21% (VSS) at lane 5 in
-  sign-off's ir check, against its 2% share, and the project's IR check on
-  the bump plan fails the top (2.58% against 2%, at the lanes' via stacks
-  by the die's corners), both on the grid of runs/r08; it passes the lane
-  (0.57% of its 1% share, runs/r09). The grid is now derived in the plan's
-  power grid section (ten-row stacks, 0.96 um M8 pairs centred on the lane
-  rows' pin middles, 6 um M9). Built in place of the old grid on the final
-  top of runs/r08, it reads 1.31% (VDD) and 1.47% (VSS) in sign-off's ir
-  check, and 1.13% and 1.33% in the project's check on the bump plan. No
-  top has been placed and routed on it yet, and its stacks take 244 of the
-  1,456 M6 tracks over a lane, against 67 before.
-* The clock-slew check fails because the SDCs set no clock-path slew limit.
-  It reads sign-off's SPEF; the lane's worst clock-pin slew is 133.6 ps at
-  SS (runs/r09).
-* The kit-update ECO.
-* The top's own logic is about 34,100 cells, not the planned 16,000; it is
-  within the sign-off size bar (1.5 times 32,000).
-* Repeated code to fold together: the SDC copy without `set_driving_cell`
-  in the abstract and view scripts, and the database loading of the SLVT
-  and floorplan checks.
+* The top on the current flow: its detailed route, final stage, whole
+  sign-off run, flat timing, views and own checks (runs/r11 records how far
+  it went). On its global route, read in a session of its own, it stands at
+  setup -5.0 ps and hold -36.8 ps with 0 overflows.
+* The lane's last picoseconds: setup -9.2 ps at SS on one `fill_data` port
+  path, hold -1.6 ps at FF on two SRAM write-data pins, 5 data pins over
+  320 ps (worst 344.1 ps), and port skew of 68.4 ps for core_clk at SS.
+  The lane's SRAMs hang 87 to 96 ps later than wanted on the register
+  tree, which costs about 5,000 hold buffers after the tree (runs/r11).
+* The ECO stage on a routed database reroutes only the changed nets but
+  left 906 violations on the lane (runs/r10), so the final stage does not
+  use it and the last violations are not fixed by ECO.
+* The kit-update ECO stages and their sign-off configurations.
+* The top's starting utilization is 53.9%, over its 52%, since the outline
+  is frozen and the RTL changes added 981 flops at the top.
+* Review findings left open: the bump plan's offset against the M9 straps'
+  alternation, pins on tracks that the stacks block, and the control trees
+  on timing-critical data nets (doc/design_review.rst).
+* The route step's own timing reading after the incremental reroute
+  disagrees with a session of its own on the same guides (top: -132.8 ps
+  against -5.0 ps), as the full reroute's did in runs/r09.
 
 ## Building and testing
 
