@@ -238,3 +238,43 @@ says otherwise; hold is at FF.
      - 906 after pass 10, 844 away from the route stage's 36
      - 8 buffers for slew, 1 for setup, 334 for hold, 10 resized
      - An incremental ECO on the routed lane
+   * - Lane on the new SRAM row, old RTL (lane_v1)
+     - pru_lane
+     - detailed route
+     - -8.7 on the first guides; -8.5 after the repair
+     - -126.0; -49.3 after the repair
+     - -6.6; +11.7 after the repair
+     - 0
+     - 0 after pass 10
+     - 2,478 hold buffers after the tree
+     - The lane's SRAM row, its port registers, and the top's own clock trunks
+   * - Lane tree step, 16-sink clusters or a 15 ps hold margin (failed)
+     - pru_lane
+     - clock tree, RSZ-0060 twice
+     - n/a
+     - n/a
+     - -67.8 and -50.5 left when hold repair reached 6,106 and 6,130 buffers
+     - n/a
+     - n/a
+     - nothing written
+     - The lane's SRAM row, its port registers, and the top's own clock trunks
+   * - Lane with port registers, new SRAM row, 75 ps clock-path limit
+     - pru_lane
+     - GDS and a whole sign-off run, recorded
+     - -9.2 at sign-off; +3.8 on the guides after the repair
+     - -9.2 at sign-off (1 endpoint)
+     - -1.6 at sign-off (2 endpoints)
+     - 0
+     - 0 after pass 10; LVS and drc pass
+     - 5,390 hold buffers after the tree, 497 on the guides
+     - The lane's SRAM row, its port registers, and the top's own clock trunks
+   * - Top with its own clock trunks, new grid and control trees
+     - pru_top
+     - global route and its repair; detailed route started
+     - -178.2 on the first guides; -5.0 on the repaired guides (a session of its own)
+     - -11,772.2 on the first guides; -5.0 on the repaired guides
+     - -63.2 on the first guides; -36.8 on the repaired guides
+     - 0
+     - see the record
+     - 3,867 hold buffers after the tree, 333 slew buffers on the guides
+     - The lane's SRAM row, its port registers, and the top's own clock trunks
