@@ -35,17 +35,17 @@ it; the records are in `runs/`.
 | Passing bus, ring | 800 MHz, 100 MHz | top: bus_clk hold -21.3 ps at `pass_in` into stage 1 on the global route (runs/r11); the worst setup paths are core_clk's | `make probe-guides-top` |
 | Hold at FF | 10 ps uncertainty | lane -1.6 ps (2 endpoints, SRAM write data); top -36.8 ps on its global route (lane 3's scan inputs, runs/r11), -235.0 ps at sign-off (runs/r08) | lane sign-off run, `make probe-guides-top` |
 | Port budgets | AXI 400 ps, point 550 ps, passing bus 550 ps, ring 4 ns | in the SDC; the lane's sign-off run passes the sdc, constrained and exceptions checks | lane sign-off run |
-| Clock-path slew | sign-off's 60 ps at TT; the SDCs' 75 ps at every corner | lane: sign-off's clock slew check passes at TT | lane sign-off run |
+| Clock-path slew | sign-off's 60 ps at TT; the SDCs' 75 ps at every corner | lane: sign-off's clock slew check passes at TT; the project's check reads 97.1 ps at SS at the SRAMs' own clock buffers, 8 pin edges over 75 ps (runs/r11) | lane sign-off run, `make check-clock-slew-lane` |
 | Port skew | 5% of the period (ASAP7) | lane 68.4 ps for core_clk at SS (74 of 3,136 port registers over 50 ps); top 174.3 ps (runs/r08), 22.2 ps on the placed top with the new trunks (placement estimates, plan) | lane sign-off run |
-| SLVT share | at most 35% at each level | lane 17.34% (runs/r09), top 0.00% (runs/r08) | `make check-slvt-lane check-slvt-top` |
+| SLVT share | at most 35% at each level | lane 18.99% of 34,505 logic cells (runs/r11), top 0.00% (runs/r08) | `make check-slvt-lane check-slvt-top` |
 | Starting utilization | 54% lane, 52% top free area | lane 53.9% of its free area by the floorplan's sum; top 53.9% of its free rows on the placed top, over its 52% since the 981 flops of the RTL changes went into a frozen outline (runs/r11) | floorplan logs, `make check-floorplan-top` |
 | Channels between lanes | at most 12 um | 5.728 um, fixed at RTL freeze, holding the passing-bus stages | floorplan check |
-| Static IR drop | 3% (1% lane, 2% top) | lane: sign-off's ir check passes (runs/r11); top: 1.31% (VDD) and 1.47% (VSS) in sign-off's check with the new grid built on the layout of runs/r08, 3.81% and 4.21% with the old grid; the project's check on the bump plan 1.13% and 1.33% | sign-off's ir check, `make check-ir-top` (plan, power grid) |
+| Static IR drop | 3% (1% lane, 2% top) | lane: sign-off's ir check passes, and the project's check on the bump plan reads 0.60% (runs/r11); top: 1.31% (VDD) and 1.47% (VSS) in sign-off's check with the new grid built on the layout of runs/r08, 3.81% and 4.21% with the old grid; the project's check on the bump plan 1.13% and 1.33% | sign-off's ir check, `make check-ir-top` (plan, power grid) |
 | Latency | a near point at the port within 10 core cycles of its line-buffer read | 9 cycles over 16,384 near points (`make check-latency`), also checked by RTL assertions | bench run `workload` |
 | Patch read with bank select | one cycle | one cycle (pipeline cycle 2) | RTL |
 | Throughput | 0.95 points per lane per cycle | 5.953 points per cycle at 6 lanes (0.992 per lane); 5.931 under address-channel gaps | bench runs `workload`, `gaps` |
 | Size | about 192,000 cells | synthesis: lane 26,955 cells with 6,360 flops, top 35,931 cells with 10,153 flops; six lanes and the top 197,661 | synthesis counts (runs/r11) |
-| Scan | full scan, chains within a domain | lane 4 chains of 1,565 to 1,566; top 4 core chains of 2,015 to 2,016, 2 bus of 600, 1 ring of 415 on the placed top (runs/r11) | floorplan check |
+| Scan | full scan, chains within a domain | lane 4 chains of 1,565 to 1,566, which shift on the final netlist (`make check-scan-lane`); top 4 core chains of 2,015 to 2,016, 2 bus of 600, 1 ring of 415 on the placed top (runs/r11) | floorplan check |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels; top mutants 29 of 30 with 20 of 20 control | lane sign-off run, mutants run |
 | Power | the workload's activity on the final netlist | lane 45.88 mW at SS (runs/r11); top 290.53 mW (runs/r08, SRAM power from their views only, an estimate) | sign-off runs |
 | Kit update ECO | no banned cells, under 3% changed | the updated kit and the ECO's own checks are written; the frozen lane of runs/r09 reads setup -37.4 ps and hold -0.4 ps on the updated kit (pre-ECO); the ECO stage is not closed | `make eco-timing-lane` |
@@ -53,7 +53,7 @@ it; the records are in `runs/`.
 The lane's whole sign-off run (`make signoff-lane SIGNOFF_FLAGS=--record`)
 ends:
 
-    SIGNOFF OPEN pru_lane (not signed off): ...
+    SIGNOFF OPEN pru_lane (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 ## Status
 
@@ -125,7 +125,10 @@ Open (each miss is listed in `signoff/pending`):
   path, hold -1.6 ps at FF on two SRAM write-data pins, 5 data pins over
   320 ps (worst 344.1 ps), and port skew of 68.4 ps for core_clk at SS.
   The lane's SRAMs hang 87 to 96 ps later than wanted on the register
-  tree, which costs about 5,000 hold buffers after the tree (runs/r11).
+  tree, which costs about 5,000 hold buffers after the tree, and the
+  unbuffered wires to their clock buffers read 97.1 ps of slew at SS
+  against the SDCs' 75 ps (runs/r11). An early tap of their own is the
+  next change.
 * The ECO stage on a routed database reroutes only the changed nets but
   left 906 violations on the lane (runs/r10), so the final stage does not
   use it and the last violations are not fixed by ECO.
