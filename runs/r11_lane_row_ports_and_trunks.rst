@@ -159,6 +159,64 @@ derived in the plan). On the placed top its tree step gave setup +0.5 ps
 and hold +10.0 ps (the margin), with 3,867 hold buffers, against 6,655 in
 runs/r09. 428 clock gates took the drive of ``ICGx3``.
 
+The lane through sign-off
+-------------------------
+
+The first whole run on this lane checked a final database that still held
+the routed lane of runs/r09: under ``make -j2`` the flow's fill-cell step,
+which names no order against the detailed route, ran on the previous
+route's database while the new route ran. The Makefile now runs each
+stage's steps with ``-j1``; the fill-cell step and the final stage were run
+again, and the whole run repeated (``make signoff-lane
+SIGNOFF_FLAGS=--record``)::
+
+    SIGNOFF OPEN pru_lane (not signed off): 25 passed; open: slack, clocks, electrical; ...
+    open setup/func/SS: -0.009204 ns, fill_data[169] to u_attribute_fill/buffer_data[681]$_DFF_P_/D; 1 of 12942 endpoints miss
+    open hold/func/FF: -0.001611 ns, u_memories/attribute_data[25]$_DFF_P_/QN to u_memories/u_patch_bank0/u_ram/wd_in[25]; 2 endpoints miss
+    open port_skew/func/SS/core_clk: 0.068377 ns (at most 0.05), 74 of 3136 port registers over
+    open slew/func/SS: 5 pins over; worst u_geometry_fill/buffer_data[51]$_DFF_P_/SI 0.3441 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - runs/r09
+     - This run
+   * - slack, setup at SS
+     - -18.3 ps (36 endpoints), ``fill_kind[0]`` to a clock gate's enable
+     - -9.2 ps (1 endpoint), ``fill_data[169]`` to a beat-buffer register
+   * - slack, hold at FF
+     - +0.7 ps
+     - -1.6 ps (2 endpoints, SRAM write data), with an 8 ps repair margin
+   * - electrical, data slew at SS
+     - 88 pins, worst 740.1 ps
+     - 5 pins, worst 344.1 ps
+   * - clocks, clock-pin slew at TT
+     - 97.8 ps at 19 pins
+     - passes
+   * - clocks, port skew at SS
+     - passes
+     - 68.4 ps (74 of 3,136 port registers)
+   * - routing
+     - 36 violations
+     - passes
+   * - lvs
+     - one short
+     - passes
+   * - drc
+     - passes (36 of 140 windows)
+     - passes (36 of 140 windows)
+   * - power
+     - 46.09 mW
+     - 45.88 mW
+
+The project's checks on this lane: all four chains shift (1,565 to 1,566
+flops), SLVT is 18.99% of 34,505 logic cells, the IR check on the bump plan
+reads 0.60% against the lane's 1% share, and the clock-slew check reads
+97.1 ps at SS and 81.5 ps at FF at the inputs of the SRAMs' own clock
+buffers, over the SDCs' 75 ps at 8 pin edges at SS. Those inputs end the
+hung wires of 50 to 90 um, which are left unbuffered (see above).
+
 What was not run
 ----------------
 
