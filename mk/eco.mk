@@ -43,49 +43,67 @@ check-kit-fails:
 
 # Pre-ECO and post-ECO timing
 # The layout is extracted with each kit's rules, and each set of parasitics
-# is timed in a session of its own at SS (setup) and FF (hold), as sign-off
-# does. ECO_TIMING_ODB names the layout, ECO_TIMING_NAME its folder, and
-# ECO_TIMING_KITS the kits to time it on.
+# is timed in a session of its own for each mode, at SS (setup) and FF
+# (hold), as sign-off does. ECO_TIMING_ODB names the layout, ECO_TIMING_NAME
+# its folder, ECO_TIMING_KITS the kits to time it on and ECO_TIMING_MODES
+# the modes. The top is timed with the lane views in ECO_TIMING_LANE_VIEWS.
 ECO_TIMING ?= $(BUILD)/eco/timing
 ECO_TIMING_ODB ?= $(BUILD)/pru_lane/results/asap7/pru_lane/base/6_final.odb
 ECO_TIMING_NAME ?= pru_lane
 ECO_TIMING_KITS ?= installed updated
+ECO_TIMING_MODES ?= func
 ECO_TIMING_THREADS ?= 2
+ECO_TIMING_LANE_VIEWS ?= $(BUILD)/pru_lane/abstract
 ECO_TIMING_DIR = $(ECO_TIMING)/$(ECO_TIMING_NAME)
 ECO_OPENROAD = openroad -no_splash -no_init -threads $(ECO_TIMING_THREADS) -exit
 eco_rules_installed = $(KIT_PLATFORM)/rcx_patterns.rules
 eco_rc_installed = $(KIT_PLATFORM)/setRC.tcl
 eco_rules_updated = $(KIT)/rcx_patterns.rules
 eco_rc_updated = $(KIT)/setRC.tcl
+eco_libs_pru_lane_SS = $(LANE_LIBS_SS)
+eco_libs_pru_lane_FF = $(LANE_LIBS_FF)
+eco_libs_pru_top_SS = $(call kit_libs,SS,RVT LVT SLVT) $(ECO_TIMING_LANE_VIEWS)/pru_lane_slow.lib
+eco_libs_pru_top_FF = $(call kit_libs,FF,RVT LVT SLVT) $(ECO_TIMING_LANE_VIEWS)/pru_lane_fast.lib
 
-.PHONY: eco-timing-lane
+.PHONY: eco-timing-lane eco-timing-top
 
-# Extract and time one kit
+# Extract and time one kit: level, kit
 define eco_timing_kit
-	@echo "eco-timing-lane: $(1) kit"
-	@ECO_TIMING_ODB=$(ECO_TIMING_ODB) ECO_TIMING_RULES=$(eco_rules_$(1)) ECO_TIMING_RC=$(eco_rc_$(1)) \
-	  ECO_TIMING_SPEF=$(ECO_TIMING_DIR)/$(1).spef \
-	  $(ECO_OPENROAD) scripts/eco_extract.tcl > $(ECO_TIMING_DIR)/$(1)_extract.log 2>&1 || \
-	  { cat $(ECO_TIMING_DIR)/$(1)_extract.log; exit 1; }
-	@grep '^eco-timing:' $(ECO_TIMING_DIR)/$(1)_extract.log
-	@for corner in SS FF; do \
-	  libs="$(LANE_LIBS_SS)"; [ $$corner = FF ] && libs="$(LANE_LIBS_FF)"; \
-	  ECO_TIMING_LABEL=$(1) ECO_TIMING_CORNER=$$corner ECO_TIMING_ODB=$(ECO_TIMING_ODB) \
-	    ECO_TIMING_SPEF=$(ECO_TIMING_DIR)/$(1).spef ECO_TIMING_SDC=constraints/pru_lane.func.sdc \
-	    ECO_TIMING_OUT=$(ECO_TIMING_DIR) ECO_TIMING_LIBS="$$libs" \
-	    $(ECO_OPENROAD) scripts/eco_timing.tcl > $(ECO_TIMING_DIR)/$(1)_$$corner.log 2>&1 || \
-	    { cat $(ECO_TIMING_DIR)/$(1)_$$corner.log; exit 1; }; \
-	  grep '^eco-timing:' $(ECO_TIMING_DIR)/$(1)_$$corner.log; \
+	@echo "eco-timing: $(1), $(2) kit"
+	@ECO_TIMING_ODB=$(ECO_TIMING_ODB) ECO_TIMING_RULES=$(eco_rules_$(2)) ECO_TIMING_RC=$(eco_rc_$(2)) \
+	  ECO_TIMING_SPEF=$(ECO_TIMING_DIR)/$(2).spef \
+	  $(ECO_OPENROAD) scripts/eco_extract.tcl > $(ECO_TIMING_DIR)/$(2)_extract.log 2>&1 || \
+	  { cat $(ECO_TIMING_DIR)/$(2)_extract.log; exit 1; }
+	@grep '^eco-timing:' $(ECO_TIMING_DIR)/$(2)_extract.log
+	@for mode in $(ECO_TIMING_MODES); do \
+	  for corner in SS FF; do \
+	    libs="$(eco_libs_$(1)_SS)"; [ $$corner = FF ] && libs="$(eco_libs_$(1)_FF)"; \
+	    ECO_TIMING_LABEL=$(2) ECO_TIMING_MODE=$$mode ECO_TIMING_CORNER=$$corner ECO_TIMING_ODB=$(ECO_TIMING_ODB) \
+	      ECO_TIMING_SPEF=$(ECO_TIMING_DIR)/$(2).spef ECO_TIMING_SDC=constraints/$(1).$$mode.sdc \
+	      ECO_TIMING_OUT=$(ECO_TIMING_DIR) ECO_TIMING_LIBS="$$libs" \
+	      $(ECO_OPENROAD) scripts/eco_timing.tcl > $(ECO_TIMING_DIR)/$(2)_$${mode}_$$corner.log 2>&1 || \
+	      { cat $(ECO_TIMING_DIR)/$(2)_$${mode}_$$corner.log; exit 1; }; \
+	    grep '^eco-timing:' $(ECO_TIMING_DIR)/$(2)_$${mode}_$$corner.log; \
+	  done; \
 	done
 
 endef
 
-eco-timing-lane: kit
+# Time a level's layout on each kit: level
+define eco_timing
 	@rm -rf $(ECO_TIMING_DIR) && mkdir -p $(ECO_TIMING_DIR)
-	@echo "eco-timing-lane: timing $(ECO_TIMING_ODB), kits: $(ECO_TIMING_KITS)"
-	$(foreach kit,$(ECO_TIMING_KITS),$(call eco_timing_kit,$(kit)))
-	@echo "eco-timing-lane: kit        corner check"
-	@cat $(foreach kit,$(ECO_TIMING_KITS),$(ECO_TIMING_DIR)/$(kit)_SS.summary $(ECO_TIMING_DIR)/$(kit)_FF.summary)
+	@echo "eco-timing: timing $(ECO_TIMING_ODB), kits: $(ECO_TIMING_KITS), modes: $(ECO_TIMING_MODES)"
+	$(foreach kit,$(ECO_TIMING_KITS),$(call eco_timing_kit,$(1),$(kit)))
+	@echo "eco-timing: kit        mode   corner check"
+	@cat $(foreach kit,$(ECO_TIMING_KITS),$(foreach mode,$(ECO_TIMING_MODES), \
+	  $(ECO_TIMING_DIR)/$(kit)_$(mode)_SS.summary $(ECO_TIMING_DIR)/$(kit)_$(mode)_FF.summary))
+endef
+
+eco-timing-lane: kit
+	$(call eco_timing,pru_lane)
+
+eco-timing-top: kit
+	$(call eco_timing,pru_top)
 
 # Banned instances and the change count
 # check-banned counts DESIGN, a netlist or database, against the ban list.

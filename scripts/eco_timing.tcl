@@ -2,12 +2,13 @@
 
 set label $::env(ECO_TIMING_LABEL)
 set corner $::env(ECO_TIMING_CORNER)
+set mode $::env(ECO_TIMING_MODE)
 set odb $::env(ECO_TIMING_ODB)
 set spef $::env(ECO_TIMING_SPEF)
 set sdc $::env(ECO_TIMING_SDC)
 set out $::env(ECO_TIMING_OUT)
 set libs $::env(ECO_TIMING_LIBS)
-set session ${label}_$corner
+set session ${label}_${mode}_$corner
 file mkdir $out
 foreach file [concat [list $odb $spef $sdc] $libs] {
   if {![file readable $file]} {
@@ -115,8 +116,8 @@ foreach {check side} {setup max hold min} {
   set worst [sta::time_sta_ui $worst]
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
   set failing [sta::endpoint_violation_count $side]
-  set line [format "%-10s %-3s %-5s WNS %8.1f ps  TNS %10.1f ps  failing endpoints %5d" \
-    $label $corner $check $worst $total $failing]
+  set line [format "%-10s %-6s %-3s %-5s WNS %8.1f ps  TNS %10.1f ps  failing endpoints %5d" \
+    $label $mode $corner $check $worst $total $failing]
   puts "eco-timing: $line"
   puts $summary $line
   report_checks -path_delay $side -group_path_count 5 -sort_by_slack -fields {slew capacitance fanout} \
