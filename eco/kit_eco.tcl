@@ -276,26 +276,16 @@ dict for {master count} $kinds {
 say "[llength $banned_instances] banned instances: $swapped swapped to x2, $replaced gates replaced by $replaced cells and $inverters inverters"
 
 # Estimate the changed nets by Steiner trees
-# A new session holds no detailed routes for repair_timing to read. Counted
-# as unrouted, with the placement estimate as the source, the design keeps
-# the extracted parasitics on every net that the ECO leaves alone.
+# A new session holds no detailed routes for the repair to read. Counted as
+# unrouted, with the placement estimate as the source, the design keeps the
+# extracted parasitics on every net that the ECO leaves alone, while the
+# estimator's own watch on the database marks the nets that the
+# replacement changed, and the repair estimates those.
 rename design_is_routed design_is_routed_as_read
 proc design_is_routed {args} {
   return 0
 }
 est::set_parasitics_src placement
-set estimated 0
-dict for {name terms} [net_pins $block] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms} {
-    set net [get_nets -quiet $name]
-    if {$net ne ""} {
-      est::estimate_parasitic_net $net
-      incr estimated
-    }
-  }
-}
-say "$estimated changed nets estimated"
-report_slacks "After the replacement"
 
 # Repair slew, setup and hold with allowed cells
 repair_design -verbose
