@@ -1382,6 +1382,85 @@ The update costs the lane 19.1 ps of setup, within the 30 ps (3% of the
 period) that the readiness section plans for, and 1.1 ps of hold. The lane
 had no margin left for it, since it already missed setup on the installed kit.
 
+The ECO stage
+-------------
+
+``make kit-eco-lane`` takes the kit update on the frozen lane, and ``make
+kit-eco-top`` on the frozen top once the lane's ECO has written its views.
+Each starts from its level's final database and SDC (``6_final.odb`` and
+``6_final.sdc`` as the flow writes them, or the files that
+``KIT_ECO_LANE_FROZEN`` and ``KIT_ECO_TOP_FROZEN`` name without their
+extension), and works in ``build/pru_lane_eco`` or ``build/pru_top_eco``.
+The frozen RTL and flow scripts are read as they are. The ECO changes no
+RTL and no bench, so ``eco/`` holds no patch. Its sessions are the flow's
+own, with the kit's ``dont_use.txt``, its level setup (layer RC) and its
+extraction rules given on the command line. The top's session also reads
+the ECO'd lane's views and GDS, and leaves ``scan_en``'s own paths out of
+the repair as the top's routed repair does.
+
+The stage runs these steps:
+
+#. Time the frozen layout on the installed and the updated kit, in both
+   modes at SS and FF (``eco-timing-lane`` or ``eco-timing-top``). The
+   updated kit's parasitics of this step are the ECO's starting wires.
+#. Replace every banned instance (``eco/kit_eco.tcl``). Inverters and
+   buffers take the x2 size of their family by a master swap. A four-input
+   AOI or OAI cell becomes its AND-OR or OR-AND cell with an ``INVx2``
+   behind it. The new cell keeps the old instance's name, the inverter
+   drives the old output net under its old name, and a new net
+   (``NAME_and_or``) joins the two. Every cell keeps its threshold flavour.
+   Before the first replacement of each master, the script evaluates both
+   Liberty functions over every input combination and stops on a
+   difference.
+#. Repair slew, setup and hold with the updated layer RC and the ban in
+   force, on the extracted wires of the nets that the ECO left alone and on
+   estimated wires of the changed ones. The hold margin is 2 ps
+   (``KIT_ECO_HOLD_MARGIN``) and the repair may add at most 2% of the
+   instances as buffers (``KIT_ECO_MAX_BUFFER_PERCENT``), to keep the change
+   under the 3% that the specification allows.
+#. Legalize with every unchanged cell locked, so that only replaced, new and
+   resized cells move.
+#. Route the nets whose pins changed or moved, globally around the kept
+   wires and then in detail. If that route leaves any violation, every
+   signal wire is destroyed and the detailed router works again from the
+   guides alone (``KIT_ECO_ROUTE=auto``; ``incremental`` and ``full`` run
+   one route only).
+#. Insert the fill cells and write ``6_1_fill.odb``, from which the flow's
+   own final report and GDS steps write ``6_final`` (database, DEF,
+   netlist, SPEF with the updated rules) and the GDS.
+#. Write the ECO'd lane's views, one corner a session, and time the ECO'd
+   layout on the updated kit in both modes at SS and FF.
+
+.. list-table:: Replacement of the banned cells
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Banned
+     - Replacement
+   * - ``INVx1``, ``INVxp33``, ``INVxp67``
+     - ``INVx2`` (master swap)
+   * - ``HB1xp67`` to ``HB4xp67``
+     - ``BUFx2`` (master swap)
+   * - ``AOI22``
+     - ``AO22x1`` and ``INVx2``
+   * - ``AOI211``, ``AOI31``
+     - ``AO211x2``, ``AO31x2`` and ``INVx2``
+   * - ``OAI22``, ``OAI211``, ``OAI31``
+     - ``OA22x2``, ``OA211x2``, ``OA31x2`` and ``INVx2``
+
+Each ECO'd level has its own sign-off configuration
+(``signoff/pru_lane_eco.toml`` and ``signoff/pru_top_eco.toml``), which
+includes the locked limits of the ECO, names the updated extraction rules
+for SS, TT and FF, proves the final netlist against the frozen level's
+synthesis, and keeps the frozen level's ports, pin shapes and order,
+outline and clock tree in its ``[frozen]`` table. The top's names the
+ECO'd lane's views, GDS and sign-off report. ``make signoff`` runs both
+ECOs after the frozen levels' sign-off, then both ECO sign-off runs, then
+``kit-eco-checks``: ``check-banned`` on both ECO'd netlists,
+``check-changes`` against both frozen databases, and flat timing of the
+ECO'd top with its ECO'd lanes, extracted with the updated rules
+(``kit-eco-flat-timing``, views in ``build/views_eco``).
+
 Estimates and the runs that replace them
 ========================================
 

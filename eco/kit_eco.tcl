@@ -83,11 +83,10 @@ proc global_route_plain {args} {
   }
 }
 
-# Take the fill cells out and start tracking the changed nets
+# Take the fill cells out and note the frozen nets and places
 remove_fillers
 set pins_before [net_pins $block]
 set placed_before [placements $block]
-global_route_plain -start_incremental
 
 # Evaluate a Liberty function for one set of input values
 proc function_value {function values} {
@@ -353,6 +352,19 @@ destroy_wires $block $changed_nets
 say "[llength $changed_nets] nets whose pins changed or moved lose their wires"
 
 # Route the changed nets globally around the kept wires
+# The incremental global route starts only now, because with it running
+# through the repair, repair_timing stopped with GRT-0703 on a replaced
+# cell's pin that had not been legalized yet. The router learns of a
+# changed net when one of its pins is connected again.
+global_route_plain -start_incremental
+foreach name $changed_nets {
+  set net [$block findNet $name]
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
 if {[info exists ::env(GRT_PLAIN_MASTERS)]} {
   pin_access
 }
