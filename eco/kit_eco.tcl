@@ -351,24 +351,18 @@ dict for {name terms} [net_pins $block] {
 destroy_wires $block $changed_nets
 say "[llength $changed_nets] nets whose pins changed or moved lose their wires"
 
-# Route the changed nets globally around the kept wires
-# The incremental global route starts only now, because with it running
-# through the repair, repair_timing stopped with GRT-0703 on a replaced
-# cell's pin that had not been legalized yet. The router learns of a
-# changed net when one of its pins is connected again.
-global_route_plain -start_incremental
-foreach name $changed_nets {
-  set net [$block findNet $name]
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
+# Route every net globally again
+# The router's incremental mode did not serve here. Started before the
+# repair, it stopped repair_timing with GRT-0703 on a replaced cell's pin
+# that had not been legalized yet. Started after it, it found no changed
+# net to reroute, whether their cells were moved or their pins connected
+# again, so the changed nets kept the frozen route's guides and the new
+# nets had none. A full global route gives every net guides that fit its
+# pins, while the detailed routes of the unchanged nets stay in place.
 if {[info exists ::env(GRT_PLAIN_MASTERS)]} {
   pin_access
 }
-global_route_plain -end_incremental -allow_congestion -verbose
+global_route_plain {*}$::env(GLOBAL_ROUTE_ARGS)
 set guided 0
 set signal_nets 0
 foreach net [$block getNets] {
@@ -381,6 +375,16 @@ foreach net [$block getNets] {
   }
 }
 say "$guided of $signal_nets signal nets hold guides"
+set unguided {}
+foreach name $changed_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unguided $name
+  }
+}
+if {[llength $unguided]} {
+  error "kit-eco: [llength $unguided] changed nets have no guides, such as [lrange $unguided 0 4]"
+}
 
 # Route in detail and count the violations
 # A pin beside a new cell can lose the access point that its old wire ends
@@ -430,10 +434,9 @@ if {$route_mode in {incremental auto}} {
 }
 
 # Route every signal net again on its guides
-# The incremental route left hundreds of violations between new and kept
-# wires on the lane. With every signal wire gone the router works from the
-# guides alone, the kept nets' from the frozen route and the changed nets'
-# from the incremental global route.
+# The incremental route on the lane's routed repair left hundreds of
+# violations between new and kept wires. With every signal wire gone the
+# router works from the guides of the ECO's global route alone.
 if {$route_mode eq "full" || ($route_mode eq "auto" && $violations != 0)} {
   set everything {}
   foreach net [$block getNets] {
