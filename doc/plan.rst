@@ -1420,13 +1420,15 @@ The stage runs these steps:
    under the 3% that the specification allows.
 #. Legalize with every unchanged cell locked, so that only replaced, new and
    resized cells move.
-#. Destroy the wires of the nets whose pins changed or moved, route every
-   net globally again, and route the changed nets in detail around the
-   kept wires. If that route leaves any violation, every signal wire is
-   destroyed and the detailed router works again from the new guides alone
-   (``KIT_ECO_ROUTE=auto``; ``incremental`` and ``full`` run one route
-   only). The global router's incremental mode is not used, because it
-   found none of the replaced cells' nets to reroute.
+#. Destroy the wires of the nets whose pins changed or moved and route
+   them globally, while every other net keeps its frozen guides. The
+   detailed route then takes one of three forms: ``incremental`` routes the
+   changed nets around the kept wires, ``full`` destroys every signal wire
+   and routes the whole level again on the guides, and ``auto`` runs the
+   first and then the second if violations are left. The lane runs
+   ``full`` (``KIT_ECO_ROUTE_LANE``) and the top ``auto``
+   (``KIT_ECO_ROUTE_TOP``). The global router's incremental mode is not
+   used, because it found none of the replaced cells' nets to reroute.
 #. Insert the fill cells and write ``6_1_fill.odb``, from which the flow's
    own final report and GDS steps write ``6_final`` (database, DEF,
    netlist, SPEF with the updated rules) and the GDS.

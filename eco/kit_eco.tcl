@@ -351,14 +351,13 @@ dict for {name terms} [net_pins $block] {
 destroy_wires $block $changed_nets
 say "[llength $changed_nets] nets whose pins changed or moved lose their wires"
 
-# Route every net globally again
+# Route the changed nets globally
 # The router's incremental mode did not serve here. Started before the
 # repair, it stopped repair_timing with GRT-0703 on a replaced cell's pin
 # that had not been legalized yet. Started after it, it found no changed
 # net to reroute, whether their cells were moved or their pins connected
-# again, so the changed nets kept the frozen route's guides and the new
-# nets had none. A full global route gives every net guides that fit its
-# pins, while the detailed routes of the unchanged nets stay in place.
+# again. A plain global route routes the nets without wires and leaves the
+# others their frozen guides.
 if {[info exists ::env(GRT_PLAIN_MASTERS)]} {
   pin_access
 }

@@ -15,10 +15,13 @@ KIT_ECO_LANE_VIEWS := $(KIT_ECO_LANE)/abstract
 KIT_ECO_MODES := func shift
 
 # Repair and routing settings
-# KIT_ECO_ROUTE is incremental (the changed nets only), full (every signal
-# net again on its guides) or auto (full where the incremental route leaves
-# violations).
-KIT_ECO_ROUTE ?= auto
+# The detailed route is incremental (the changed nets only), full (every
+# signal net again on its guides) or auto (full where the incremental route
+# leaves violations). The lane's goes straight to the full route: its
+# incremental route stopped twice on pins without access (DRT-1231) and
+# read 21,549 violations after its first pass, 40 minutes in.
+KIT_ECO_ROUTE_LANE ?= full
+KIT_ECO_ROUTE_TOP ?= auto
 KIT_ECO_HOLD_MARGIN ?= 2
 KIT_ECO_MAX_BUFFER_PERCENT ?= 2
 
@@ -28,7 +31,7 @@ KIT_ECO_MAX_BUFFER_PERCENT ?= 2
 # stops the first stage with its name, rather than starting the frozen
 # level's own flow.
 kit_eco_key = $(shell cat $(1) | sha256sum | cut -c1-16)
-KIT_ECO_KEY := $(call kit_eco_key,eco/kit_eco.tcl eco/top_setup.tcl eco/kit_update.toml scripts/kit_update.py)
+KIT_ECO_KEY := $(call kit_eco_key,eco/kit_eco.tcl eco/top_setup.tcl eco/kit_update.toml scripts/kit_update.py)$(KIT_ECO_ROUTE_LANE)$(KIT_ECO_ROUTE_TOP)
 KIT_ECO_TIMING_KEY := $(call kit_eco_key,scripts/eco_extract.tcl scripts/eco_timing.tcl eco/kit_update.toml)
 
 # Flow sessions on the updated kit
@@ -37,15 +40,15 @@ KIT_ECO_TIMING_KEY := $(call kit_eco_key,scripts/eco_extract.tcl scripts/eco_tim
 KIT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) PROJECT_ROOT=$(ROOT) \
   DONT_USE_CELLS="$$(tr '\n' ' ' < $(KIT)/dont_use.txt)" RCX_RULES=$(KIT)/rcx_patterns.rules \
-  KIT_BANNED=$(KIT)/banned.txt KIT_ECO_ROUTE=$(KIT_ECO_ROUTE) KIT_ECO_HOLD_MARGIN=$(KIT_ECO_HOLD_MARGIN) \
+  KIT_BANNED=$(KIT)/banned.txt KIT_ECO_HOLD_MARGIN=$(KIT_ECO_HOLD_MARGIN) \
   KIT_ECO_MAX_BUFFER_PERCENT=$(KIT_ECO_MAX_BUFFER_PERCENT)
 KIT_LANE_FLOW = $(KIT_FLOW) DESIGN_CONFIG=$(ROOT)/flow/pru_lane/config.mk WORK_HOME=$(KIT_ECO_LANE) \
   LANE_RTL='$(abspath $(LANE_RTL))' LANE_SDC=$(abspath $(LANE_SDC)) TOP_COLUMNS=$(LANE_COLUMNS) \
-  LAYER_PARASITICS_FILE=$(KIT)/pru_lane_setup.tcl
+  LAYER_PARASITICS_FILE=$(KIT)/pru_lane_setup.tcl KIT_ECO_ROUTE=$(KIT_ECO_ROUTE_LANE)
 KIT_TOP_FLOW = $(KIT_FLOW) DESIGN_CONFIG=$(ROOT)/flow/pru_top/config.mk WORK_HOME=$(KIT_ECO_TOP) \
   TOP_RTL='$(abspath $(TOP_RTL))' TOP_SDC=$(abspath $(TOP_SDC)) TOP_COLUMNS=$(LANE_COLUMNS) \
   LANE_VIEWS=$(KIT_ECO_LANE_VIEWS) LANE_GDS=$(KIT_ECO_LANE_RESULTS)/6_final.gds \
-  LAYER_PARASITICS_FILE=$(ROOT)/eco/top_setup.tcl KIT_SETUP=$(KIT)/pru_top_setup.tcl
+  LAYER_PARASITICS_FILE=$(ROOT)/eco/top_setup.tcl KIT_SETUP=$(KIT)/pru_top_setup.tcl KIT_ECO_ROUTE=$(KIT_ECO_ROUTE_TOP)
 
 .PHONY: kit-eco-lane kit-eco-top kit-eco-checks-lane kit-eco-checks-top
 
