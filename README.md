@@ -240,8 +240,14 @@ database, and `make probe-guides-lane` and `make probe-guides-top`, which
 time the written global route in a session of their own. The kit update
 has `make kit` (the updated kit in `build/kit`), `make check-kit`, `make
 check-banned DESIGN=file`, `make check-changes FROZEN=file ECO=file` and
-`make eco-timing-lane` (`ECO_TIMING_ODB`), with the failing cases `make
-check-kit-fails check-banned-fails check-changes-fails` (see mk/eco.mk).
+`make eco-timing-lane` and `make eco-timing-top` (`ECO_TIMING_ODB`,
+`ECO_TIMING_MODES`), with the failing cases `make check-kit-fails
+check-banned-fails check-changes-fails` (see mk/eco.mk). `make
+kit-eco-lane` and `make kit-eco-top` take the update as an ECO on the frozen
+final databases (`KIT_ECO_LANE_FROZEN`, `KIT_ECO_TOP_FROZEN`; see
+mk/kit_eco.mk and the plan's kit update section), `make kit-eco-checks` runs
+the ECO's own checks, and `make signoff` runs both after the frozen levels'
+sign-off, with `signoff-lane-eco` and `signoff-top-eco`.
 
 Tools it needs, as installed on the build machine: `signoff` (the
 project's sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`,
