@@ -238,3 +238,13 @@ says otherwise; hold is at FF.
      - 906 after pass 10, 844 away from the route stage's 36
      - 8 buffers for slew, 1 for setup, 334 for hold, 10 resized
      - An incremental ECO on the routed lane
+   * - Kit update ECO on the lane of runs/r09, full reroute on the guides
+     - pru_lane
+     - ECO to GDS and views on the updated kit
+     - -37.4 before; -38.1 after (extracted, updated kit)
+     - -501.5 before; -690.7 after
+     - -0.4 before; -3.6 after (1 endpoint)
+     - 152 (global route of the 7,849 changed nets)
+     - 85 after the full route (36 before)
+     - 3,812 banned replaced (3,642 swapped, 170 gates plus 170 inverters); 18 added, 3 removed, 11 resized beyond them
+     - The kit update as an ECO on the frozen lane

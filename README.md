@@ -47,7 +47,7 @@ row says otherwise. Each names the run that made it; the records are in
 | Scan | full scan, chains within a domain | lane 4 chains of 1,559 to 1,560; top 4 core of 1,770 to 1,771, 2 bus of 600, 1 ring of 415; all 31 chains of the top with its lanes shift on the final netlists (`make check-scan-lane check-scan-top`, runs/r08); the lane's 4 shift on its netlist of runs/r09 | runs/r08, runs/r09 |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels; mutants 29 of 30 with 18 of 20 control (lane) and 29 of 30 with 20 of 20 control (top) | lane sign-off run, mutants runs |
 | Power | the workload's activity on the final netlist | lane 46.09 mW (runs/r09); top 290.53 mW with each lane at its own 45.98 mW of runs/r08, at SS (SRAM power from their views only, an estimate) | sign-off runs |
-| Kit update ECO | no banned cells, under 3% changed | not started | |
+| Kit update ECO | no banned cells, under 3% changed | lane of runs/r09: 0 banned of 37,108 (3,812 replaced), 1.03% changed beyond them; setup -37.4 ps before and -38.1 ps after at SS, hold -0.4 and -3.6 ps at FF, 85 routing violations; top not run | runs/r12 (`make kit-eco-lane`) |
 
 The whole sign-off runs end with (the lane's on its layout of runs/r09,
 `make signoff-lane SIGNOFF_FLAGS=--record`; the top's on its layout of
@@ -194,7 +194,13 @@ Open (each miss is listed in `signoff/pending`):
 * The clock-slew check fails because the SDCs set no clock-path slew limit.
   It reads sign-off's SPEF; the lane's worst clock-pin slew is 133.6 ps at
   SS (runs/r09).
-* The kit-update ECO.
+* The kit-update ECO (runs/r12). On the lane of runs/r09 it leaves no
+  banned instance and changes 1.03% of the instances beyond them, but the
+  full reroute on the guides, which the incremental route could not
+  replace, left 85 routing violations over the west geometry SRAM, setup
+  -38.1 ps at SS (the fill input path) and hold -3.6 ps at FF on the
+  updated kit. The top's ECO has not been run, as no top is routed on the
+  current flow.
 * The top's own logic is about 34,100 cells, not the planned 16,000; it is
   within the sign-off size bar (1.5 times 32,000).
 * Repeated code to fold together: the SDC copy without `set_driving_cell`
