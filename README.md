@@ -48,7 +48,7 @@ it; the records are in `runs/`.
 | Scan | full scan, chains within a domain | lane 4 chains of 1,565 to 1,566, which shift on the final netlist (`make check-scan-lane`); top 4 core chains of 2,015 to 2,016, 2 bus of 600, 1 ring of 415 on the placed top (runs/r11) | floorplan check |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels; top mutants 29 of 30 with 20 of 20 control | lane sign-off run, mutants run |
 | Power | the workload's activity on the final netlist | lane 45.88 mW at SS (runs/r11); top 290.53 mW (runs/r08, SRAM power from their views only, an estimate) | sign-off runs |
-| Kit update ECO | no banned cells, under 3% changed | the updated kit and the ECO's own checks are written; the frozen lane of runs/r09 reads setup -37.4 ps and hold -0.4 ps on the updated kit (pre-ECO); the ECO stage is not closed | `make eco-timing-lane` |
+| Kit update ECO | no banned cells, under 3% changed | lane of runs/r09: 0 banned of 37,108 (3,812 replaced), 1.03% changed beyond them; setup -37.4 ps before and -38.1 ps after at SS, hold -0.4 and -3.6 ps at FF, 85 routing violations; top not run | runs/r12 (`make kit-eco-lane`) |
 
 The lane's whole sign-off run (`make signoff-lane SIGNOFF_FLAGS=--record`)
 ends:
@@ -132,7 +132,13 @@ Open (each miss is listed in `signoff/pending`):
 * The ECO stage on a routed database reroutes only the changed nets but
   left 906 violations on the lane (runs/r10), so the final stage does not
   use it and the last violations are not fixed by ECO.
-* The kit-update ECO stages and their sign-off configurations.
+* The kit-update ECO (runs/r12). On the lane of runs/r09 it leaves no
+  banned instance and changes 1.03% of the instances beyond them, but the
+  full reroute on the guides, which the incremental route could not
+  replace, left 85 routing violations over the west geometry SRAM (the
+  frozen lane's old pockets), setup -38.1 ps at SS and hold -3.6 ps at FF
+  on the updated kit. It has not been run on the lane of runs/r11, and the
+  top's ECO has not been run.
 * The top's starting utilization is 53.9%, over its 52%, since the outline
   is frozen and the RTL changes added 981 flops at the top.
 * Review findings left open: the bump plan's offset against the M9 straps'
@@ -141,6 +147,12 @@ Open (each miss is listed in `signoff/pending`):
 * The route step's own timing reading after the incremental reroute
   disagrees with a session of its own on the same guides (top: -132.8 ps
   against -5.0 ps), as the full reroute's did in runs/r09.
+* The top's own logic is about 35,900 cells, not the planned 16,000; it is
+  within the sign-off size bar (1.5 times 32,000).
+* Repeated code to fold together: the SDC copy without `set_driving_cell`
+  in the abstract and view scripts, the database loading of the SLVT and
+  floorplan checks, the reset guard of the lane's assertions (five
+  modules), and the plain-master switch of the route step's two routes.
 
 ## Building and testing
 
@@ -184,8 +196,14 @@ probe-guides-lane` and `make probe-guides-top`, which
 time the written global route in a session of their own. The kit update
 has `make kit` (the updated kit in `build/kit`), `make check-kit`, `make
 check-banned DESIGN=file`, `make check-changes FROZEN=file ECO=file` and
-`make eco-timing-lane` (`ECO_TIMING_ODB`), with the failing cases `make
-check-kit-fails check-banned-fails check-changes-fails` (see mk/eco.mk).
+`make eco-timing-lane` and `make eco-timing-top` (`ECO_TIMING_ODB`,
+`ECO_TIMING_MODES`), with the failing cases `make check-kit-fails
+check-banned-fails check-changes-fails` (see mk/eco.mk). `make
+kit-eco-lane` and `make kit-eco-top` take the update as an ECO on the frozen
+final databases (`KIT_ECO_LANE_FROZEN`, `KIT_ECO_TOP_FROZEN`; see
+mk/kit_eco.mk and the plan's kit update section), `make kit-eco-checks` runs
+the ECO's own checks, and `make signoff` runs both after the frozen levels'
+sign-off, with `signoff-lane-eco` and `signoff-top-eco`.
 
 Tools it needs, as installed on the build machine: `signoff` (the
 project's sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`,
