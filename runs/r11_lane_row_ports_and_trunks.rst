@@ -151,6 +151,61 @@ the repair and the legalizer changed.
 On the lane the step took 13 minutes, where the repair and second full
 route of runs/r09 took most of an hour.
 
+The top's route
+---------------
+
+After the repair on its guides (333 slew buffers, the setup repair down to
+one endpoint at ``scan_out[27]``, 1,565 hold endpoints) and the
+incremental reroute, the route step's own reading was setup -132.8 ps (TNS
+-40,666.6 ps) and hold -2.2 ps with 0 overflows. A session of its own on
+the same database and guides (``make probe-guides-top``) read::
+
+    worst slack max -5.0
+    worst slack min -36.8
+    pt_data[349] (output)                                  -5.02 (VIOLATED)
+    gen_lane[3].u_lane/scan_in[2] (pru_lane)              -36.79 (VIOLATED)
+    u_pass_stage1/u_payload/data_out[289]$_DFF_P_/D       -21.30 (VIOLATED)
+
+so the step's own reading is again stale after a reroute, and the detailed
+route was started on the fresh one. Under ``make -j2`` the stage's steps
+would have run out of order (see the lane), so the route step's make was
+stopped once its global route was written, and the detailed route, fill
+cells and copy ran alone in order (seven threads). The stamps of the tree
+and route stages were then written by ``make -t route-top``, since both had
+run on the committed files of that key.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations
+     - Time (minutes)
+   * - 0
+     - 31,977
+     - 34
+   * - 1
+     - 8,134
+     - 37
+   * - 2
+     - 7,008
+     - 19
+   * - 3
+     - 846
+     - 10
+   * - 4
+     - 98
+     - 3
+   * - 5, 6
+     - 44, 44
+     - 4
+   * - 7
+     - 6 (recheck markers on M2 to M4)
+     - 13
+
+The detailed route took 2 hours 8 minutes at a peak of 21.4 GB, against
+261 violations after pass 7 in runs/r08, where the spine's VSS M5 straps
+ran up to the north lane row's pin edge.
+
 The top's clock
 ---------------
 
@@ -220,7 +275,6 @@ hung wires of 50 to 90 um, which are left unbuffered (see above).
 What was not run
 ----------------
 
-The top's route step and detailed route were still running when this
-record was written; the figures above stop at the top's first global
-route. The SRAMs' early tap, the ECO stage on this lane, and the top's
-sign-off are not run.
+The top's final stage was still running when this record was written. Its
+sign-off run, flat timing, views and own checks were not run. The SRAMs'
+early tap and the ECO stage on this lane were not run.
