@@ -16,10 +16,10 @@ either. The lane has been built again from synthesis to GDS with its port
 registers, a new SRAM row and a clock-path slew limit, and its whole
 sign-off run is OPEN on three small misses (runs/r11). The top has been
 built again on that RTL with its own clock trunks, a new power grid and
-planned control trees, through its global route and into its detailed
-route (runs/r11). Its sign-off figures below are still those of runs/r08,
-made on the earlier flow, unless a row says otherwise. Every miss is listed
-in `signoff/pending`.
+planned control trees, through its detailed route, which ends with 6
+markers against 261 in runs/r08 (runs/r11). It has had no sign-off run on
+this flow yet, so its sign-off figures below are still those of runs/r08
+unless a row says otherwise. Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -117,10 +117,12 @@ Made since, each with its reason:
 
 Open (each miss is listed in `signoff/pending`):
 
-* The top on the current flow: its detailed route, final stage, whole
-  sign-off run, flat timing, views and own checks (runs/r11 records how far
-  it went). On its global route, read in a session of its own, it stands at
-  setup -5.0 ps and hold -36.8 ps with 0 overflows.
+* The top on the current flow: its whole sign-off run, flat timing, views
+  and own checks. Its detailed route ends with 6 recheck markers after pass
+  7 (runs/r11). On its repaired global route, read in a session of its
+  own, it stood at setup -5.0 ps and hold -36.8 ps with 0 overflows, and
+  no repair after routing has been made, since the ECO stage still adds
+  violations.
 * The lane's last picoseconds: setup -9.2 ps at SS on one `fill_data` port
   path, hold -1.6 ps at FF on two SRAM write-data pins, 5 data pins over
   320 ps (worst 344.1 ps), and port skew of 68.4 ps for core_clk at SS.
