@@ -9,7 +9,7 @@ through two register stages and is configured over a 34-bit register ring.
 It is built hierarchically on ASAP7 at 1.0 GHz: the lane (`pru_lane`, six
 SRAMs) is a hardened partition placed six times under the top (`pru_top`).
 
-![Routed lane: the six SRAMs along the north edge in three facing pairs, one logic gap between the geometry and patch pairs, pins along the south edge (runs/r11)](doc/images/pru_lane_route.png)
+![Routed top: six lanes in two rows about the spine, the AXI pins on the north edge and the point pins on the south edge, the passing-bus stages in the two channels (runs/r11)](doc/images/pru_top_route.png)
 
 The design is **not signed off**, and the kit-update ECO is not signed off
 either. The lane has been built again from synthesis to GDS with its port
