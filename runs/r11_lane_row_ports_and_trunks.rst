@@ -49,6 +49,18 @@ SRAM backs face the logic.
      - 0
      - 0 after pass 10 (8 after pass 0's repair passes, 37 minutes)
 
+.. figure:: ../doc/images/pru_lane_route.png
+
+   The routed lane: the SRAMs along the north edge, with the logic gap
+   between the geometry pair (west) and the patch pair, and the pins along
+   the south edge.
+
+.. figure:: ../doc/images/pru_top_route.png
+
+   The routed top: the AXI pins on the north edge over the spine's middle,
+   the point pins on the south edge, the passing-bus stages in the two
+   channels.
+
 The outlines were computed from the cell area at every floorplan. They are
 now the frozen sizes (``LANE_CORE_SIZE``, ``TOP_LANE_CHANNEL``), which the
 locked die-area goals hold, and the floorplan logs report the utilization
