@@ -38,13 +38,16 @@ utl::report [format "Clock trunks: spine %.1f to %.1f um, centre x = %.1f um, ch
   $spine_ly $spine_uy $center [join [lmap x $channels {format %.1f $x}] ", "]]
 
 # Place one clock buffer driven by a net, and give its output net
+# The net takes a name of its own, since a Verilog netlist keeps nets and
+# instances in one name space: with both called alike, sign-off's netlist
+# reader stopped on the top of runs/r11.
 proc clock_buffer {name master input x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [ord::microns_to_dbu [expr {$x - [ord::dbu_to_microns [$master getWidth]] / 2}]] \
     [ord::microns_to_dbu [expr {$y - [ord::dbu_to_microns [$master getHeight]] / 2}]]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
