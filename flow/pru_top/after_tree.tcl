@@ -53,7 +53,7 @@ proc delay_input {iterm count name} {
     set buffer [odb::dbInst_create [ord::get_db_block] $::stage_master ${name}_$step]
     $buffer setLocation [expr {$x - [$::stage_master getWidth] / 2}] $y
     $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create [ord::get_db_block] ${name}_$step]
+    set output [odb::dbNet_create [ord::get_db_block] ${name}_${step}_net]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
@@ -68,10 +68,10 @@ proc delay_input {iterm count name} {
 # plain branch gets as many buffers as the difference of the two branches'
 # mean arrivals takes.
 foreach net [$block getNets] {
-  if {![regexp {^(clock_\S+)_plain$} [$net getName] -> tap]} {
+  if {![regexp {^(clock_\S+)_plain_net$} [$net getName] -> tap]} {
     continue
   }
-  set gates [$block findNet ${tap}_gates]
+  set gates [$block findNet ${tap}_gates_net]
   if {$gates eq "NULL"} {
     continue
   }
@@ -121,7 +121,7 @@ foreach entry $::lane_stops {
   lassign [$iterm getAvgXY] found x y
   $buffer setLocation [expr {$x - [$::stage_master getWidth] / 2}] $y
   $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $stop
   [$buffer findITerm Y] connect $output
