@@ -16,10 +16,11 @@ either. The lane has been built again from synthesis to GDS with its port
 registers, a new SRAM row and a clock-path slew limit, and its whole
 sign-off run is OPEN on three small misses (runs/r11). The top has been
 built again on that RTL with its own clock trunks, a new power grid and
-planned control trees, through its detailed route, which ends with 6
-markers against 261 in runs/r08 (runs/r11). It has had no sign-off run on
-this flow yet, so its sign-off figures below are still those of runs/r08
-unless a row says otherwise. Every miss is listed in `signoff/pending`.
+planned control trees, to GDS (runs/r11). A sign-off run of its timing,
+slew, clocks, routing, LVS, macros and IR checks on that layout passes
+routing, LVS and macros, and reads setup -174.9 ps and hold -28.7 ps
+unrepaired after routing; its drc, power and function checks and flat
+timing have not been run on it. Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -31,9 +32,9 @@ it; the records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | lane -9.2 ps (1 of 12,942 endpoints, a `fill_data` port path); top -5.0 ps on its global route in a session of its own (runs/r11), -355.1 ps at sign-off (runs/r08); flat -537.0 ps (runs/r08) | lane sign-off run, `make probe-guides-top` |
-| Passing bus, ring | 800 MHz, 100 MHz | top: bus_clk hold -21.3 ps at `pass_in` into stage 1 on the global route (runs/r11); the worst setup paths are core_clk's | `make probe-guides-top` |
-| Hold at FF | 10 ps uncertainty | lane -1.6 ps (2 endpoints, SRAM write data); top -36.8 ps on its global route (lane 3's scan inputs, runs/r11), -235.0 ps at sign-off (runs/r08) | lane sign-off run, `make probe-guides-top` |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | lane -9.2 ps (1 of 12,942 endpoints, a `fill_data` port path); top -174.9 ps (705 endpoints, the fetcher's skid register into a fill job's address register) unrepaired after routing, where its repaired global route read -5.0 ps (runs/r11; -355.1 ps in runs/r08); flat -537.0 ps (runs/r08, before the column stages) | sign-off runs, `make probe-guides-top` |
+| Passing bus, ring | 800 MHz, 100 MHz | top: bus_clk hold -2.7 ps at SS from `pass_in` into stage 1 (runs/r11); the worst setup paths are core_clk's | top sign-off run (timing part) |
+| Hold at FF | 10 ps uncertainty | lane -1.6 ps (2 endpoints, SRAM write data); top -28.7 ps (207 endpoints, scan inputs into lane 3) unrepaired after routing (runs/r11; -235.0 ps in runs/r08) | sign-off runs |
 | Port budgets | AXI 400 ps, point 550 ps, passing bus 550 ps, ring 4 ns | in the SDC; the lane's sign-off run passes the sdc, constrained and exceptions checks | lane sign-off run |
 | Clock-path slew | sign-off's 60 ps at TT; the SDCs' 75 ps at every corner | lane: sign-off's clock slew check passes at TT; the project's check reads 97.1 ps at SS at the SRAMs' own clock buffers, 8 pin edges over 75 ps (runs/r11) | lane sign-off run, `make check-clock-slew-lane` |
 | Port skew | 5% of the period (ASAP7) | lane 68.4 ps for core_clk at SS (74 of 3,136 port registers over 50 ps); top 174.3 ps (runs/r08), 22.2 ps on the placed top with the new trunks (placement estimates, plan) | lane sign-off run |
@@ -117,12 +118,15 @@ Made since, each with its reason:
 
 Open (each miss is listed in `signoff/pending`):
 
-* The top on the current flow: its whole sign-off run, flat timing, views
-  and own checks. Its detailed route ends with 6 recheck markers after pass
-  7 (runs/r11). On its repaired global route, read in a session of its
-  own, it stood at setup -5.0 ps and hold -36.8 ps with 0 overflows, and
-  no repair after routing has been made, since the ECO stage still adds
-  violations.
+* The top on the current flow: its timing after routing (setup -174.9 ps,
+  output setup -147.0 ps on a lane's scan output, hold -28.7 ps), 619 slew
+  pins (worst 658.3 ps on the column stages' inputs), and the whole
+  sign-off run, drc, flat timing, views and own checks, none run on it
+  yet. Its repaired global route read -5.0 ps and -36.8 ps in a session of
+  its own, and no repair after routing is made while the ECO stage adds
+  violations. The ir check could not read its netlist, which named a trunk
+  buffer and its output net alike; the flow names them apart since commit
+  e78e7ef, after this layout was made (runs/r11).
 * The lane's last picoseconds: setup -9.2 ps at SS on one `fill_data` port
   path, hold -1.6 ps at FF on two SRAM write-data pins, 5 data pins over
   320 ps (worst 344.1 ps), and port skew of 68.4 ps for core_clk at SS.
