@@ -218,6 +218,25 @@ The detailed route took 2 hours 8 minutes at a peak of 21.4 GB, against
 261 violations after pass 7 in runs/r08, where the spine's VSS M5 straps
 ran up to the north lane row's pin edge.
 
+The top's final stage wrote its GDS with the lanes' GDS, and a sign-off
+run of the checks that judge the layout without the function and decks
+(``signoff run -j 6 signoff/pru_top.toml --only
+slack,clocks,electrical,routing,lvs,macros,ir``) read::
+
+    open setup/func/SS: -0.1749 ns, u_fetcher/skid_valid_q$_SDFF_PN0_/QN to u_fetcher/gen_job[1].u_job/u_geometry_address/data_out[11]$_DFF_P_/D; 705 of 23997 endpoints miss
+    open output_setup/func/SS: -0.14702 ns, gen_lane[5].u_lane/scan_out[1] to scan_out[21]; 18 of 1091 endpoints miss
+    open hold/func/FF: -0.028651 ns, scan_in[12] to gen_lane[3].u_lane/scan_in[0]; 207 of 23616 endpoints miss
+    open slew/func/SS: 619 pins over; worst gen_column[2].u_cfg_stage/cfg_coef[48]$_DFF_P_/D 0.6583 ns
+    error run: yosys exited with 1: .../layout/final.v:53879: ERROR: Cannot add cell `\clock_bus_142_north_1' because a signal with the same name was already created
+
+Routing, LVS and macros passed (their pending rows from runs/r08 were
+removed). The setup path runs from the fetcher's skid register, whose
+fan-out the control-tree step rebuilt as a slew tree without timing, the
+case of the review's finding 6; the repaired global route had read it at
+-5.0 ps. The ir check stopped because the trunk script gave each buffer and
+its output net one name, which a Verilog netlist cannot hold; the scripts
+name the nets apart since commit e78e7ef, after this layout was made.
+
 The top's clock
 ---------------
 
@@ -287,6 +306,6 @@ hung wires of 50 to 90 um, which are left unbuffered (see above).
 What was not run
 ----------------
 
-The top's final stage was still running when this record was written. Its
-sign-off run, flat timing, views and own checks were not run. The SRAMs'
+The top's whole sign-off run (drc, power, the function checks), flat
+timing, views and own checks were not run. The SRAMs'
 early tap and the ECO stage on this lane were not run.
