@@ -230,10 +230,11 @@ slack,clocks,electrical,routing,lvs,macros,ir``) read::
     error run: yosys exited with 1: .../layout/final.v:53879: ERROR: Cannot add cell `\clock_bus_142_north_1' because a signal with the same name was already created
 
 Routing, LVS and macros passed (their pending rows from runs/r08 were
-removed). The setup path runs from the fetcher's skid register, whose
-fan-out the control-tree step rebuilt as a slew tree without timing, the
-case of the review's finding 6; the repaired global route had read it at
--5.0 ps. The ir check stopped because the trunk script gave each buffer and
+removed). The setup path runs from the fetcher's skid register through a
+placement buffer and an ``INVx6`` that drive 21 and 11 loads (73 and
+41 fF), where the repaired global route had read -5.0 ps; why the
+extracted wires read 170 ps worse than the guides was not examined. The ir
+check stopped because the trunk script gave each buffer and
 its output net one name, which a Verilog netlist cannot hold; the scripts
 name the nets apart since commit e78e7ef, after this layout was made.
 
