@@ -166,11 +166,13 @@ The test command is
 
     make ci
 
-which runs `signoff run --only lock,design,bench` at both levels, the
-mutants, the lane flow through placement with its scan chains, `signoff run
---early` on every level and the floorplan and scan check (with its failing
-case). It took 27 minutes on four threads from an empty `build/` (clean clone
-of commit 9fdc458, 1,590 s, while the top's route ran beside it).
+which runs `signoff run --only lock,design,bench,coverage` at both levels,
+the mutants, the lane flow through placement with its scan chains, `signoff
+run --early` on every level, the floorplan and scan check, the project
+checks' failing cases, and the updated kit's check with the kit and
+banned-cell checks' failing cases. It took 25 minutes on four threads from
+an empty `build/` (clean clone of commit a3c180b, 1,494 s, while the top's
+detailed route ran beside it).
 
 `make signoff` builds both levels to GDS, runs the sign-off command on the
 lane and then on the top, and then the project's own checks: the scan shift
@@ -180,7 +182,9 @@ near-point latency, the static IR drop of each level against its share,
 the clock-tree slew, flat timing of the top with every lane's netlist and
 parasitics, and the hand-off views. It takes hours and runs outside CI.
 `NUM_CORES=8` on the command line gives the flow eight threads; the runs
-of runs/r08 and runs/r09 used seven at both levels. `make signoff-lane
+of runs/r11 used six, and seven for the top's detailed route. Under `make
+-j` the two levels' stages run side by side, while each stage's own steps
+run in order. `make signoff-lane
 SIGNOFF_FLAGS=--record` (and `signoff-top`) renews runs/signoff.csv. The
 ECO stage (`make eco-lane`, `make eco-top`) writes its repaired database
 beside the routed one only when its route adds no violation, and the final
