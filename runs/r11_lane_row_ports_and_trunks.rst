@@ -229,8 +229,11 @@ slack,clocks,electrical,routing,lvs,macros,ir``) read::
     open slew/func/SS: 619 pins over; worst gen_column[2].u_cfg_stage/cfg_coef[48]$_DFF_P_/D 0.6583 ns
     error run: yosys exited with 1: .../layout/final.v:53879: ERROR: Cannot add cell `\clock_bus_142_north_1' because a signal with the same name was already created
 
-Routing, LVS and macros passed (their pending rows from runs/r08 were
-removed). The setup path runs from the fetcher's skid register through a
+Routing, LVS, macros and clocks passed, and their pending rows from
+runs/r08 were removed. The clocks check found every port register within
+its bar at every corner (core_clk 28.9 ps, bus_clk 25.5 ps and ring_clk
+15.7 ps at SS, against 174.3 and 102.6 ps in runs/r08) and a worst
+clock-pin slew of 49.1 ps at TT (289.7 ps in runs/r08). The setup path runs from the fetcher's skid register through a
 placement buffer and an ``INVx6`` that drive 21 and 11 loads (73 and
 41 fF), where the repaired global route had read -5.0 ps; why the
 extracted wires read 170 ps worse than the guides was not examined. The ir

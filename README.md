@@ -18,7 +18,8 @@ sign-off run is OPEN on three small misses (runs/r11). The top has been
 built again on that RTL with its own clock trunks, a new power grid and
 planned control trees, to GDS (runs/r11). A sign-off run of its timing,
 slew, clocks, routing, LVS, macros and IR checks on that layout passes
-routing, LVS and macros, and reads setup -174.9 ps and hold -28.7 ps
+clocks (port skew and clock slew at every corner), routing, LVS and
+macros, and reads setup -174.9 ps and hold -28.7 ps
 unrepaired after routing; its drc, power and function checks and flat
 timing have not been run on it. Every miss is listed in `signoff/pending`.
 
@@ -36,8 +37,8 @@ it; the records are in `runs/`.
 | Passing bus, ring | 800 MHz, 100 MHz | top: bus_clk hold -2.7 ps at SS from `pass_in` into stage 1 (runs/r11); the worst setup paths are core_clk's | top sign-off run (timing part) |
 | Hold at FF | 10 ps uncertainty | lane -1.6 ps (2 endpoints, SRAM write data); top -28.7 ps (207 endpoints, scan inputs into lane 3) unrepaired after routing (runs/r11; -235.0 ps in runs/r08) | sign-off runs |
 | Port budgets | AXI 400 ps, point 550 ps, passing bus 550 ps, ring 4 ns | in the SDC; the lane's sign-off run passes the sdc, constrained and exceptions checks | lane sign-off run |
-| Clock-path slew | sign-off's 60 ps at TT; the SDCs' 75 ps at every corner | lane: sign-off's clock slew check passes at TT; the project's check reads 97.1 ps at SS at the SRAMs' own clock buffers, 8 pin edges over 75 ps (runs/r11) | lane sign-off run, `make check-clock-slew-lane` |
-| Port skew | 5% of the period (ASAP7) | lane 68.4 ps for core_clk at SS (74 of 3,136 port registers over 50 ps); top 174.3 ps (runs/r08), 22.2 ps on the placed top with the new trunks (placement estimates, plan) | lane sign-off run |
+| Clock-path slew | sign-off's 60 ps at TT; the SDCs' 75 ps at every corner | sign-off's clock slew passes at TT at both levels (top 49.1 ps, 289.7 ps in runs/r08); the project's check reads 97.1 ps at SS at the lane SRAMs' own clock buffers, 8 pin edges over 75 ps, and has not been run on the top (runs/r11) | sign-off runs, `make check-clock-slew-lane` |
+| Port skew | 5% of the period (ASAP7) | lane 68.4 ps for core_clk at SS (74 of 3,136 port registers over 50 ps); top passes at every corner: core_clk 28.9 ps, bus_clk 25.5 ps, ring_clk 15.7 ps at SS (runs/r11; 174.3 and 102.6 ps in runs/r08) | sign-off runs |
 | SLVT share | at most 35% at each level | lane 18.99% of 34,505 logic cells (runs/r11), top 0.00% (runs/r08) | `make check-slvt-lane check-slvt-top` |
 | Starting utilization | 54% lane, 52% top free area | lane 53.9% of its free area by the floorplan's sum; top 53.9% of its free rows on the placed top, over its 52% since the 981 flops of the RTL changes went into a frozen outline (runs/r11) | floorplan logs, `make check-floorplan-top` |
 | Channels between lanes | at most 12 um | 5.728 um, fixed at RTL freeze, holding the passing-bus stages | floorplan check |
