@@ -270,12 +270,12 @@ says otherwise; hold is at FF.
      - The lane's SRAM row, its port registers, and the top's own clock trunks
    * - Top with its own clock trunks, new grid and control trees
      - pru_top
-     - detailed route
-     - -178.2 on the first guides; -5.0 on the repaired guides (a session of its own)
-     - -11,772.2 on the first guides; -5.0 on the repaired guides
-     - -63.2 on the first guides; -36.8 on the repaired guides
+     - GDS and a sign-off run of its layout checks (timing, clocks, routing, LVS, macros, IR)
+     - -178.2 on the first guides; -5.0 on the repaired guides (a session of its own); -174.9 at sign-off
+     - -11,772.2 on the first guides; -5.0 on the repaired guides; 705 endpoints at sign-off
+     - -63.2 on the first guides; -36.8 on the repaired guides; -28.7 at sign-off
      - 0
-     - 6 after pass 7 (261 in runs/r08)
+     - 6 after pass 7 (261 in runs/r08); routing and LVS pass
      - 3,867 hold buffers after the tree, 333 slew buffers on the guides
      - The lane's SRAM row, its port registers, and the top's own clock trunks
    * - Kit update ECO on the lane of runs/r09, full reroute on the guides
