@@ -36,9 +36,11 @@ KIT_ECO_TIMING_KEY := $(call kit_eco_key,scripts/eco_extract.tcl scripts/eco_tim
 
 # Flow sessions on the updated kit
 # Each level reads the kit's don't-use list, layer RC and extraction rules.
-# The top reads the ECO'd lane's views and GDS.
-KIT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) PROJECT_ROOT=$(ROOT) \
+# The top reads the ECO'd lane's views and GDS. The sessions are the frozen
+# flow's own, so their steps also run in order under make -j, and the kit's
+# don't-use list comes after the flow's on the command line, where the later
+# one wins.
+KIT_FLOW = $(ORFS) \
   DONT_USE_CELLS="$$(tr '\n' ' ' < $(KIT)/dont_use.txt)" RCX_RULES=$(KIT)/rcx_patterns.rules \
   KIT_BANNED=$(KIT)/banned.txt KIT_ECO_HOLD_MARGIN=$(KIT_ECO_HOLD_MARGIN) \
   KIT_ECO_MAX_BUFFER_PERCENT=$(KIT_ECO_MAX_BUFFER_PERCENT)
