@@ -238,6 +238,16 @@ says otherwise; hold is at FF.
      - 906 after pass 10, 844 away from the route stage's 36
      - 8 buffers for slew, 1 for setup, 334 for hold, 10 resized
      - An incremental ECO on the routed lane
+   * - Top of runs/r09, detailed route on its written guides (failed)
+     - pru_top
+     - detailed route, killed in pass 0 (signal 9) at 19.2 GB while two other routes ran
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 19,216 at 90% of pass 0
+     - nothing written; not used
+     - The lane's SRAM row, its port registers, and the top's own clock trunks
    * - Lane on the new SRAM row, old RTL (lane_v1)
      - pru_lane
      - detailed route

@@ -307,6 +307,12 @@ reads 0.60% against the lane's 1% share, and the clock-slew check reads
 buffers, over the SDCs' 75 ps at 8 pin edges at SS. Those inputs end the
 hung wires of 50 to 90 um, which are left unbuffered (see above).
 
+A detailed route of the top of runs/r09 on its written guides (the earlier
+flow and lane LEF), started at the beginning as a fallback layout, was
+killed by the system in its first pass (signal 9 at 19.2 GB) while the
+lane's validation route and another route ran beside it. Nothing of it was
+used.
+
 What was not run
 ----------------
 

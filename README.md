@@ -27,9 +27,13 @@ timing have not been run on it. Every miss is listed in `signoff/pending`.
 
 Lane figures come from runs/r11: the lane's RTL of commit df8cc3f and the
 flow of commit c3cebb9, whose sign-off run is recorded in runs/signoff.csv.
-Top figures come from runs/r08 (flow of commits f0bdcd6 to c5defb9, RTL of
-commit 2df38b8) unless a row names runs/r11. Each names the run that made
-it; the records are in `runs/`.
+Top figures marked runs/r11 come from the same RTL and the flow of commit
+c3cebb9 with the clock-gate sizing of commit 11c9d7c; the flow has changed
+since only in the names of the trunk nets (commit e78e7ef). Top figures
+marked runs/r08 come from the flow of commits f0bdcd6 to c5defb9 and the
+RTL of commit 2df38b8. Kit-update figures come from runs/r12 (flow of
+commit 8ffb7ec, on the lane of runs/r09). Each names the run that made it;
+the records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
