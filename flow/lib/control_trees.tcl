@@ -222,9 +222,10 @@ foreach bterm [$block getBTerms] {
 utl::report "Port buffers: $added added beside their pins, $kept ports already buffered, $moved_buffers of them moved beside their pins"
 
 # Find the control nets
-# A control net drives more than CONTROL_FANOUT sinks through buffers, or is
-# named in CONTROL_NETS (a port or a net), and is no clock. Its buffers are
-# taken out and its tree is built anew from the placement.
+# A control net is named in CONTROL_NETS (a port or a net), or drives more
+# than CONTROL_FANOUT sinks through buffers where that is set, and is no
+# clock. Its buffers are taken out and its tree is built anew from the
+# placement.
 proc trace_leaves {net leaves_var buffers_var} {
   upvar $leaves_var leaves $buffers_var buffers
   foreach iterm [$net getITerms] {
@@ -275,7 +276,7 @@ foreach net [$block getNets] {
   set leaves {}
   set buffers {}
   trace_leaves $net leaves buffers
-  if {[llength $leaves] <= $::env(CONTROL_FANOUT) && $net ni $named} {
+  if {$net ni $named && (![info exists ::env(CONTROL_FANOUT)] || [llength $leaves] <= $::env(CONTROL_FANOUT))} {
     continue
   }
   set kind tree

@@ -79,13 +79,15 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/place.tcl
 # Control trees, built after global placement (see the shared script): the
-# scan enable, the reset pins and the synchronized resets, and every other
-# net over 64 sinks. A leaf buffer drives up to 32 sinks within 40 um, a
-# branch up to 12 buffers within 100 um, and no link runs over 100 um
-# without a repeater. Buffers are sized for 120 ps at their loads on the
-# placement estimate, 320 ps being the limit at SS.
+# scan enable, the reset pins and the synchronized resets. A leaf buffer
+# drives up to 32 sinks within 40 um, a branch up to 12 buffers within
+# 100 um, and no link runs over 100 um without a repeater. Buffers are sized
+# for 120 ps at their loads on the placement estimate, 320 ps being the
+# limit at SS. Data nets are left to the timing repair: on the top of
+# runs/r11 the trees that every net over 64 sinks got put two fixed buffers
+# (150 ps) on the worst setup path, from the fetcher's skid register to the
+# fill jobs' address registers.
 export CONTROL_NETS = scan_en core_rst_n bus_rst_n ring_rst_n core_reset_n bus_reset_n ring_reset_n
-export CONTROL_FANOUT = 64
 export CONTROL_LEAF_FANOUT = 32
 export CONTROL_LEAF_SPAN = 40
 export CONTROL_BRANCH_FANOUT = 12
@@ -170,6 +172,10 @@ export ROUTE_REPAIR_TCL = $(BLOCK_FLOW)/route_repair.tcl
 # The repair on the guides took 73 minutes, nearly all of it on 2,739 hold
 # endpoints in 2,790 iterations (runs/r09); each repair stops at 3,000.
 export ROUTE_REPAIR_MAX_ITERATIONS = 3000
+# The slew repair on the guides aims 20% under each limit. On the top of
+# runs/r11 it met 320 ps there, and the detailed route's longer wires left
+# 619 pins over it at sign-off, 497 of them by under 20% (worst 658 ps).
+export SLEW_MARGIN = 20
 
 # GDS
 # The lane's own GDS goes into the top's. The SRAM views have no layout.
