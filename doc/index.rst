@@ -10,8 +10,9 @@ these.
   clocks, floorplan, power grid and timing budgets.
 * `Gumweed-PRU interface <interface.html>`_ specifies the ports, registers,
   memory formats and reset behaviour.
-* `Gumweed-PRU integration notes <integration.html>`_ list what chip
-  integration must provide and receives.
+* `Gumweed-PRU integration notes <integration.html>`_ give the hand-off
+  views, the clocks, resets, scan, port budgets and supply that each of the
+  chip's units needs, and the known limitations.
 * `Verification <verification.html>`_ describes the testbench
   and its runs.
 * `Gumweed-PRU design review <design_review.html>`_ keeps the review
