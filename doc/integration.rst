@@ -360,7 +360,9 @@ README's open items:
 * The kit-update ECO has been run only on the older lane of runs/r09
   (runs/r12). It leaves no banned cell and changes 1.03% of the instances,
   but misses setup by 38.1 ps and hold by 3.6 ps on the updated kit and
-  leaves 85 routing violations. The top's ECO has not been run.
+  leaves 85 routing violations. Its clock-pin slew reads 104.45 ps at TT
+  against 60 ps, and 36 data pins exceed 320 ps at SS. The top's ECO has
+  not been run.
 * The views have not been built from the layouts of runs/r11, and the
   ECO'd views have not been built at all.
 * Flat timing last ran on the top of runs/r08 and read -537.0 ps of setup
@@ -371,8 +373,9 @@ README's open items:
 * Pins of ``pass_in`` and of the AXI port that fall on tracks blocked by
   the via stacks must jog around them, the control trees also rebuild some
   data nets without timing, and nothing holds the column stages of the
-  color settings near their lanes (Gumweed-PRU design review, section
-  Review of the closure changes).
+  color settings near their lanes. The project's IR check still lands
+  16 um pads, wider than the 13 um that fits between the straps
+  (Gumweed-PRU design review, section Review of the closure changes).
 * The top's starting utilization is 53.9% against 52%, and its own logic
   is about 35,900 cells against the planned 16,000.
 
