@@ -53,3 +53,11 @@ probe-control-top:
 
 probe-control-trees-top:
 	$(TOP_EARLY_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/probe_control_trees.tcl RUN_LOG_NAME_STEM=probe_control_trees
+
+# Clock arrival at the lane's port registers after the tree, on placement
+# estimates, with the latest and earliest registers and their drivers. It
+# reads the tree stage's database as it stands and starts no stage.
+.PHONY: probe-port-skew-lane
+
+probe-port-skew-lane:
+	$(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/probe_port_skew.tcl RUN_LOG_NAME_STEM=probe_port_skew

@@ -123,30 +123,43 @@ foreach inst [$block getInsts] {
       set cost [expr {abs($arrival + $wire_delay * $distance - $target) + $distance_cost * $distance}]
       if {$cost < $best_cost} {
         set best_cost $cost
-        set best [list $net $arrival $distance]
+        set best [list $net $arrival $distance $driver_x $driver_y]
       }
     }
     if {$best eq ""} {
       utl::error FLW 931 "No $clock tree net to hang [$inst getName] on"
     }
-    lassign $best net arrival distance
+    lassign $best net arrival distance driver_x driver_y
 
     # Place the buffer at the pin and let legalization find it a site
     set name "clkbuf_macro_[llength $hung]"
+    set feed $net
+    if {[info exists ::env(MACRO_CLOCK_BUFFER_REACH)] && $distance > $::env(MACRO_CLOCK_BUFFER_REACH)} {
+      # Take the long wire off the tap net with a second buffer near its
+      # driver
+      # Fed straight from the tap net, the pin's buffer drew 80 to 94 um of
+      # wire from a loaded tree net, with 97 ps of slew at its input at SS.
+      # Driven from a buffer near the tap, with no buffer at the pin, the
+      # SRAM's 25 fF clock pin at the end of that wire saw 127 to 157 ps.
+      set share [expr {$::env(MACRO_CLOCK_BUFFER_REACH) / $distance}]
+      set tap_buffer [odb::dbInst_create $block $buffer_master ${name}_tap]
+      $tap_buffer setLocation [expr {round($driver_x + $share * ($x - $driver_x)) - [$buffer_master getWidth] / 2}] \
+        [expr {round($driver_y + $share * ($y - $driver_y))}]
+      $tap_buffer setPlacementStatus PLACED
+      set feed [odb::dbNet_create $block "${name}_tap_net"]
+      $feed setSigType CLOCK
+      [$tap_buffer findITerm A] connect $net
+      [$tap_buffer findITerm Y] connect $feed
+    }
     set buffer [odb::dbInst_create $block $buffer_master $name]
     $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] $y
     $buffer setPlacementStatus PLACED
     set pin_net [odb::dbNet_create $block "${name}_net"]
     $pin_net setSigType CLOCK
-    foreach buffer_term [$buffer getITerms] {
-      if {[$buffer_term isInputSignal]} {
-        $buffer_term connect $net
-      } elseif {[$buffer_term isOutputSignal]} {
-        $buffer_term connect $pin_net
-      }
-    }
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $pin_net
     $iterm connect $pin_net
-    lappend hung [list [$inst getName]/[$mterm getName] $target]
+    lappend hung [list [$inst getName]/[$mterm getName] $target $name]
     utl::report [format "Hung %s/%s through %s on %s: %.1f ps wanted at the buffer input, driver at %.1f ps and %.1f um away" \
       [$inst getName] [$mterm getName] $name [$net getName] $target $arrival $distance]
   }
@@ -165,12 +178,73 @@ if {[info exists ::env(MACRO_CLOCK_MAX_WIRE_LENGTH)]} {
 global_connect
 detailed_placement
 
+# Delay the earliest port registers
+# Sign-off holds the registers on port paths within 50 ps of their mean
+# clock arrival at every corner. Where the tree clocks a net's port
+# registers over PORT_REGISTER_EARLY_LIMIT ahead of that mean, they move
+# behind a buffer of their own. The port paths are traced with scan_en low,
+# as the functional constraints hold it.
+proc register_clock_pin {pin} {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set clock_term [$inst findITerm CLK]
+  if {$clock_term eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return [get_pins [$inst getName]/CLK]
+}
+if {[info exists ::env(PORT_REGISTER_EARLY_LIMIT)]} {
+  estimate_parasitics -placement
+  set_case_analysis 0 [get_ports scan_en]
+  set port_registers [dict create]
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [register_clock_pin [get_property $path endpoint]]
+    if {$pin ne ""} {
+      dict set port_registers [get_full_name $pin] $pin
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {![$start is_top_level_port] && [set pin [register_clock_pin $start]] ne ""} {
+      dict set port_registers [get_full_name $pin] $pin
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set arrivals [lmap pin [dict values $port_registers] {get_property $pin arrival_max_rise}]
+  set port_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set early [dict create]
+  foreach pin [dict values $port_registers] arrival $arrivals {
+    if {$arrival < $port_mean - $::env(PORT_REGISTER_EARLY_LIMIT)} {
+      dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set delayed 0
+  dict for {net pins} $early {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+    set y [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    insert_buffer -buffer_cell $::env(MACRO_CLOCK_BUFFER) -net [get_nets $net] -load_pins $pins \
+      -location [list $x $y] -buffer_name clkbuf_port_$delayed -net_name clkbuf_port_${delayed}_net
+    incr delayed [llength $pins]
+  }
+  utl::report [format "Port registers: %d, mean clock arrival %.1f ps, %d over %s ps ahead delayed on %d nets" \
+    [llength $arrivals] $port_mean $delayed $::env(PORT_REGISTER_EARLY_LIMIT) [dict size $early]]
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Report where each hung pin's clock arrives
 estimate_parasitics -placement
 foreach entry $hung {
-  lassign $entry pin target
-  utl::report [format "Clock at %s: %.1f ps, %.1f ps wanted" $pin \
-    [get_property [get_pins $pin] arrival_max_rise] [expr {$target + $buffer_delay}]]
+  lassign $entry pin target name
+  utl::report [format "Clock at %s: %.1f ps, %.1f ps wanted, slew %.1f ps, %.1f ps at %s/A" $pin \
+    [get_property [get_pins $pin] arrival_max_rise] [expr {$target + $buffer_delay}] \
+    [get_property [get_pins $pin] slew_max_rise] [get_property [get_pins $name/A] slew_max_rise] $name]
 }
 
 # Repair setup and hold against the hung macros, then legalize the repair

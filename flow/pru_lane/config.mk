@@ -85,7 +85,12 @@ export LANE_SRAM_CLOCK_LEAD = 60
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/lib/after_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_R
-export MACRO_CLOCK_BUFFER_DELAY = 20
+# An SRAM's clock passes two buffers, one near its tap net's driver and one
+# at the pin (see MACRO_CLOCK_BUFFER_REACH), so it is hung on a net that
+# arrives this much ahead of its target. The pair and the wire between took
+# 104 to 117 ps at SS on placement estimates; reckoned at 20 ps, the SRAMs
+# came 46 to 65 ps late.
+export MACRO_CLOCK_BUFFER_DELAY = 110
 # Each SRAM is hung on the tree net whose arrival is nearest its target,
 # with 0.2 ps a micron of distance as a penalty. With the wire's delay
 # counted (1 ps a micron), the SRAMs met their target but hung on leaf nets
@@ -94,6 +99,12 @@ export MACRO_CLOCK_BUFFER_DELAY = 20
 export MACRO_CLOCK_WIRE_DELAY = 0
 export MACRO_CLOCK_DISTANCE_COST = 0.2
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+# Leaf clusters take up to 30 sinks within 60 um. With the builder's own
+# clusters, the attribute beat buffer's first slices sat three buffer levels
+# below their gates and were clocked 60 ps after the port registers' mean at
+# SS on placement estimates (68 ps at sign-off, runs/r11); with these they
+# come within 51 ps, and the worst register clock-pin slew is 45.5 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -sink_clustering_size 30 -sink_clustering_max_diameter 60
 # Every clock gate takes this drive before the tree is built, for the
 # clock-path slew limit (see the clock gate script).
 export CLOCK_GATE_CELL = ICGx3_ASAP7_75t_R
@@ -107,10 +118,19 @@ export CLOCK_GATE_CELL = ICGx3_ASAP7_75t_R
 # builder's own clusters), and hold repair then ran out of buffers at
 # -67.8 ps (RSZ-0060).
 export CTS_MAX_WIRE_LENGTH = 30
-# The SRAMs' hung clock wires are buffered only over 100 um, because a
-# buffer on them clocks the SRAM late and every SRAM input then needs more
-# hold buffers (see the shared script).
+# An SRAM's clock wire leaves its tap net through a buffer within 15 um of
+# the net's driver, and ends in a buffer at the SRAM's pin. Fed straight
+# from the tap net over 80 to 94 um, the pin's buffer saw 97 ps of slew at
+# SS (runs/r11), over the 75 ps clock-path limit; with the second buffer
+# the inputs of both read 21 to 42 ps on placement estimates. The wire
+# between them is buffered only over 100 um.
 export MACRO_CLOCK_MAX_WIRE_LENGTH = 100
+export MACRO_CLOCK_BUFFER_REACH = 15
+# Port registers clocked over 10 ps ahead of their mean move behind a
+# buffer of their own (see the shared script). On placement estimates they
+# then spread from 38 ps ahead of the mean to 45 ps after it, against 65
+# ahead and 51 after without the step; sign-off allows 50 either way.
+export PORT_REGISTER_EARLY_LIMIT = 10
 
 # Routing
 # Global routing goes on with the overflows left beside the west geometry
