@@ -15,3 +15,20 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $::en
 # channel between lanes, found no site within the default reach (DPL-0036
 # on ten buffers, runs/r09), so the legalizer may move cells up to 100 um.
 detailed_placement -max_displacement {100 100}
+
+# Route the changed nets and repair once more on their routes
+# On the top of runs/r11 the repair left setup at -38.2 ps, and the
+# incremental route of the 6,095 nets that it and the legalizer changed took
+# it to -132.8 ps (TNS -9,341 to -40,667 ps), which sign-off then read as
+# -174.9 ps. The second repair sees those routes, and the global route
+# script routes its own changes at the end.
+check_placement -verbose
+route_changed_nets
+report_guides_timing "Timing on the global route after the first repair"
+global_route -start_incremental
+repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
+repair_timing_helper -max_iterations $::env(ROUTE_REPAIR_MAX_ITERATIONS)
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $::env(ROUTE_REPAIR_MAX_ITERATIONS) -verbose
+detailed_placement -max_displacement {100 100}
