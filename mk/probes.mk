@@ -16,7 +16,11 @@ probe-tree-top: place-top
 
 # Timing of the written global route in a session of its own. These read
 # the route step's files as they stand and have no prerequisite, so that
-# they never start a stage.
+# they never start a stage. Their reading runs short: on the top of
+# runs/r11 the guides gave the worst path's place-buffer net 16.4 fF, where
+# sign-off extracted 73.1 fF from the routed net, and the probe's -5.0 ps
+# stood against -132.8 ps in the route step's own session and -174.9 ps at
+# sign-off. The route step's own reading is the one to judge.
 .PHONY: probe-guides-lane probe-guides-top
 
 probe-guides-lane:
