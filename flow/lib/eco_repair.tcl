@@ -97,7 +97,7 @@ est::set_parasitics_src placement
 # the placement estimate did not show.
 repair_design -verbose
 report_slacks "After the electrical repair"
-repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 report_slacks "After the repair, on extracted and estimated wires"
 
 # Legalize only the new and resized cells
@@ -158,7 +158,8 @@ dict for {name terms} [net_pins $block] {
 destroy_wires $block $changed_nets
 utl::report "Rerouting [llength $changed_nets] nets whose pins changed or moved"
 
-# Route the changed nets globally around the kept wires
+# Route the changed nets globally
+# Every other net keeps the route stage's guides.
 if {[info exists ::env(GRT_PLAIN_MASTERS)]} {
   pin_access
 }
@@ -171,13 +172,34 @@ foreach net [$block getNets] {
 }
 utl::report "$guided nets hold guides for the detailed router"
 
-# Route the changed nets in detail
-# A pin beside a new cell can lose the access point that its old wire ends
-# on, and the router then stops with DRT-1231 on a net that the repair did
-# not touch. Those nets lose their wires too, keep their guides, and the
-# route runs again, at most four times. The error names the pin only in
-# the log, so the log is read back. The router's passes are bounded as in
-# the route stage.
+# Unroute every other signal net, and keep the clock nets' wires
+# A detailed route of the changed nets alone among the kept wires stalled
+# at 906 violations on the lane (runs/r10): the new cells stand in gaps that
+# the kept wires already cross, and the router did not clear the shorts
+# against wires it had not been given to route. With every signal wire
+# gone the router works from the guides, as in the route stage. The clock
+# nets keep their wires, since routing them again moved a capture clock by
+# 69 ps (runs/r12).
+set clock_lengths [dict create]
+set signal_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    dict set clock_lengths [$net getName] [[$net getWire] getLength]
+  } else {
+    lappend signal_nets [$net getName]
+  }
+}
+destroy_wires $block $signal_nets
+utl::report "[llength $signal_nets] more signal nets lose their wires; [dict size $clock_lengths] clock nets keep theirs"
+
+# Route every signal net in detail
+# A pin beside a new cell can lose its access point, and the router then
+# stops with DRT-1231, also on a net that the repair did not touch. That
+# net loses its wires too and the route runs again, at most four times.
+# The error names the pin only in the log, so the log is read back.
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 set tries 0
 while 1 {
@@ -208,6 +230,16 @@ while 1 {
   utl::report "Pins without access points on nets [join $lost {, }]: rerouting them as well"
   destroy_wires $block $lost
 }
+
+# Count the clock nets whose wires the router changed
+set clocks_changed 0
+dict for {name length} $clock_lengths {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL" || [$wire getLength] != $length} {
+    incr clocks_changed
+  }
+}
+utl::report "The detailed route changed the wire length of $clocks_changed of [dict size $clock_lengths] clock nets"
 
 # Compare the router's violations with those the route stage left
 # A violation that overlaps none of the route stage's markers is the
@@ -247,7 +279,8 @@ foreach marker [drc_markers $drc_report] {
 }
 utl::report "Routing violations after the ECO: [expr {$own + $kept}], of which $kept lie within 1 um of the route stage's [llength $old_markers] and $own elsewhere"
 if {$own > 0} {
-  error "The ECO's route left $own violations away from the route stage's"
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_failed.odb
+  error "The ECO's route left $own violations away from the route stage's; its database is 5_4_eco_failed.odb, which no stage reads"
 }
 
 # Put the fill cells back and write the database
