@@ -64,7 +64,7 @@ LANE_PLACE_KEY := $(call key,flow/lib/scan_stitch.tcl flow/lib/connect_supplies.
 LANE_CTS_KEY := $(call key,flow/pru_lane/clock.tcl flow/lib/after_tree.tcl,$(LANE_PLACE_KEY) $(call cts_settings,flow/pru_lane/config.mk))
 LANE_ROUTE_KEY := $(call key,flow/pru_lane/config.mk flow/pru_lane/route_repair.tcl flow/lib/global_route.tcl,$(LANE_CTS_KEY))
 LANE_ECO_KEY := $(call key,flow/pru_lane/eco.tcl flow/lib/extract.tcl flow/lib/eco_repair.tcl,$(LANE_ROUTE_KEY))
-LANE_FINAL_KEY := $(call key,,$(LANE_ROUTE_KEY))
+LANE_FINAL_KEY := $(call key,,$(LANE_ECO_KEY))
 LANE_EARLY_ABSTRACT_KEY := $(call key,flow/lib/abstract.tcl,$(LANE_PLACE_KEY))
 LANE_TREE_ABSTRACT_KEY := $(call key,flow/lib/abstract.tcl,$(LANE_CTS_KEY))
 LANE_ABSTRACT_KEY := $(call key,flow/lib/abstract.tcl,$(LANE_FINAL_KEY))
@@ -99,7 +99,7 @@ TOP_PLACE_KEY := $(call key,flow/pru_top/place.tcl flow/lib/control_trees.tcl fl
 TOP_CTS_KEY := $(call key,flow/pru_top/clock.tcl flow/pru_top/clock_trunk.tcl flow/pru_top/setup_tree.tcl flow/pru_top/after_tree.tcl flow/lib/after_tree.tcl,$(TOP_PLACE_KEY) $(LANE_TREE_ABSTRACT_KEY) $(call cts_settings,flow/pru_top/config.mk))
 TOP_ROUTE_KEY := $(call key,flow/pru_top/config.mk flow/pru_top/fastroute.tcl flow/pru_top/route_repair.tcl flow/lib/global_route.tcl,$(TOP_CTS_KEY))
 TOP_ECO_KEY := $(call key,flow/pru_top/eco.tcl flow/pru_top/setup_eco.tcl flow/lib/extract.tcl flow/lib/eco_repair.tcl,$(TOP_ROUTE_KEY))
-TOP_FINAL_KEY := $(call key,,$(TOP_ROUTE_KEY) $(LANE_ABSTRACT_KEY))
+TOP_FINAL_KEY := $(call key,,$(TOP_ECO_KEY) $(LANE_ABSTRACT_KEY))
 
 .PHONY: images-final images-final-lane help synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane final-lane abstract-lane \
   synth-top floorplan-top place-top cts-top route-top eco-top final-top images
@@ -151,20 +151,29 @@ $(LANE)/stamps/route.$(LANE_ROUTE_KEY): $(LANE)/stamps/cts.$(LANE_CTS_KEY)
 	@touch $@
 
 # Repair the routed block on its extracted wires
-# The repaired database (5_4_eco.odb) does not feed the final stage yet:
-# its reroute leaves thousands of violations where the route stage left few.
+# The stage writes 5_4_eco.odb only when its route adds no violation, and
+# the final stage starts from it.
 $(LANE)/stamps/eco.$(LANE_ECO_KEY): $(LANE)/stamps/route.$(LANE_ROUTE_KEY)
 	@echo "eco-lane: timing repair on the routed lane"
-	@rm -f $(LANE)/stamps/eco.*
+	@rm -f $(LANE)/stamps/eco.* $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_4_eco_failed.odb
 	$(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/pru_lane/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@touch $@
 
-$(LANE)/stamps/final.$(LANE_FINAL_KEY): $(LANE)/stamps/route.$(LANE_ROUTE_KEY)
-	@echo "final-lane: final report, netlist and GDS"
+# Final report, netlist and GDS of the ECO's database: flow, results
+# With density fill off (USE_FILL, off on this platform) the flow's fill
+# step only copies the routed database, so the ECO's database is copied in
+# its place and the flow's own steps follow.
+define final_from_eco
+	cp $(2)/5_4_eco.odb $(2)/6_1_fill.odb
+	$(1) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
+	$(1) do-gds
+endef
+
+$(LANE)/stamps/final.$(LANE_FINAL_KEY): $(LANE)/stamps/eco.$(LANE_ECO_KEY)
+	@echo "final-lane: final report, netlist and GDS of the ECO's database"
 	@rm -f $(LANE)/stamps/final.*
-	$(LANE_FLOW) do-finish
-	$(LANE_FLOW) do-gds
+	$(call final_from_eco,$(LANE_FLOW),$(LANE_RESULTS))
 	@touch $@
 
 $(LANE)/stamps/early_abstract.$(LANE_EARLY_ABSTRACT_KEY): $(LANE)/stamps/place.$(LANE_PLACE_KEY)
@@ -238,16 +247,15 @@ $(TOP)/stamps/route.$(TOP_ROUTE_KEY): $(TOP)/stamps/cts.$(TOP_CTS_KEY)
 
 $(TOP)/stamps/eco.$(TOP_ECO_KEY): $(TOP)/stamps/route.$(TOP_ROUTE_KEY)
 	@echo "eco-top: timing repair on the routed top"
-	@rm -f $(TOP)/stamps/eco.*
+	@rm -f $(TOP)/stamps/eco.* $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco_failed.odb
 	$(TOP_TREE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(TOP_TREE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/pru_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@touch $@
 
-$(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/route.$(TOP_ROUTE_KEY) $(LANE)/stamps/abstract.$(LANE_ABSTRACT_KEY) $(LANE)/stamps/final.$(LANE_FINAL_KEY)
-	@echo "final-top: final report, netlist and GDS with the lanes' GDS"
+$(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/eco.$(TOP_ECO_KEY) $(LANE)/stamps/abstract.$(LANE_ABSTRACT_KEY) $(LANE)/stamps/final.$(LANE_FINAL_KEY)
+	@echo "final-top: final report, netlist and GDS of the ECO's database with the lanes' GDS"
 	@rm -f $(TOP)/stamps/final.*
-	$(TOP_FLOW) do-finish
-	$(TOP_FLOW) do-gds
+	$(call final_from_eco,$(TOP_FLOW),$(TOP_RESULTS))
 	@touch $@
 
 # Final databases for the rules that read them
