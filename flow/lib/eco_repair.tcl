@@ -180,20 +180,34 @@ utl::report "$guided nets hold guides for the detailed router"
 # gone the router works from the guides, as in the route stage. The clock
 # nets keep their wires, since routing them again moved a capture clock by
 # 69 ps (runs/r12).
-set clock_lengths [dict create]
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [$shape cget -shape]
+      lappend shapes [list [[$shape cget -layer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+set clock_shapes [dict create]
 set signal_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
   if {[$net getSigType] eq "CLOCK"} {
-    dict set clock_lengths [$net getName] [[$net getWire] getLength]
+    dict set clock_shapes [$net getName] [wire_shapes [$net getWire]]
   } else {
     lappend signal_nets [$net getName]
   }
 }
 destroy_wires $block $signal_nets
-utl::report "[llength $signal_nets] more signal nets lose their wires; [dict size $clock_lengths] clock nets keep theirs"
+utl::report "[llength $signal_nets] more signal nets lose their wires; [dict size $clock_shapes] clock nets keep theirs"
 
 # Route every signal net in detail
 # A pin beside a new cell can lose its access point, and the router then
@@ -233,13 +247,13 @@ while 1 {
 
 # Count the clock nets whose wires the router changed
 set clocks_changed 0
-dict for {name length} $clock_lengths {
+dict for {name shapes} $clock_shapes {
   set wire [[$block findNet $name] getWire]
-  if {$wire eq "NULL" || [$wire getLength] != $length} {
+  if {$wire eq "NULL" || [wire_shapes $wire] ne $shapes} {
     incr clocks_changed
   }
 }
-utl::report "The detailed route changed the wire length of $clocks_changed of [dict size $clock_lengths] clock nets"
+utl::report "The detailed route changed the wires of $clocks_changed of [dict size $clock_shapes] clock nets"
 
 # Compare the router's violations with those the route stage left
 # A violation that overlaps none of the route stage's markers is the
