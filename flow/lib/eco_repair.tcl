@@ -94,8 +94,11 @@ est::set_parasitics_src placement
 
 # Repair slew and capacitance, then setup and hold
 # Routed detours, such as those around the lane's SRAMs, give slews that
-# the placement estimate did not show.
-repair_design -verbose
+# the placement estimate did not show. Slew is repaired to 5% under the
+# limit, because this session counts the slow corner's slews alone, and a
+# 107-pin net of the lane that read 319.6 ps at SS read 330.8 ps at FF
+# after the full route (runs/r13).
+repair_design -slew_margin 5 -verbose
 report_slacks "After the electrical repair"
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 report_slacks "After the repair, on extracted and estimated wires"
