@@ -298,3 +298,13 @@ says otherwise; hold is at FF.
      - 85 after the full route (36 before)
      - 3,812 banned replaced (3,642 swapped, 170 gates plus 170 inverters); 18 added, 3 removed, 11 resized beyond them
      - The kit update as an ECO on the frozen lane
+   * - Lane ECO on the route, every signal net routed again on its guides, clock wires kept
+     - pru_lane
+     - ECO, final report and GDS, sign-off of slack, electrical, routing and clocks
+     - +11.3 at sign-off; -9.2 before
+     - 0 at sign-off
+     - +5.1 at sign-off; -1.6 before
+     - 0 (incremental, 636 nets)
+     - 0 after pass 8; routing passes
+     - 330 buffers added (2 slew, 328 hold), 1 resized, 1 removed; 32 pins over the slew limit at FF
+     - The ECO stage on the routed lane
