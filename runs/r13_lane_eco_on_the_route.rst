@@ -6,8 +6,8 @@ NUM_CORES=4`` on a copy of the routed lane of runs/r11 (its route stage's
 database, stamps and keys), with the ECO script of commit 958cb19 and the
 final stage of commit d0b50d1. Four threads. Sign-off then ran on the final
 database as ``signoff run signoff/pru_lane.toml -j 4 --only
-slack,electrical,routing,clocks`` into a folder of its own, followed by a
-whole run (see the end).
+slack,electrical,routing,clocks`` into a folder of its own, and then as a
+whole run.
 
 Why the incremental reroute broke
 ---------------------------------
@@ -137,6 +137,19 @@ Sign-off
      - -5.5 / -3.5 ps
      - +15.2 / +6.8 ps
 
+The whole run (``signoff run signoff/pru_lane.toml -j 4``, 23 minutes 37
+seconds) ended::
+
+    SIGNOFF FAIL pru_lane (not signed off): 24 passed; failed: slack, record; open: clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    fail pending/*: nothing fails under the pending row pru_lane:slack: remove the row
+    fail setup_slack_ns: 0.011266, recorded as -0.009204 (within 0.02)
+
+Every slack item passes, so slack fails only on its pending row, and
+record fails because runs/signoff.csv still holds the lane of runs/r11.
+Routing, LVS, drc, equiv, rtl, gatesim, bench, coverage, mutants, power and
+ir pass as in runs/r11. Electrical and clocks stay open, on the slew at FF
+and the port skew below.
+
 The 32 slew pins are the loads of one 107-pin net,
 ``u_attribute_fill/net3007``, driven by a ``BUFx10`` placement buffer. The
 full route lengthened it, and it reads 319.6 ps at SS and 330.8 ps at FF.
@@ -158,6 +171,9 @@ What failed or went unchecked
   run, so the final database of this run is not the one that the checkout
   builds.
 * Port skew at SS stays at 68.6 ps, since the ECO leaves the tree as it is.
+* The whole run was not made with ``--record``, because the checkout's ECO
+  key now names the later commits, so runs/signoff.csv keeps the lane of
+  runs/r11.
 * The top's ECO was not run. On the top it routes every signal net again,
   which took 2 hours 8 minutes on seven threads in its route stage
   (runs/r11). The top's final stage now waits for it.
