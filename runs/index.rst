@@ -300,7 +300,7 @@ says otherwise; hold is at FF.
      - The kit update as an ECO on the frozen lane
    * - Lane ECO on the route, every signal net routed again on its guides, clock wires kept
      - pru_lane
-     - ECO, final report and GDS, sign-off of slack, electrical, routing and clocks
+     - ECO, final report and GDS, a whole sign-off run (24 pass, slew at FF and port skew open)
      - +11.3 at sign-off; -9.2 before
      - 0 at sign-off
      - +5.1 at sign-off; -1.6 before
