@@ -432,19 +432,27 @@ if {$route_mode in {incremental auto}} {
   say "routing violations after the incremental route: $violations"
 }
 
-# Route every signal net again on its guides
+# Route every signal net again on its guides, and keep the clock nets' wires
 # The incremental route on the lane's routed repair left hundreds of
 # violations between new and kept wires. With every signal wire gone the
-# router works from the guides of the ECO's global route alone.
+# router works from the guides of the ECO's global route alone. Routed again
+# as well, the clock nets moved a capture clock 69 ps late on the lane of
+# runs/r09 (runs/r12).
 if {$route_mode eq "full" || ($route_mode eq "auto" && $violations != 0)} {
   set everything {}
+  set clocks 0
   foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      lappend everything [$net getName]
+    if {[$net isSpecial]} {
+      continue
     }
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clocks
+      continue
+    }
+    lappend everything [$net getName]
   }
   destroy_wires $block $everything
-  say "[llength $everything] signal nets lose their wires and are routed again on their guides"
+  say "[llength $everything] signal nets lose their wires and are routed again on their guides; $clocks clock nets keep theirs"
   set violations [route_in_detail $block $::env(REPORTS_DIR)/6_0_eco_full_drc.rpt]
   say "routing violations after the full route on the guides: $violations"
 }
