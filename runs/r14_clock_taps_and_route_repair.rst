@@ -1,0 +1,125 @@
+SRAM clock taps and port registers on the lane, a second route repair at the top
+=================================================================================
+
+Runs: the lane from its clock tree to GDS on the flow of commit f22f1e0
+(the clock changes of commit 382fd21), with the ECO stage of runs/r13 at
+the end (commit cd5ebc5); the top from placement on the flow of commits
+1ed1cb1 and 93a9c16, on the lane's tree views of this run. The lane ran
+with four threads and the top with seven. The clock experiments below ran
+on a copy of the placed lane of runs/r11, one tree step each (about four
+minutes), and were read on placement estimates at SS by the tree step's
+own report and ``make probe-port-skew-lane``.
+
+The lane's SRAM clocks
+----------------------
+
+On the lane of runs/r11 each SRAM's clock buffer stood at its pin and took
+80 to 94 um of wire from a loaded tree net. The project's clock-slew check
+read 97.1 ps at SS at those buffers' inputs, over the SDCs' 75 ps, and the
+SRAMs were clocked 87 to 96 ps after their target, which is 60 ps ahead of
+the registers' mean. Each SRAM now gets a second buffer within 15 um of
+its tap net's driver, which drives the long wire alone, and the buffer at
+the pin drives the SRAM's 25 fF clock pin. The net is chosen 110 ps ahead
+of the target, the delay of the pair and the wire between them.
+
+.. list-table:: Tree step on the placed lane, SS, placement estimates
+   :header-rows: 1
+
+   * - Tree step
+     - SRAM clock against target
+     - Slew at the pin buffer's input
+     - Hold buffers after the tree
+   * - runs/r11 (one buffer at the pin)
+     - 87 to 96 ps late
+     - 97.1 ps at sign-off's SS parasitics
+     - 5,390
+   * - One buffer near the tap, none at the pin
+     - 88 to 112 ps late
+     - 127 to 157 ps at the SRAM's pin
+     - not read
+   * - Both buffers, net chosen 60 ps ahead
+     - 46 to 65 ps late
+     - 21.8 to 41.6 ps
+     - 5,156
+   * - Both buffers, net chosen 110 ps ahead (this run)
+     - 10 ps early to 10 ps late
+     - 21.1 to 41.7 ps
+     - 5,050
+
+Port registers
+--------------
+
+Sign-off holds the registers on port paths within 50 ps of their mean
+clock arrival. On the lane of runs/r11 it read 68.4 ps at SS, the latest
+being the attribute beat buffer's first slices, three buffer levels below
+their clock gates. ``make probe-port-skew-lane`` traces the same 3,136
+registers as sign-off (scan_en held low) on the tree step's database and
+reports their spread.
+
+.. list-table:: Port registers' clock arrival against their mean, SS, placement estimates
+   :header-rows: 1
+
+   * - Tree step
+     - Earliest
+     - Latest
+     - Over 50 ps
+     - Hold buffers
+   * - runs/r11
+     - -50.7 ps
+     - +60.2 ps
+     - 73
+     - 5,390
+   * - Late clock gates moved to earlier tree nets (dropped)
+     - not read
+     - +86.2 ps
+     - not read
+     - 5,896
+   * - Leaf clusters of 30 sinks within 60 um
+     - -65.5 ps
+     - +50.6 ps
+     - 34
+     - 5,039
+   * - and port registers over 40 ps ahead delayed
+     - -33.0 ps
+     - +50.2 ps
+     - 2
+     - 5,008
+   * - over 20 ps ahead
+     - -34.9 ps
+     - +47.4 ps
+     - 0
+     - 5,037
+   * - over 10 ps ahead (this run)
+     - -37.7 ps
+     - +44.5 ps
+     - 0
+     - 5,140
+
+Moving a late gate to an earlier tree net hung it on a long wire, and its
+registers came later than before, so that step was dropped. The tree
+builder's ``-balance_levels`` is obsolete in this version (CTS-0132) and
+changed nothing. The worst register clock-pin slew with the larger
+clusters is 45.5 ps at SS on placement estimates.
+
+The top's setup reading
+-----------------------
+
+The fresh probe of the repaired guides of runs/r11 read -5.0 ps, and
+sign-off read -174.9 ps on the routed top. The probe was wrong: it gave
+the worst path's place-buffer net 16.4 fF, where sign-off extracted
+73.1 fF from the routed net, which runs on M6 and M7 over the south lane
+row as its guides do. The route step's own session read -38.2 ps after its
+repair and -132.8 ps after routing the 6,095 nets that the repair and the
+legalizer changed (TNS -9,341 to -40,667 ps)::
+
+    Timing on the global route after the repair
+    worst slack max -132.8
+    worst slack min -2.2
+    tns max -40666.6
+
+The top's route step now repairs a second time on the routes of the first
+repair's changes. The worst path also ran through two buffers of a planned
+control tree on a data net (about 150 ps); the trees are now built for
+scan_en and the resets only, and the slew repair on the guides aims 20%
+under each limit, since 497 of the 619 slew misses at sign-off were within
+20% of it.
