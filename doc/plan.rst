@@ -482,18 +482,30 @@ Clock trees
 -----------
 
 The lane's tree is built by the flow's tree builder with ``BUFx12``
-buffers, on wires estimated as M5. The lane's SRAMs are taken off the clock
-net before the tree is built and hung on it afterwards, each through a clock
-buffer of its own beside its clock pin, fed from the tree net whose arrival
-comes closest to the registers' mean arrival less 60 ps. Their inputs ask
-50 ps of hold at every corner, which otherwise took about 600 hold buffers
-in the pin channels.
+buffers, on wires estimated as M5, with leaf clusters of up to 30 sinks
+within 60 um. The lane's SRAMs are taken off the clock net before the tree
+is built and hung on it afterwards, each through two clock buffers: one
+within 15 um of the driver of its tap net, which drives the long wire, and
+one beside its clock pin, which drives the pin's 25 fF. The tap net is the
+one whose arrival comes closest to the registers' mean arrival less 60 ps
+and less the 110 ps that the pair and the wire between them take at SS.
+Their inputs ask 50 ps of hold at every corner, which otherwise took about
+600 hold buffers in the pin channels. With one buffer at the pin, fed
+straight from the tap net over 80 to 94 um, that buffer's input saw 97 ps
+at SS and the SRAMs came about 90 ps late (runs/r11).
+
+Sign-off holds the registers on port paths within 50 ps of their mean clock
+arrival. After the tree, every port register clocked over 10 ps ahead of
+that mean moves behind a buffer of its own, one for each tree net that
+feeds such registers. On placement estimates the port registers then lie
+within -38 and +45 ps of their mean, against -51 and +60 ps before
+(runs/r14).
 
 In the lane every clock wire over 30 um is buffered after the tree. With
 50 um wires, one buffer fed nine leaf buffers through about 70 um of wire
 on the routed lane, and their inputs saw 133.6 ps at SS. Smaller leaf
 clusters (16 sinks within 25 um) lowered the slew further but spread the
-register arrivals over 179 ps, so the builder keeps its own clusters.
+register arrivals over 179 ps.
 
 Both modes' SDCs limit the slew on every clock path to 75 ps
 (``set_max_transition -clock_path``). Sign-off allows 60 ps at TT on the
