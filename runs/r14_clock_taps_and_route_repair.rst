@@ -123,3 +123,53 @@ control tree on a data net (about 150 ps); the trees are now built for
 scan_en and the resets only, and the slew repair on the guides aims 20%
 under each limit, since 497 of the 619 slew misses at sign-off were within
 20% of it.
+
+The top's route step on this run read, in its own session (SS setup, FF
+hold, on the global route's wires)::
+
+    Timing on the global route
+    worst slack max -315.0
+    worst slack min -91.8
+    tns max -15148.4
+    Timing on the global route after the first repair
+    worst slack max -264.9
+    worst slack min -2.0
+    tns max -5629.6
+    Timing on the global route after the repair
+    worst slack max -134.9
+    worst slack min 5.9
+    tns max -4596.4
+
+.. list-table:: The top's route step, setup at SS and hold at FF
+   :header-rows: 1
+
+   * - Point
+     - runs/r11
+     - This run
+   * - After the tree, placement estimates
+     - not read
+     - +6.3 ps, hold +10.0 ps
+   * - First global route
+     - -178.2 ps (TNS -11,772 ps), hold -63.2 ps
+     - -315.0 ps (TNS -15,148 ps), hold -91.8 ps
+   * - First repair, before its changes are routed
+     - -38.2 ps
+     - -44.2 ps, 2,495 hold endpoints repaired in 71 minutes
+   * - After routing the changed nets
+     - -132.8 ps (TNS -40,667 ps), hold -2.2 ps (6,095 nets)
+     - -264.9 ps (TNS -5,630 ps), hold -2.0 ps (11,719 nets)
+   * - Second repair, before its changes are routed
+     - not run
+     - -88.9 ps (5 endpoints, a scan input into lane 1)
+   * - After routing its changes
+     - not run
+     - -134.9 ps (TNS -4,596 ps), hold +5.9 ps (4,264 nets)
+
+The second repair took TNS down by nine tenths and left hold positive,
+but each incremental route still costs the repaired paths 50 to 200 ps.
+The nets that the repair changes are routed last, around the routes that
+the rest already hold, and the worst of them leave the spine for M6 and M7
+over a lane row, as the fetcher's place-buffer net of runs/r11 did. The
+timing swing from the tree step's placement estimates to the first global
+route (+6.3 to -315.0 ps, hold +10.0 to -91.8 ps) is the larger problem and
+was not traced further in this run.
