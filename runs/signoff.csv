@@ -6,15 +6,15 @@ pru_lane,bench_lanes,6
 pru_lane,bench_latency_bound_checks,6
 pru_lane,bench_points_per_cycle,5.953
 pru_lane,bench_steady_window_cycles,4128
-pru_lane,cell_area_um2,5116.22
+pru_lane,cell_area_um2,5113.91
 pru_lane,core_area_um2,12357.4
 pru_lane,die_area_um2,12851.9
 pru_lane,excepted_endpoints,0
 pru_lane,exceptions,2
-pru_lane,hold_slack_ns,-0.001611
+pru_lane,hold_slack_ns,0.00501
 pru_lane,period_ns,1
-pru_lane,power_mw,45.8818
-pru_lane,setup_slack_ns,-0.009204
+pru_lane,power_mw,45.5584
+pru_lane,setup_slack_ns,0.022874
 pru_lane,synth_cells,26955
 pru_lane,timed_endpoints,26030
-pru_lane,wire_length_um,218441
+pru_lane,wire_length_um,215817
