@@ -308,3 +308,23 @@ says otherwise; hold is at FF.
      - 0 after pass 8; routing passes
      - 330 buffers added (2 slew, 328 hold), 1 resized, 1 removed; 32 pins over the slew limit at FF
      - The ECO stage on the routed lane
+   * - Lane with SRAM clock taps and balanced port registers, ECO on the route
+     - pru_lane
+     - GDS, a whole sign-off run: SIGNOFF PASS
+     - +58.6 on the first guides; +9.4 after the route repair; +22.9 at sign-off
+     - 0 at sign-off
+     - +5.0 at sign-off
+     - 0
+     - 0 after pass 7 and after the ECO's route; drc passes
+     - 5,140 hold buffers after the tree; the ECO added 300 buffers
+     - SRAM clock taps and port registers on the lane, a second route repair at the top
+   * - Top without data-net control trees, with a second route repair
+     - pru_top
+     - global route and repair; detailed route under way at the end of this record
+     - -315.0 on the first guides; -264.9 after the first repair's reroute; -134.9 after the second
+     - -15,148.4; -5,629.6; -4,596.4
+     - -91.8; -2.0; +5.9
+     - 0
+     - not read
+     - 822 slew buffers on the guides, 2,495 hold endpoints in the first repair
+     - SRAM clock taps and port registers on the lane, a second route repair at the top

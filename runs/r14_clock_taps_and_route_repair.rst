@@ -101,6 +101,63 @@ builder's ``-balance_levels`` is obsolete in this version (CTS-0132) and
 changed nothing. The worst register clock-pin slew with the larger
 clusters is 45.5 ps at SS on placement estimates.
 
+The lane to sign-off
+--------------------
+
+The lane's tree step on this run reproduced the experiments' last line:
+the SRAMs clocked between 4 ps early and 21 ps late against 359.7 ps, their
+pin buffers' inputs at 21.0 to 41.5 ps, 581 port registers on 70 nets
+delayed, and 5,140 hold buffers. The route step read +9.4 ps and hold
++0.7 ps after its repair on the global route, and the detailed route ended
+with 0 violations after pass 7. The ECO stage of runs/r13 then changed 301
+of 36,284 cells (300 buffers added, one removed) and routed the lane again
+with 0 violations::
+
+    33230 more signal nets lose their wires; 1119 clock nets keep theirs
+    The detailed route changed the wires of 67 of 1119 clock nets
+    Routing violations after the ECO: 0, of which 0 lie within 1 um of the route stage's 0 and 0 elsewhere
+    After the ECO, slow: setup WNS 23.3 ps, TNS 0.0 ps; hold WNS 29.8 ps, TNS 0.0 ps
+    After the ECO, fast: setup WNS 195.9 ps, TNS 0.0 ps; hold WNS 7.0 ps, TNS 0.0 ps
+
+The whole sign-off run (``make signoff-lane SIGNOFF_FLAGS=--record``, after
+the lane's three pending rows were removed) ends::
+
+    SIGNOFF PASS pru_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: The lane at sign-off
+   :header-rows: 1
+
+   * - Figure
+     - runs/r11
+     - This run
+   * - Setup at SS
+     - -9.2 ps
+     - +22.9 ps
+   * - Hold at FF
+     - -1.6 ps
+     - +5.0 ps
+   * - Port skew, core_clk at SS
+     - 68.4 ps
+     - 44.3 ps
+   * - Clock-pin slew at TT
+     - 48.2 ps
+     - 45.1 ps
+   * - Data pins over the slew limit
+     - 5 at SS
+     - 0
+   * - Routing violations, drc
+     - 0, 0
+     - 0, 0
+   * - Static IR drop
+     - 0.26%
+     - 0.26%
+   * - Power at SS
+     - 45.88 mW
+     - 45.56 mW
+
+The first whole run of this layout failed only on the three stale pending
+rows (slack, clocks, electrical), each of which no longer covered a miss.
+
 The top's setup reading
 -----------------------
 
