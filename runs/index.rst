@@ -324,7 +324,7 @@ says otherwise; hold is at FF.
      - -315.0 on the first guides; -264.9 after the first repair's reroute; -134.9 after the second
      - -15,148.4; -5,629.6; -4,596.4
      - -91.8; -2.0; +5.9
-     - 0
+     - 0 on the first route; 8 and 9 after the two repairs' routes
      - not read
      - 822 slew buffers on the guides, 2,495 hold endpoints in the first repair
      - SRAM clock taps and port registers on the lane, a second route repair at the top

@@ -220,7 +220,7 @@ hold, on the global route's wires)::
      - -88.9 ps (5 endpoints, a scan input into lane 1)
    * - After routing its changes
      - not run
-     - -134.9 ps (TNS -4,596 ps), hold +5.9 ps (4,264 nets)
+     - -134.9 ps (TNS -4,596 ps), hold +5.9 ps (4,264 nets), 9 overflows
 
 The second repair took TNS down by nine tenths and left hold positive,
 but each incremental route still costs the repaired paths 50 to 200 ps.
