@@ -294,10 +294,11 @@ them fixed.
        timing, such as the skid buffer's select on the 420 ps point output
        path, which three tree levels could push to 370 to 450 ps.
      - Medium
-     - Open. The repairs after placement, the tree and the global route
-       time these nets. If they miss, the step is limited to the enable
-       and the resets.
-     - The top's slack at sign-off (``output`` paths)
+     - Fixed. On the routed top of runs/r11 two tree buffers on a data net
+       (about 150 ps) sat on the worst setup path, from the fetcher's skid
+       register to the fill jobs' address registers, so the trees are now
+       built for the scan enable and the resets only.
+     - The top's slack at sign-off (runs/r11); runs/r14
    * - 7
      - 75 ps at SS keeps 60 ps at TT only while the wire's share of the
        slew stays under about 32 ps, since it does not scale with the
