@@ -158,6 +158,52 @@ the lane's three pending rows were removed) ends::
 The first whole run of this layout failed only on the three stale pending
 rows (slack, clocks, electrical), each of which no longer covered a miss.
 
+The kit update on this lane
+---------------------------
+
+``make kit-eco-lane`` took the lane above as the frozen database. Its
+full route on the guides now keeps the clock nets' wires, as the ECO stage
+does (commit 7d8905f)::
+
+    kit-eco: 3875 banned instances: 3710 swapped to x2, 165 gates replaced by 165 cells and 165 inverters
+    kit-eco: 34057 signal nets lose their wires and are routed again on their guides; 1119 clock nets keep theirs
+    kit-eco: routing violations after the full route on the guides: 0
+
+.. list-table:: The kit-update ECO on the lane
+   :header-rows: 1
+
+   * - Figure
+     - runs/r12 (lane of runs/r09)
+     - This run
+   * - Banned instances replaced, left
+     - 3,812, 0
+     - 3,875, 0
+   * - Changed beyond them (``make kit-eco-checks-lane``)
+     - 1.03%
+     - 0.49% (166 added, 2 reconnected)
+   * - Routing violations
+     - 85
+     - 0
+   * - Setup at SS on the updated kit, before and after
+     - -37.4 ps, -38.1 ps
+     - +12.7 ps, +19.0 ps
+   * - Hold at FF on the updated kit, before and after
+     - -0.4 ps, -3.6 ps
+     - +6.7 ps, +2.4 ps
+
+The timing is the ECO's own extraction with the updated rules
+(``make eco-timing-lane``). Its sign-off run (``make signoff-lane-eco
+SIGNOFF_FLAGS=--record``) passes slack, clocks, routing, LVS, drc and the
+frozen check, and fails on slew alone::
+
+    fail slew/func/SS: 4 pins over; worst u_geometry_fill/_7389_/A 0.335 ns (at most 0.32), u_geometry_fill/_5735_/A 0.3312 ns (at most 0.32)
+    SIGNOFF FAIL pru_lane_eco (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+The ECO's session read no pin over the limit before its route. Its repair
+has no slew margin, where the ECO stage repairs 5% under the limit for the
+same effect of the full route (runs/r13). That margin is the next change;
+it was not run here.
+
 The top's setup reading
 -----------------------
 

@@ -18,3 +18,22 @@ pru_lane,setup_slack_ns,0.022874
 pru_lane,synth_cells,26955
 pru_lane,timed_endpoints,26030
 pru_lane,wire_length_um,215817
+pru_lane_eco,bench_cycles,7190
+pru_lane_eco,bench_first_point_worst_cycles,27
+pru_lane_eco,bench_gap_points_per_cycle,5.931
+pru_lane_eco,bench_lanes,6
+pru_lane_eco,bench_latency_bound_checks,6
+pru_lane_eco,bench_points_per_cycle,5.953
+pru_lane_eco,bench_steady_window_cycles,4128
+pru_lane_eco,cell_area_um2,5178.16
+pru_lane_eco,core_area_um2,12357.4
+pru_lane_eco,die_area_um2,12851.9
+pru_lane_eco,excepted_endpoints,0
+pru_lane_eco,exceptions,2
+pru_lane_eco,hold_slack_ns,0.002421
+pru_lane_eco,period_ns,1
+pru_lane_eco,power_mw,45.7013
+pru_lane_eco,setup_slack_ns,0.019014
+pru_lane_eco,synth_cells,26955
+pru_lane_eco,timed_endpoints,26030
+pru_lane_eco,wire_length_um,218334
