@@ -328,3 +328,13 @@ says otherwise; hold is at FF.
      - not read
      - 822 slew buffers on the guides, 2,495 hold endpoints in the first repair
      - SRAM clock taps and port registers on the lane, a second route repair at the top
+   * - Kit update ECO on the lane of runs/r14, clock wires kept
+     - pru_lane
+     - ECO to GDS on the updated kit and a whole sign-off run (slew at SS open)
+     - +12.7 before; +19.0 after (ECO extraction, updated kit)
+     - 0
+     - +6.7 before; +2.4 after
+     - 0 (incremental global route of the changed nets)
+     - 0 after the full route on the guides; drc passes
+     - 3,875 banned replaced; 166 added and 2 reconnected beyond them (0.49%); 4 slew pins over at SS
+     - SRAM clock taps and port registers on the lane, a second route repair at the top
