@@ -320,12 +320,12 @@ says otherwise; hold is at FF.
      - SRAM clock taps and port registers on the lane, a second route repair at the top
    * - Top without data-net control trees, with a second route repair
      - pru_top
-     - global route and repair; detailed route under way at the end of this record
+     - detailed route (285 violations after pass 7) and final stage
      - -315.0 on the first guides; -264.9 after the first repair's reroute; -134.9 after the second
      - -15,148.4; -5,629.6; -4,596.4
      - -91.8; -2.0; +5.9
      - 0 on the first route; 8 and 9 after the two repairs' routes
-     - not read
+     - 285 after pass 7
      - 822 slew buffers on the guides, 2,495 hold endpoints in the first repair
      - SRAM clock taps and port registers on the lane, a second route repair at the top
    * - Kit update ECO on the lane of runs/r14, clock wires kept

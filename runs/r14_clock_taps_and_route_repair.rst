@@ -276,3 +276,10 @@ over a lane row, as the fetcher's place-buffer net of runs/r11 did. The
 timing swing from the tree step's placement estimates to the first global
 route (+6.3 to -315.0 ps, hold +10.0 to -91.8 ps) is the larger problem and
 was not traced further in this run.
+
+The detailed route of this run then ended with 285 violations after pass 7
+(43,823, 12,554, 10,692, 951 and 495 after passes 0 to 4), where the top
+of runs/r11 ended with 6. The second repair's route left 9 global-route
+overflows, and its 279 slew buffers and 72 hold buffers stand in the
+spine's busiest rows.
+

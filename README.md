@@ -11,55 +11,55 @@ SRAMs) is a hardened partition placed six times under the top (`pru_top`).
 
 ![Routed top: six lanes in two rows about the spine, the AXI pins on the north edge and the point pins on the south edge, the passing-bus stages in the two channels (runs/r11)](doc/images/pru_top_route.png)
 
-The design is **not signed off**, and the kit-update ECO is not signed off
-either. The lane has been built again from synthesis to GDS with its port
-registers, a new SRAM row and a clock-path slew limit, and its whole
-sign-off run is OPEN on three small misses (runs/r11). The top has been
-built again on that RTL with its own clock trunks, a new power grid and
-planned control trees, to GDS (runs/r11). A sign-off run of its timing,
-slew, clocks, routing, LVS, macros and IR checks on that layout passes
-clocks (port skew and clock slew at every corner), routing, LVS and
-macros, and reads setup -174.9 ps and hold -28.7 ps
-unrepaired after routing; its drc, power and function checks and flat
-timing have not been run on it. Every miss is listed in `signoff/pending`.
+The design is **not signed off**. The lane is: its whole sign-off run
+ends `SIGNOFF PASS pru_lane` (runs/r14), with its SRAMs clocked through
+taps of their own, its port registers balanced after the tree and the last
+violations taken by an ECO on the routed database. The top is not: its
+layout of runs/r11 reads setup -174.9 ps and hold -28.7 ps after routing,
+and its run on the current flow (runs/r14) ends its detailed route with
+285 violations after pass 7, where runs/r11 ended with 6. The
+kit-update ECO is not signed off either. Every miss is listed in
+`signoff/pending`.
 
 ## Targets and results
 
-Lane figures come from runs/r11: the lane's RTL of commit df8cc3f and the
-flow of commit c3cebb9, whose sign-off run is recorded in runs/signoff.csv.
-Top figures marked runs/r11 come from the same RTL and the flow of commit
-c3cebb9 with the clock-gate sizing of commit 11c9d7c; the flow has changed
-since only in the names of the trunk nets (commit e78e7ef). Top figures
-marked runs/r08 come from the flow of commits f0bdcd6 to c5defb9 and the
-RTL of commit 2df38b8. Kit-update figures come from runs/r12 (flow of
-commit 8ffb7ec, on the lane of runs/r09). Each names the run that made it;
-the records are in `runs/`.
+Lane figures come from runs/r14: the lane's RTL of commit df8cc3f, its
+clock tree on the flow of commit 382fd21 and the ECO stage of commit
+cd5ebc5, whose whole sign-off run (`make signoff-lane
+SIGNOFF_FLAGS=--record` at commit b107d6a) is recorded in
+runs/signoff.csv. Top figures marked runs/r11 come from the same RTL and
+the flow of commit c3cebb9 with the clock-gate sizing of commit 11c9d7c;
+those marked runs/r14 from the flow of commit 93a9c16; those marked
+runs/r08 from the flow of commits f0bdcd6 to c5defb9 and the RTL of commit
+2df38b8. Kit-update figures come from runs/r12 (flow of commit 8ffb7ec, on
+the lane of runs/r09). Each names the run that made it; the records are in
+`runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | lane -9.2 ps (1 of 12,942 endpoints, a `fill_data` port path); top -174.9 ps (705 endpoints, the fetcher's skid register into a fill job's address register) unrepaired after routing, where its repaired global route read -5.0 ps (runs/r11; -355.1 ps in runs/r08); flat -537.0 ps (runs/r08, before the column stages) | sign-off runs, `make probe-guides-top` |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | lane +22.9 ps (runs/r14; -9.2 ps in runs/r11); top -174.9 ps (705 endpoints, the fetcher's skid register into a fill job's address register) unrepaired after routing (runs/r11), where the route step's own session had read -132.8 ps; on runs/r14 the route step reads -134.9 ps after its second repair (TNS -4,596 ps against -40,667 ps); flat -537.0 ps (runs/r08, before the column stages) | sign-off runs, route step logs |
 | Passing bus, ring | 800 MHz, 100 MHz | top: bus_clk hold -2.7 ps at SS from `pass_in` into stage 1 (runs/r11); the worst setup paths are core_clk's | top sign-off run (timing part) |
-| Hold at FF | 10 ps uncertainty | lane -1.6 ps (2 endpoints, SRAM write data); top -28.7 ps (207 endpoints, scan inputs into lane 3) unrepaired after routing (runs/r11; -235.0 ps in runs/r08) | sign-off runs |
+| Hold at FF | 10 ps uncertainty | lane +5.0 ps (runs/r14; -1.6 ps in runs/r11); top -28.7 ps (207 endpoints, scan inputs into lane 3) unrepaired after routing (runs/r11; -235.0 ps in runs/r08), +5.9 ps on the global route of runs/r14 | sign-off runs |
 | Port budgets | AXI 400 ps, point 550 ps, passing bus 550 ps, ring 4 ns | in the SDC; the lane's sign-off run passes the sdc, constrained and exceptions checks | lane sign-off run |
-| Clock-path slew | sign-off's 60 ps at TT; the SDCs' 75 ps at every corner | sign-off's clock slew passes at TT at both levels (top 49.1 ps, 289.7 ps in runs/r08); the project's check reads 97.1 ps at SS at the lane SRAMs' own clock buffers, 8 pin edges over 75 ps, and has not been run on the top (runs/r11) | sign-off runs, `make check-clock-slew-lane` |
-| Port skew | 5% of the period (ASAP7) | lane 68.4 ps for core_clk at SS (74 of 3,136 port registers over 50 ps); top passes at every corner: core_clk 28.9 ps, bus_clk 25.5 ps, ring_clk 15.7 ps at SS (runs/r11; 174.3 and 102.6 ps in runs/r08) | sign-off runs |
-| SLVT share | at most 35% at each level | lane 18.99% of 34,505 logic cells (runs/r11), top 0.00% (runs/r08) | `make check-slvt-lane check-slvt-top` |
+| Clock-path slew | sign-off's 60 ps at TT; the SDCs' 75 ps at every corner | sign-off's clock slew passes at TT at both levels (lane 45.1 ps, runs/r14; top 49.1 ps, runs/r11, 289.7 ps in runs/r08); the project's check passes on the lane at every corner and mode, worst 65.4 ps at SS against 75 ps (runs/r14; 97.1 ps at the SRAMs' clock buffers in runs/r11), and has not been run on the top | sign-off runs, `make check-clock-slew-lane` |
+| Port skew | 5% of the period (ASAP7) | lane 44.3 ps for core_clk at SS (runs/r14; 68.4 ps in runs/r11); top passes at every corner: core_clk 28.9 ps, bus_clk 25.5 ps, ring_clk 15.7 ps at SS (runs/r11; 174.3 and 102.6 ps in runs/r08) | sign-off runs |
+| SLVT share | at most 35% at each level | lane 18.92% of 34,496 logic cells (runs/r14), top 0.00% (runs/r08) | `make check-slvt-lane check-slvt-top` |
 | Starting utilization | 54% lane, 52% top free area | lane 53.9% of its free area by the floorplan's sum; top 53.9% of its free rows on the placed top, over its 52% since the 981 flops of the RTL changes went into a frozen outline (runs/r11) | floorplan logs, `make check-floorplan-top` |
 | Channels between lanes | at most 12 um | 5.728 um, fixed at RTL freeze, holding the passing-bus stages | floorplan check |
-| Static IR drop | 3% (1% lane, 2% top) | lane: sign-off's ir check passes, and the project's check on the bump plan reads 0.60% (runs/r11); top: 1.31% (VDD) and 1.47% (VSS) in sign-off's check with the new grid built on the layout of runs/r08, 3.81% and 4.21% with the old grid; the project's check on the bump plan 1.13% and 1.33% | sign-off's ir check, `make check-ir-top` (plan, power grid) |
+| Static IR drop | 3% (1% lane, 2% top) | lane: sign-off's ir check reads 0.26% (runs/r14), and the project's check on the bump plan 0.51% (runs/r14); top: 1.31% (VDD) and 1.47% (VSS) in sign-off's check with the new grid built on the layout of runs/r08, 3.81% and 4.21% with the old grid; the project's check on the bump plan 1.13% and 1.33% | sign-off's ir check, `make check-ir-top` (plan, power grid) |
 | Latency | a near point at the port within 10 core cycles of its line-buffer read | 9 cycles over 16,384 near points (`make check-latency`), also checked by RTL assertions | bench run `workload` |
 | Patch read with bank select | one cycle | one cycle (pipeline cycle 2) | RTL |
 | Throughput | 0.95 points per lane per cycle | 5.953 points per cycle at 6 lanes (0.992 per lane); 5.931 under address-channel gaps | bench runs `workload`, `gaps` |
 | Size | about 192,000 cells | synthesis: lane 26,955 cells with 6,360 flops, top 35,931 cells with 10,153 flops; six lanes and the top 197,661 | synthesis counts (runs/r11) |
-| Scan | full scan, chains within a domain | lane 4 chains of 1,565 to 1,566, which shift on the final netlist (`make check-scan-lane`); top 4 core chains of 2,015 to 2,016, 2 bus of 600, 1 ring of 415 on the placed top (runs/r11) | floorplan check |
+| Scan | full scan, chains within a domain | lane 4 chains of 1,565 to 1,566, which shift on the final netlist of runs/r14 (`make check-scan-lane`); top 4 core chains of 2,015 to 2,016, 2 bus of 600, 1 ring of 415 on the placed top (runs/r11) | floorplan check |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels; top mutants 29 of 30 with 20 of 20 control | lane sign-off run, mutants run |
-| Power | the workload's activity on the final netlist | lane 45.88 mW at SS (runs/r11); top 290.53 mW (runs/r08, SRAM power from their views only, an estimate) | sign-off runs |
-| Kit update ECO | no banned cells, under 3% changed | lane of runs/r09: 0 banned of 37,108 (3,812 replaced), 1.03% changed beyond them; setup -37.4 ps before and -38.1 ps after at SS, hold -0.4 and -3.6 ps at FF, 85 routing violations; top not run | runs/r12 (`make kit-eco-lane`) |
+| Power | the workload's activity on the final netlist | lane 45.56 mW at SS (runs/r14); top 290.53 mW (runs/r08, SRAM power from their views only, an estimate) | sign-off runs |
+| Kit update ECO | no banned cells, under 3% changed | lane of runs/r14: 0 banned after 3,875 replaced, 0.49% changed beyond them (166 added, 2 reconnected), 0 routing violations; on the updated kit setup +12.7 ps before and +19.0 ps after at SS, hold +6.7 and +2.4 ps at FF (flow extraction); top not run | runs/r14 (`make kit-eco-lane kit-eco-checks-lane`) |
 
 The lane's whole sign-off run (`make signoff-lane SIGNOFF_FLAGS=--record`)
 ends:
 
-    SIGNOFF OPEN pru_lane (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pru_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 ## Status
 
@@ -81,14 +81,24 @@ Closed:
 * The lane's fill controls are registered at its port (the setup path of
   runs/r09 is gone), its assertions wait for its reset, and the color
   settings pass a register stage in each lane column.
-* The lane's clock tree meets sign-off's clock-pin slew: clock wires over
-  30 um are buffered and the clock gates take the drive of ICGx3.
+* The lane is signed off (runs/r14): setup +22.9 ps, hold +5.0 ps, port
+  skew 44.3 ps, no slew miss, drc and LVS pass. Its SRAMs are clocked
+  through a buffer near their tap and one at their pin (97 ps of slew at
+  their buffers before, 21 to 42 ps on placement estimates now), the port
+  registers clocked over 10 ps ahead of their mean get a buffer of their
+  own, clock wires over 30 um are buffered and the clock gates take the
+  drive of ICGx3.
+* The ECO stage on the routed database routes clean: it repairs on the
+  extracted wires, routes the changed nets globally, and routes every
+  signal net again on its guides while the clock nets keep their wires
+  (runs/r13). The lane's final stage starts from it.
 * The top's own clock trunks and taps (the plan's *Clock trees*), its power
   grid derived from the lanes' current and the bump plan, and planned
   trees for the scan enable, the resets and other wide control nets, with
   a buffer at every switching port.
 * The route step repairs on the global route and reroutes only the changed
-  nets (lane: 13 minutes, runs/r11).
+  nets (lane: 13 minutes, runs/r11). The top repairs a second time on the
+  routes of the first repair's changes (runs/r14).
 * The updated kit (`make kit`), its check, and the ECO's checks of banned
   instances and changed instances, each seen to fail on its bad case.
 * The review of the closure changes (doc/design_review.rst), each finding
@@ -123,41 +133,37 @@ Made since, each with its reason:
 
 Open (each miss is listed in `signoff/pending`):
 
-* The top on the current flow: its timing after routing (setup -174.9 ps,
-  output setup -147.0 ps on a lane's scan output, hold -28.7 ps), 619 slew
-  pins (worst 658.3 ps on the column stages' inputs), and the whole
-  sign-off run, drc, flat timing, views and own checks, none run on it
-  yet. Its repaired global route read -5.0 ps and -36.8 ps in a session of
-  its own, and no repair after routing is made while the ECO stage adds
-  violations. The ir check could not read its netlist, which named a trunk
-  buffer and its output net alike; the flow names them apart since commit
-  e78e7ef, after this layout was made (runs/r11).
-* The lane's last picoseconds: setup -9.2 ps at SS on one `fill_data` port
-  path, hold -1.6 ps at FF on two SRAM write-data pins, 5 data pins over
-  320 ps (worst 344.1 ps), and port skew of 68.4 ps for core_clk at SS.
-  The lane's SRAMs hang 87 to 96 ps later than wanted on the register
-  tree, which costs about 5,000 hold buffers after the tree, and the
-  unbuffered wires to their clock buffers read 97.1 ps of slew at SS
-  against the SDCs' 75 ps (runs/r11). An early tap of their own is the
-  next change.
-* The ECO stage on a routed database reroutes only the changed nets but
-  left 906 violations on the lane (runs/r10), so the final stage does not
-  use it and the last violations are not fixed by ECO.
-* The kit-update ECO (runs/r12). On the lane of runs/r09 it leaves no
-  banned instance and changes 1.03% of the instances beyond them, but the
-  full reroute on the guides, which the incremental route could not
-  replace, left 85 routing violations over the west geometry SRAM (the
-  frozen lane's old pockets), setup -38.1 ps at SS and hold -3.6 ps at FF
-  on the updated kit. It has not been run on the lane of runs/r11, and the
-  top's ECO has not been run.
+* The top. Its layout of runs/r11 reads setup -174.9 ps, output setup
+  -147.0 ps on a lane's scan output, hold -28.7 ps and 619 slew pins after
+  routing, and its drc, whole sign-off run, flat timing, views and own
+  checks have not been run on the current flow. On runs/r14 the route
+  step's second repair leaves -134.9 ps on the global route, where the
+  repair itself had reached -88.9 ps: each incremental route of the
+  repaired nets costs them 50 to 200 ps, and the step from the tree's
+  placement estimates to the first global route moves setup from +6.3 to
+  -315.0 ps and hold from +10.0 to -91.8 ps. Its detailed route ends with
+  285 violations after pass 7 (43,823 after pass 0, 6 on runs/r11), since
+  the second repair's reroute left 9 global-route overflows.
+* The top's scan ports carry a 400 ps outside budget in func mode, which
+  the project's sign-off configuration sets (the locked limits set none for
+  them). Their paths run from the west edge to the far lanes and are the
+  worst after the repair on runs/r14. A func budget of their own needs the
+  top to be synthesized again, since the SDC keys synthesis.
+* The top's ECO on its routed database: it routes every signal net again on
+  the guides, about the route step's two hours, and has not been run on the
+  top, so the top's final stage starts from its route stage.
+* The kit-update ECO. On the lane of runs/r14 it leaves no banned
+  instance, changes 0.49% of the instances beyond them and routes with 0
+  violations, with the clock nets' wires kept (runs/r14); its sign-off run
+  passes slack on the updated kit and fails on 4 slew pins at SS (worst
+  335.0 ps), since its repair has no slew margin. The top's ECO, the ECO'd views, flat timing
+  on the updated kit and release 1.0 have not been run.
 * The top's starting utilization is 53.9%, over its 52%, since the outline
   is frozen and the RTL changes added 981 flops at the top.
 * Review findings left open: the bump plan's offset against the M9 straps'
-  alternation, pins on tracks that the stacks block, and the control trees
-  on timing-critical data nets (doc/design_review.rst).
-* The route step's own timing reading after the incremental reroute
-  disagrees with a session of its own on the same guides (top: -132.8 ps
-  against -5.0 ps), as the full reroute's did in runs/r09.
+  alternation and pins on tracks that the stacks block
+  (doc/design_review.rst). The control trees on data nets are gone: the
+  trees are built for scan_en and the resets only (runs/r14).
 * The top's own logic is about 35,900 cells, not the planned 16,000; it is
   within the sign-off size bar (1.5 times 32,000).
 * Repeated code to fold together: the SDC copy without `set_driving_cell`
@@ -192,8 +198,9 @@ of runs/r11 used six, and seven for the top's detailed route. Under `make
 run in order. `make signoff-lane
 SIGNOFF_FLAGS=--record` (and `signoff-top`) renews runs/signoff.csv. The
 ECO stage (`make eco-lane`, `make eco-top`) writes its repaired database
-beside the routed one only when its route adds no violation, and the final
-stage does not read it yet.
+beside the routed one only when its route adds no violation; the lane's
+final stage starts from it (about 70 minutes on four threads), the top's
+from its route stage.
 
 Other targets: `make bench` (every bench run in Verilator), `make cases`
 (regenerates tests/cases from the reference model), the flow stages
@@ -208,7 +215,9 @@ database, `make probe-clock-top`, which builds the top's trunks and tree
 without repair into 4_probe.odb and reads its arrivals, port-register
 spread, lanes, clock slew and slack one corner a session, and `make
 probe-guides-lane` and `make probe-guides-top`, which
-time the written global route in a session of their own. The kit update
+time the written global route in a session of their own (their reading runs
+short; see mk/probes.mk), and `make probe-port-skew-lane`, which reads the
+lane's port registers' clock arrivals after the tree. The kit update
 has `make kit` (the updated kit in `build/kit`), `make check-kit`, `make
 check-banned DESIGN=file`, `make check-changes FROZEN=file ECO=file` and
 `make eco-timing-lane` and `make eco-timing-top` (`ECO_TIMING_ODB`,
