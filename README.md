@@ -31,8 +31,9 @@ runs/signoff.csv. Top figures marked runs/r11 come from the same RTL and
 the flow of commit c3cebb9 with the clock-gate sizing of commit 11c9d7c;
 those marked runs/r14 from the flow of commit 93a9c16; those marked
 runs/r08 from the flow of commits f0bdcd6 to c5defb9 and the RTL of commit
-2df38b8. Kit-update figures come from runs/r12 (flow of commit 8ffb7ec, on
-the lane of runs/r09). Each names the run that made it; the records are in
+2df38b8. Kit-update figures come from runs/r14 (the ECO scripts of commit
+7d8905f on the lane of runs/r14, whose sign-off run is recorded as
+pru_lane_eco). Each names the run that made it; the records are in
 `runs/`.
 
 | Target | Specification | Measured | Run |
