@@ -283,3 +283,9 @@ of runs/r11 ended with 6. The second repair's route left 9 global-route
 overflows, and its 279 slew buffers and 72 hold buffers stand in the
 spine's busiest rows.
 
+.. figure:: ../doc/images/pru_top_route.png
+
+   The routed top of this run. The detailed route's violations (white
+   crosses) lie in the spine between the two channels, under the AXI pins,
+   where the fetcher and the read tracker stand.
+

@@ -9,7 +9,7 @@ through two register stages and is configured over a 34-bit register ring.
 It is built hierarchically on ASAP7 at 1.0 GHz: the lane (`pru_lane`, six
 SRAMs) is a hardened partition placed six times under the top (`pru_top`).
 
-![Routed top: six lanes in two rows about the spine, the AXI pins on the north edge and the point pins on the south edge, the passing-bus stages in the two channels (runs/r11)](doc/images/pru_top_route.png)
+![Routed top: six lanes in two rows about the spine, the AXI pins on the north edge and the point pins on the south edge, the passing-bus stages in the two channels; the white crosses in the spine's middle are the detailed route's 285 violations (runs/r14)](doc/images/pru_top_route.png)
 
 The design is **not signed off**. The lane is: its whole sign-off run
 ends `SIGNOFF PASS pru_lane` (runs/r14), with its SRAMs clocked through
