@@ -286,6 +286,6 @@ spine's busiest rows.
 .. figure:: ../doc/images/pru_top_route.png
 
    The routed top of this run. The detailed route's violations (white
-   crosses) lie in the spine between the two channels, under the AXI pins,
-   where the fetcher and the read tracker stand.
+   crosses) lie in the spine between the two channels, under the AXI
+   pins.
 
