@@ -286,7 +286,7 @@ in the chip's bump network is not part of it, and the chip must deliver the
 corner voltage at the bumps. For IR analysis each 256x64 SRAM is taken at
 4 mW and each 256x32 at 2.5 mW, since the SRAMs have typical views only.
 
-A lane draws 45.88 mW at SS in the workload run (runs/r11), and the block
+A lane draws 45.56 mW at SS in the workload run (runs/r14), and the block
 290.53 mW (runs/r08, with the SRAM power of their views, an estimate). The
 specification's current estimate is about 0.46 A on each rail of a unit at
 0.63 V. These figures may change with the release run.
@@ -353,18 +353,19 @@ README's open items:
   619 pins exceed the 320 ps slew limit at SS. The top's drc, power and
   function checks and flat timing have not been run on this layout, and
   its IR check could not read its netlist.
-* The lane of runs/r11 misses setup by 9.2 ps at SS and hold by 1.6 ps at
-  FF, its port registers spread over 68.4 ps against 50 ps, and 5 data pins
-  exceed 320 ps. Its SRAMs' own clock buffers see 97.1 ps of slew at SS
-  against the constraints' 75 ps.
-* The kit-update ECO has been run only on the older lane of runs/r09
-  (runs/r12). It leaves no banned cell and changes 1.03% of the instances,
-  but misses setup by 38.1 ps and hold by 3.6 ps on the updated kit and
-  leaves 85 routing violations. Its clock-pin slew reads 104.45 ps at TT
-  against 60 ps, and 36 data pins exceed 320 ps at SS. The top's ECO has
-  not been run.
-* The views have not been built from the layouts of runs/r11, and the
-  ECO'd views have not been built at all.
+* The lane of runs/r14 is signed off on the installed kit (setup +22.9 ps
+  at SS, hold +5.0 ps at FF, port skew 44.3 ps). Its hold margin is at the
+  edge of the 4 to 6 ps that a block loses when it is timed flat inside
+  the top, and flat timing has not been run on it.
+* The kit-update ECO on the lane of runs/r14 leaves no banned cell, changes
+  0.49% of the instances beyond them and routes with no violation, and its
+  timing passes on the updated kit, but 4 data pins exceed 320 ps at SS
+  (worst 335.0 ps). The top's ECO has not been run.
+* The top's run on the current flow (runs/r14) ends its detailed route with
+  285 violations and has not been signed off.
+* The lane's views are built from the lane of runs/r14. The top's views
+  have not been built from a layout of the current flow, and the ECO'd
+  views have not been built at all.
 * Flat timing last ran on the top of runs/r08 and read -537.0 ps of setup
   and -252.1 ps of hold, before the column stages of the color settings.
 * The top's static drop has not been measured on a layout routed with its
@@ -415,15 +416,15 @@ run that made it. Setup is at SS and hold at FF, in ``func``.
    * - Sign-off verdict, lane and top after the ECO
      - PASS
      - not yet run
-     - lane FAIL in a partial run (runs/r12), top not yet run
+     - lane FAIL on 4 slew pins (runs/r14), top not yet run
    * - Setup and hold WNS after the ECO, lane and top
      - 0 or more
      - not yet run
-     - lane -38.1 and -3.6 ps (runs/r12), top not yet run
+     - lane +19.0 and +2.4 ps on the ECO's extraction (runs/r14), top not yet run
    * - Setup and hold WNS, lane and top before the ECO
      - 0 or more
      - not yet run
-     - lane -9.2 and -1.6 ps, top -174.9 and -28.7 ps (runs/r11)
+     - lane +22.9 and +5.0 ps (runs/r14), top -174.9 and -28.7 ps (runs/r11)
    * - Flat timing, setup and hold WNS
      - 0 or more
      - not yet run
@@ -431,15 +432,15 @@ run that made it. Setup is at SS and hold at FF, in ``func``.
    * - Banned instances after the ECO, lane and top
      - 0
      - not yet run
-     - lane 0 (runs/r12), top not yet run
+     - lane 0 (runs/r14), top not yet run
    * - Instances changed beyond the banned ones
      - under 3%
      - not yet run
-     - lane 1.03% (runs/r12), top not yet run
+     - lane 0.49% (runs/r14), top not yet run
    * - Routing violations after the ECO
      - 0
      - not yet run
-     - lane 85 (runs/r12), top not yet run
+     - lane 0 (runs/r14), top not yet run
    * - Mean clock arrival at the top's registers
      - none
      - not yet run
@@ -458,11 +459,11 @@ run that made it. Setup is at SS and hold at FF, in ``func``.
      - 2% and 1%
      - not yet run
      - top not yet run on its current layout, lane 0.26% in sign-off's
-       check and 0.60% on the bump plan (runs/r11)
+       check and 0.51% on the bump plan (runs/r14)
    * - Power at SS, workload
      - none
      - not yet run
-     - lane 45.88 mW (runs/r11), block 290.53 mW (runs/r08)
+     - lane 45.56 mW (runs/r14), block 290.53 mW (runs/r08)
    * - DRC and LVS, top
      - pass
      - not yet run
