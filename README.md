@@ -15,9 +15,10 @@ The design is **not signed off**. The lane is: its whole sign-off run
 ends `SIGNOFF PASS pru_lane` (runs/r14), with its SRAMs clocked through
 taps of their own, its port registers balanced after the tree and the last
 violations taken by an ECO on the routed database. The top is not: its
-layout of runs/r11 reads setup -174.9 ps and hold -28.7 ps after routing,
-and its run on the current flow (runs/r14) ends its detailed route with
-285 violations after pass 7, where runs/r11 ended with 6. The
+run on the current flow (runs/r14) ends its detailed route with 285
+violations after pass 7, and a sign-off run of its slack, slew and routing
+reads setup -165.3 ps, hold -19.1 ps and 241 slew pins (runs/r11: -174.9
+ps, -28.7 ps and 619 pins, with 6 routing violations). The
 kit-update ECO is not signed off either. Every miss is listed in
 `signoff/pending`.
 
@@ -38,9 +39,9 @@ pru_lane_eco). Each names the run that made it; the records are in
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | lane +22.9 ps (runs/r14; -9.2 ps in runs/r11); top -174.9 ps (705 endpoints, the fetcher's skid register into a fill job's address register) unrepaired after routing (runs/r11), where the route step's own session had read -132.8 ps; on runs/r14 the route step reads -134.9 ps after its second repair (TNS -4,596 ps against -40,667 ps); flat -537.0 ps (runs/r08, before the column stages) | sign-off runs, route step logs |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | lane +22.9 ps (runs/r14; -9.2 ps in runs/r11); top -174.9 ps (705 endpoints, the fetcher's skid register into a fill job's address register) unrepaired after routing (runs/r11), where the route step's own session had read -132.8 ps; on runs/r14 the route step reads -134.9 ps after its second repair (TNS -4,596 ps against -40,667 ps) and sign-off -165.3 ps after routing (361 endpoints, the distributor's data into lane 3's `fill_data`); flat -537.0 ps (runs/r08, before the column stages) | sign-off runs, route step logs |
 | Passing bus, ring | 800 MHz, 100 MHz | top: bus_clk hold -2.7 ps at SS from `pass_in` into stage 1 (runs/r11); the worst setup paths are core_clk's | top sign-off run (timing part) |
-| Hold at FF | 10 ps uncertainty | lane +5.0 ps (runs/r14; -1.6 ps in runs/r11); top -28.7 ps (207 endpoints, scan inputs into lane 3) unrepaired after routing (runs/r11; -235.0 ps in runs/r08), +5.9 ps on the global route of runs/r14 | sign-off runs |
+| Hold at FF | 10 ps uncertainty | lane +5.0 ps (runs/r14; -1.6 ps in runs/r11); top -19.1 ps (107 endpoints, passing-bus stage 1 into stage 2) after routing (runs/r14; -28.7 ps in runs/r11, -235.0 ps in runs/r08) | sign-off runs |
 | Port budgets | AXI 400 ps, point 550 ps, passing bus 550 ps, ring 4 ns | in the SDC; the lane's sign-off run passes the sdc, constrained and exceptions checks | lane sign-off run |
 | Clock-path slew | sign-off's 60 ps at TT; the SDCs' 75 ps at every corner | sign-off's clock slew passes at TT at both levels (lane 45.1 ps, runs/r14; top 49.1 ps, runs/r11, 289.7 ps in runs/r08); the project's check passes on the lane at every corner and mode, worst 65.4 ps at SS against 75 ps (runs/r14; 97.1 ps at the SRAMs' clock buffers in runs/r11), and has not been run on the top | sign-off runs, `make check-clock-slew-lane` |
 | Port skew | 5% of the period (ASAP7) | lane 44.3 ps for core_clk at SS (runs/r14; 68.4 ps in runs/r11); top passes at every corner: core_clk 28.9 ps, bus_clk 25.5 ps, ring_clk 15.7 ps at SS (runs/r11; 174.3 and 102.6 ps in runs/r08) | sign-off runs |
@@ -134,10 +135,12 @@ Made since, each with its reason:
 
 Open (each miss is listed in `signoff/pending`):
 
-* The top. Its layout of runs/r11 reads setup -174.9 ps, output setup
-  -147.0 ps on a lane's scan output, hold -28.7 ps and 619 slew pins after
-  routing, and its drc, whole sign-off run, flat timing, views and own
-  checks have not been run on the current flow. On runs/r14 the route
+* The top. Its layout of runs/r14 reads setup -165.3 ps, output setup
+  -44.6 ps on `scan_out[27]`, hold -19.1 ps, 241 slew pins (worst
+  968.4 ps) and 285 routing violations at sign-off (runs/r11: -174.9 ps,
+  -147.0 ps, -28.7 ps, 619 pins and 6 violations). Its drc, whole sign-off
+  run, flat timing, views and own checks have not been run on the current
+  flow. On runs/r14 the route
   step's second repair leaves -134.9 ps on the global route, where the
   repair itself had reached -88.9 ps: each incremental route of the
   repaired nets costs them 50 to 200 ps, and the step from the tree's
@@ -182,8 +185,8 @@ which runs `signoff run --only lock,design,bench,coverage` at both levels,
 the mutants, the lane flow through placement with its scan chains, `signoff
 run --early` on every level, the floorplan and scan check, the project
 checks' failing cases, and the updated kit's check with the kit and
-banned-cell checks' failing cases. It took 25 minutes on four threads from
-an empty `build/` (clean clone of commit a3c180b, 1,494 s, while the top's
+banned-cell checks' failing cases. It took 26 minutes on four threads from
+an empty `build/` (clean clone of commit a661247, 1,550 s, while the top's
 detailed route ran beside it).
 
 `make signoff` builds both levels to GDS, runs the sign-off command on the
