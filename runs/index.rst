@@ -320,7 +320,7 @@ says otherwise; hold is at FF.
      - SRAM clock taps and port registers on the lane, a second route repair at the top
    * - Top without data-net control trees, with a second route repair
      - pru_top
-     - detailed route (285 violations after pass 7) and final stage
+     - final stage and a sign-off run of slack, slew and routing: setup -165.3 ps, hold -19.1 ps, 241 slew pins
      - -315.0 on the first guides; -264.9 after the first repair's reroute; -134.9 after the second
      - -15,148.4; -5,629.6; -4,596.4
      - -91.8; -2.0; +5.9

@@ -283,6 +283,44 @@ of runs/r11 ended with 6. The second repair's route left 9 global-route
 overflows, and its 279 slew buffers and 72 hold buffers stand in the
 spine's busiest rows.
 
+A sign-off run of the top's slack, clocks, slew and routing
+(``signoff run signoff/pru_top.toml --only slack,clocks,electrical,routing``
+on the final database of this run) reads::
+
+    fail setup/func/SS: -0.16527 ns (at least 0), u_distributor/u_data/data_out[380]$_DFF_P_/QN to gen_lane[3].u_lane/fill_data[380]; 361 of 23997 endpoints miss, by 13.51 ns in all
+    fail output_setup/func/SS: -0.044568 ns (at least 0), u_merger/gen_queue[5].u_queue/u_fifo/gen_entry[1].u_entry/data_out[54]$_DFF_P_/QN to scan_out[27]; 4 of 1091 endpoints miss
+    fail hold/func/FF: -0.019091 ns (at least 0), u_pass_stage1/u_payload/data_out[34]$_DFF_P_/QN to u_pass_stage2/u_payload/data_out[34]$_DFF_P_/D; 107 of 23616 endpoints miss
+    fail slew/func/SS: 241 pins over; worst place8068/A 0.9684 ns (at most 0.32)
+
+.. list-table:: The top after routing, sign-off
+   :header-rows: 1
+
+   * - Figure
+     - runs/r11
+     - This run
+   * - Setup at SS
+     - -174.9 ps, 705 endpoints
+     - -165.3 ps, 361 endpoints
+   * - Output setup at SS
+     - -147.0 ps
+     - -44.6 ps
+   * - Hold at FF
+     - -28.7 ps, 207 endpoints
+     - -19.1 ps, 107 endpoints
+   * - Slew pins over 320 ps at SS
+     - 619, worst 658.3 ps
+     - 241, worst 968.4 ps
+   * - Routing violations
+     - 6
+     - 285
+
+The clocks check had not ended when this record was written. The run
+halved the setup and hold misses and the slew pins, but it does not close
+the top, and its routing is worse. The next run of the top has to start
+from the tree step's estimates, which put the first global route 321 ps
+and 102 ps away from them, and must route its repairs without the
+detours of the incremental routes.
+
 .. figure:: ../doc/images/pru_top_route.png
 
    The routed top of this run. The detailed route's violations (white
