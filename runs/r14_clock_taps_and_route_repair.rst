@@ -279,9 +279,9 @@ was not traced further in this run.
 
 The detailed route of this run then ended with 285 violations after pass 7
 (43,823, 12,554, 10,692, 951 and 495 after passes 0 to 4), where the top
-of runs/r11 ended with 6. The second repair's route left 9 global-route
-overflows, and its 279 slew buffers and 72 hold buffers stand in the
-spine's busiest rows.
+of runs/r11 ended with 6. The second repair's route had left 9
+global-route overflows; whether they and its 351 added buffers cause the
+violations was not traced.
 
 A sign-off run of the top's slack, clocks, slew and routing
 (``signoff run signoff/pru_top.toml --only slack,clocks,electrical,routing``

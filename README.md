@@ -146,12 +146,13 @@ Open (each miss is listed in `signoff/pending`):
   repaired nets costs them 50 to 200 ps, and the step from the tree's
   placement estimates to the first global route moves setup from +6.3 to
   -315.0 ps and hold from +10.0 to -91.8 ps. Its detailed route ends with
-  285 violations after pass 7 (43,823 after pass 0, 6 on runs/r11), since
-  the second repair's reroute left 9 global-route overflows.
+  285 violations after pass 7 (43,823 after pass 0, 6 on runs/r11), after
+  the second repair's route left 9 global-route overflows.
 * The top's scan ports carry a 400 ps outside budget in func mode, which
   the project's sign-off configuration sets (the locked limits set none for
-  them). Their paths run from the west edge to the far lanes and are the
-  worst after the repair on runs/r14. A func budget of their own needs the
+  them). Their paths run from the west edge to the far lanes: a scan input
+  into lane 1 was the worst path after the route step's second repair on
+  runs/r14, and `scan_out[27]` misses output setup at sign-off. A func budget of their own needs the
   top to be synthesized again, since the SDC keys synthesis.
 * The top's ECO on its routed database: it routes every signal net again on
   the guides, about the route step's two hours, and has not been run on the
@@ -160,8 +161,9 @@ Open (each miss is listed in `signoff/pending`):
   instance, changes 0.49% of the instances beyond them and routes with 0
   violations, with the clock nets' wires kept (runs/r14); its sign-off run
   passes slack on the updated kit and fails on 4 slew pins at SS (worst
-  335.0 ps), since its repair has no slew margin. The top's ECO, the ECO'd views, flat timing
-  on the updated kit and release 1.0 have not been run.
+  335.0 ps). Its repair has no slew margin, where the ECO stage's has 5%.
+  The top's ECO, the ECO'd views, flat timing on the updated kit and
+  release 1.0 have not been run.
 * The top's starting utilization is 53.9%, over its 52%, since the outline
   is frozen and the RTL changes added 981 flops at the top.
 * Review findings left open: the bump plan's offset against the M9 straps'
