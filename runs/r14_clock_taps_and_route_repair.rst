@@ -314,7 +314,9 @@ on the final database of this run) reads::
      - 6
      - 285
 
-The clocks check had not ended when this record was written. The run
+The clocks check fails on one register: ``u_pass_stage2/valid_q`` is
+clocked 71.2 ps after the mean of the 1,201 bus_clk port registers at SS,
+against 62.5 ps; every other clocks item passes. The run
 halved the setup and hold misses and the slew pins, but it does not close
 the top, and its routing is worse. The next run of the top has to start
 from the tree step's estimates, which put the first global route 321 ps

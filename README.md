@@ -17,8 +17,9 @@ taps of their own, its port registers balanced after the tree and the last
 violations taken by an ECO on the routed database. The top is not: its
 run on the current flow (runs/r14) ends its detailed route with 285
 violations after pass 7, and a sign-off run of its slack, slew and routing
-reads setup -165.3 ps, hold -19.1 ps and 241 slew pins (runs/r11: -174.9
-ps, -28.7 ps and 619 pins, with 6 routing violations). The
+reads setup -165.3 ps, hold -19.1 ps, 241 slew pins and one bus_clk port
+register 71.2 ps from its mean (runs/r11: -174.9 ps, -28.7 ps and 619
+pins, with 6 routing violations and its clocks passing). The
 kit-update ECO is not signed off either. Every miss is listed in
 `signoff/pending`.
 
