@@ -44,8 +44,8 @@ pru_lane_eco). Each names the run that made it; the records are in
 | Passing bus, ring | 800 MHz, 100 MHz | top: bus_clk hold -2.7 ps at SS from `pass_in` into stage 1 (runs/r11); the worst setup paths are core_clk's | top sign-off run (timing part) |
 | Hold at FF | 10 ps uncertainty | lane +5.0 ps (runs/r14; -1.6 ps in runs/r11); top -19.1 ps (107 endpoints, passing-bus stage 1 into stage 2) after routing (runs/r14; -28.7 ps in runs/r11, -235.0 ps in runs/r08) | sign-off runs |
 | Port budgets | AXI 400 ps, point 550 ps, passing bus 550 ps, ring 4 ns | in the SDC; the lane's sign-off run passes the sdc, constrained and exceptions checks | lane sign-off run |
-| Clock-path slew | sign-off's 60 ps at TT; the SDCs' 75 ps at every corner | sign-off's clock slew passes at TT at both levels (lane 45.1 ps, runs/r14; top 49.1 ps, runs/r11, 289.7 ps in runs/r08); the project's check passes on the lane at every corner and mode, worst 65.4 ps at SS against 75 ps (runs/r14; 97.1 ps at the SRAMs' clock buffers in runs/r11), and has not been run on the top | sign-off runs, `make check-clock-slew-lane` |
-| Port skew | 5% of the period (ASAP7) | lane 44.3 ps for core_clk at SS (runs/r14; 68.4 ps in runs/r11); top passes at every corner: core_clk 28.9 ps, bus_clk 25.5 ps, ring_clk 15.7 ps at SS (runs/r11; 174.3 and 102.6 ps in runs/r08) | sign-off runs |
+| Clock-path slew | sign-off's 60 ps at TT; the SDCs' 75 ps at every corner | sign-off's clock slew passes at TT at both levels (lane 45.1 ps and top 54.1 ps, runs/r14; top 49.1 ps in runs/r11, 289.7 ps in runs/r08); the project's check passes on the lane at every corner and mode, worst 65.4 ps at SS against 75 ps (runs/r14; 97.1 ps at the SRAMs' clock buffers in runs/r11), and has not been run on the top | sign-off runs, `make check-clock-slew-lane` |
+| Port skew | 5% of the period (ASAP7) | lane 44.3 ps for core_clk at SS (runs/r14; 68.4 ps in runs/r11); top on runs/r14: core_clk 28.9 ps and ring_clk 17.8 ps at SS pass, bus_clk 71.2 ps at SS fails (limit 62.5 ps, one register, `u_pass_stage2/valid_q`) and passes at TT and FF; runs/r11 passed at every corner (bus_clk 25.5 ps; 174.3 and 102.6 ps in runs/r08) | sign-off runs |
 | SLVT share | at most 35% at each level | lane 18.92% of 34,496 logic cells (runs/r14), top 0.00% (runs/r08) | `make check-slvt-lane check-slvt-top` |
 | Starting utilization | 54% lane, 52% top free area | lane 53.9% of its free area by the floorplan's sum; top 53.9% of its free rows on the placed top, over its 52% since the 981 flops of the RTL changes went into a frozen outline (runs/r11) | floorplan logs, `make check-floorplan-top` |
 | Channels between lanes | at most 12 um | 5.728 um, fixed at RTL freeze, holding the passing-bus stages | floorplan check |
