@@ -99,20 +99,25 @@ TOP_PLACE_KEY := $(call key,flow/pru_top/place.tcl flow/lib/control_trees.tcl fl
 TOP_CTS_KEY := $(call key,flow/pru_top/clock.tcl flow/pru_top/clock_trunk.tcl flow/pru_top/setup_tree.tcl flow/pru_top/after_tree.tcl flow/lib/after_tree.tcl,$(TOP_PLACE_KEY) $(LANE_TREE_ABSTRACT_KEY) $(call cts_settings,flow/pru_top/config.mk))
 TOP_ROUTE_KEY := $(call key,flow/pru_top/config.mk flow/pru_top/fastroute.tcl flow/pru_top/route_repair.tcl flow/lib/global_route.tcl,$(TOP_CTS_KEY))
 TOP_ECO_KEY := $(call key,flow/pru_top/eco.tcl flow/pru_top/setup_eco.tcl flow/lib/extract.tcl flow/lib/eco_repair.tcl,$(TOP_ROUTE_KEY) $(LANE_ABSTRACT_KEY))
-# The top's final stage takes the ECO's database. With TOP_FINAL_SOURCE=route
-# it takes the routed database instead, to sign off a route before its ECO.
-TOP_FINAL_SOURCE ?= eco
+TOP_ECO_SECOND_KEY := $(call key,,$(TOP_ECO_KEY) second)
+# The top's final stage takes the database of the ECO's second pass. With
+# TOP_FINAL_SOURCE=route it takes the routed database instead, to sign off
+# a route before its ECO, and with TOP_FINAL_SOURCE=eco that of the first
+# pass.
+TOP_FINAL_SOURCE ?= eco_second
 ifeq ($(TOP_FINAL_SOURCE),route)
 TOP_FINAL_KEY := $(call key,,$(TOP_ROUTE_KEY) $(LANE_ABSTRACT_KEY) route)
-else
+else ifeq ($(TOP_FINAL_SOURCE),eco)
 TOP_FINAL_KEY := $(call key,,$(TOP_ECO_KEY))
+else
+TOP_FINAL_KEY := $(call key,,$(TOP_ECO_SECOND_KEY))
 endif
 
 .PHONY: images-final images-final-lane help synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane final-lane abstract-lane \
-  synth-top floorplan-top place-top cts-top route-top eco-top final-top images
+  synth-top floorplan-top place-top cts-top route-top eco-top eco-second-top final-top images
 help:
 	@echo "Flow targets: synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane final-lane abstract-lane"
-	@echo "  synth-top floorplan-top place-top cts-top route-top eco-top final-top images"
+	@echo "  synth-top floorplan-top place-top cts-top route-top eco-top eco-second-top final-top images"
 
 # Lane stages
 synth-lane: $(LANE)/stamps/synth.$(LANE_SYNTH_KEY)
@@ -167,12 +172,13 @@ $(LANE)/stamps/eco.$(LANE_ECO_KEY): $(LANE)/stamps/route.$(LANE_ROUTE_KEY)
 	$(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/pru_lane/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@touch $@
 
-# Final report, netlist and GDS of the ECO's database: flow, results
+# Final report, netlist and GDS of the ECO's database: flow, results and
+# the ECO's results if they lie elsewhere
 # With density fill off (USE_FILL, off on this platform) the flow's fill
 # step only copies the routed database, so the ECO's database is copied in
 # its place and the flow's own steps follow.
 define final_from_eco
-	cp $(2)/5_4_eco.odb $(2)/6_1_fill.odb
+	cp $(or $(3),$(2))/5_4_eco.odb $(2)/6_1_fill.odb
 	$(1) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
 	$(1) do-gds
 endef
@@ -217,6 +223,7 @@ place-top: $(TOP)/stamps/place.$(TOP_PLACE_KEY)
 cts-top: $(TOP)/stamps/cts.$(TOP_CTS_KEY)
 route-top: $(TOP)/stamps/route.$(TOP_ROUTE_KEY)
 eco-top: $(TOP)/stamps/eco.$(TOP_ECO_KEY)
+eco-second-top: $(TOP)/stamps/eco_second.$(TOP_ECO_SECOND_KEY)
 final-top: $(TOP)/stamps/final.$(TOP_FINAL_KEY)
 
 $(TOP)/stamps/synth.$(TOP_SYNTH_KEY): | $(LANE)/stamps/early_abstract.$(LANE_EARLY_ABSTRACT_KEY)
@@ -261,6 +268,27 @@ $(TOP)/stamps/eco.$(TOP_ECO_KEY): $(TOP)/stamps/route.$(TOP_ROUTE_KEY) $(LANE)/s
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/pru_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@touch $@
 
+# Repair and route the top again on the extracted wires of the first pass
+# Nothing repairs the wires of the first pass's full route, and on the route
+# of runs/r17 its global route alone moved setup from +15.5 to -22.4 ps and
+# hold from +20.0 to -49.0 ps, after a repair that changed 6,646 cells. The
+# second pass works in a folder of its own on the first pass's database and
+# compares its violations with the first pass's.
+TOP_ECO_SECOND := $(TOP)/eco_second
+TOP_ECO_SECOND_RESULTS := $(TOP_ECO_SECOND)/results/asap7/pru_top/base
+TOP_ECO_SECOND_FLOW = $(subst WORK_HOME=$(TOP) ,WORK_HOME=$(TOP_ECO_SECOND) ,$(TOP_FLOW))
+
+$(TOP)/stamps/eco_second.$(TOP_ECO_SECOND_KEY): $(TOP)/stamps/eco.$(TOP_ECO_KEY)
+	@echo "eco-top: second pass of the timing repair, on the first pass's route"
+	@rm -rf $(TOP)/stamps/eco_second.* $(TOP_ECO_SECOND)
+	mkdir -p $(TOP_ECO_SECOND_RESULTS) $(TOP_ECO_SECOND)/reports/asap7/pru_top/base
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_ECO_SECOND_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_SECOND_RESULTS)/5_route.sdc
+	cp $(TOP)/reports/asap7/pru_top/base/5_4_eco_drc.rpt $(TOP_ECO_SECOND)/reports/asap7/pru_top/base/5_route_drc.rpt
+	$(TOP_ECO_SECOND_FLOW) run RUN_SCRIPT=$(ROOT)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	$(TOP_ECO_SECOND_FLOW) run RUN_SCRIPT=$(ROOT)/flow/pru_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@touch $@
+
 ifeq ($(TOP_FINAL_SOURCE),route)
 $(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/route.$(TOP_ROUTE_KEY) $(LANE)/stamps/abstract.$(LANE_ABSTRACT_KEY) $(LANE)/stamps/final.$(LANE_FINAL_KEY)
 	@echo "final-top: final report, netlist and GDS of the routed database, with the lanes' GDS"
@@ -268,11 +296,17 @@ $(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/route.$(TOP_ROUTE_KEY) $(LAN
 	$(TOP_FLOW) do-finish
 	$(TOP_FLOW) do-gds
 	@touch $@
-else
+else ifeq ($(TOP_FINAL_SOURCE),eco)
 $(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/eco.$(TOP_ECO_KEY) $(LANE)/stamps/final.$(LANE_FINAL_KEY)
-	@echo "final-top: final report, netlist and GDS of the ECO's database, with the lanes' GDS"
+	@echo "final-top: final report, netlist and GDS of the ECO's first pass, with the lanes' GDS"
 	@rm -f $(TOP)/stamps/final.*
 	$(call final_from_eco,$(TOP_FLOW),$(TOP_RESULTS))
+	@touch $@
+else
+$(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/eco_second.$(TOP_ECO_SECOND_KEY) $(LANE)/stamps/final.$(LANE_FINAL_KEY)
+	@echo "final-top: final report, netlist and GDS of the ECO's second pass, with the lanes' GDS"
+	@rm -f $(TOP)/stamps/final.*
+	$(call final_from_eco,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_ECO_SECOND_RESULTS))
 	@touch $@
 endif
 

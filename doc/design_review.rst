@@ -350,3 +350,88 @@ them fixed.
        check reads 2,015 to 2,016 flops on the placed top.
      - ``make check-floorplan-top``, ``make check-scan-top``
 
+
+Review of the route and kit ECO changes
+=======================================
+
+The top's timing-driven global route and the kit ECO's route and repair
+steps were reviewed in the same way, by a reviewer who had no part in them
+and had only the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - 1
+     - The kit ECO's route step said both that every other net keeps its
+       frozen guides and that ``full`` destroys every signal wire, so
+       which nets the global route covers was undefined, as was ``auto``
+       on the top.
+     - Medium
+     - Fixed in the plan. The step now gives the wires that each of
+       ``incremental``, ``full`` and ``auto`` keeps.
+     - The lane's kit ECO log (runs/r16)
+   * - 2
+     - With ``full`` the final wires come after the last repair, so a path
+       closed on the old wires is only timed on the new ones. The lane's
+       own flow lost 14.3 ps of hold between its repair and sign-off, and
+       the kit ECO's first repair has a 2 ps hold margin.
+     - High
+     - The last route is the lane's own ECO stage, which repairs hold with
+       the lane's margin on the extracted wires of the ECO's route before
+       routing again. No repair follows that route. The ECO'd lane passes
+       sign-off (setup +27.2 ps at SS, hold +3.8 ps at FF), so the case
+       stays a rule for the top's kit ECO, which has not been run.
+     - ``signoff run signoff/pru_lane_eco.toml`` (runs/r16)
+   * - 3
+     - The 2% buffer cap does not keep the change under 3%, because every
+       inserted buffer also reconnects a driver or a load, and the second
+       repair has no cap.
+     - High
+     - The cap is not the bound. The change check counts every added,
+       removed, resized, moved and reconnected instance after both
+       repairs, and fails over 3%. The lane reads 0.97% (230 added, 105
+       reconnected).
+     - ``make kit-eco-checks-lane`` (runs/r16)
+   * - 4
+     - The kept clock wires are kept wires that the global router does
+       not count, and the rerouted neighbours change the clock nets'
+       coupling, which the frozen tree cannot rebalance.
+     - Medium
+     - The detailed router clears the clock wires' tracks. On the lane it
+       ended with no violation, and the ECO'd lane's clocks check passes
+       (port skew 43.3 ps at SS).
+     - Sign-off's routing and clocks checks on the ECO'd lane (runs/r16)
+   * - 5
+     - The second repair's new buffers have no guides, and the top's
+       ``auto`` can fall back to ``full`` with no repair after it, where a
+       fresh global route of the top moved setup by 321 ps.
+     - High
+     - The lane's ECO stage routes the nets it changes globally among the
+       others' guides, as the plan now says. The top's kit ECO needs the
+       same second repair and has not been run. It stays on the pending
+       list.
+     - ``make signoff-top-eco``, not run
+   * - 6
+     - Weighting layers by resistance favours M6 and M7 (12 ohm/um against
+       19 ohm/um on M5), and the clock nets have no slack to rank, so the
+       options do not explain why the trunk left M7. The plan also did not
+       say that the top's ECO routes with them.
+     - Medium
+     - The plan now gives the measured effect. The trunk's wire fell from
+       573 to 433 fF with the resistance weighting, and the critical nets
+       alone changed nothing. The top's ECO stage routes with the same
+       settings and reports the timing of its global route.
+     - Runs/r15 (probe), the top's ECO log
+   * - 7
+     - A full reroute against the 3% limit and the frozen ports, pins and
+       outline.
+     - n/a
+     - Not a fault. Destroying wires changes no instance, port, pin or
+       outline.
+     - n/a

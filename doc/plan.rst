@@ -865,11 +865,23 @@ smaller adjustment than the spine's layers.
 
 The top's global route is timing-driven: it favours the worst 10% of nets
 by slack and weighs each layer's resistance. Routed by congestion alone,
-the clock trunk's stages climbed onto M7 over a lane row and the long
-spine nets ran up to 2.3 times their Steiner length, partly on M2 to M5,
-which moved setup by 321 ps from the tree's estimates to the first global
-route. The run record *The top's timing swing from the tree's estimates to
-the first global route* gives the figures.
+the clock trunk's stages left the spine over a lane row (573 fF of trunk
+wire against 374 fF estimated) and the long spine nets ran up to 2.3 times
+their Steiner length, partly on M2 to M5, which moved setup by 321 ps from
+the tree's estimates to the first global route. The resistance weighting
+does the work: with it the trunk carries 433 fF and setup moves by 48 ps,
+while the critical nets alone change nothing, since the clock nets have no
+slack to rank. The run record *The top's timing swing from the tree's
+estimates to the first global route* gives the figures.
+
+After the detailed route, the top's ECO stage repairs the extracted wires
+with 20 ps of setup and hold margin and slew 20% under its limit. It then
+takes every signal net's wires off and routes all of them globally, with
+the same timing-driven settings, and in detail, keeping the clock wires.
+The hold margin is twice the route step's, because sign-off read hold 9.4
+ps worse than the flow's own session on the same path of the routed top.
+Nothing repairs the wires of this last route, so its margins must cover
+the change from the estimates to the routed wires.
 
 Passing-bus stages
 ------------------
@@ -1462,20 +1474,28 @@ The stage runs these steps:
    under the 3% that the specification allows.
 #. Legalize with every unchanged cell locked, so that only replaced, new and
    resized cells move.
-#. Destroy the wires of the nets whose pins changed or moved and route
-   them globally, while every other net keeps its frozen guides. The
-   detailed route then takes one of three forms: ``incremental`` routes the
-   changed nets around the kept wires, ``full`` destroys every signal wire
-   and routes the whole level again on the guides, and ``auto`` runs the
-   first and then the second if violations are left. The lane runs
-   ``full`` (``KIT_ECO_ROUTE_LANE``) and the top ``auto``
-   (``KIT_ECO_ROUTE_TOP``). The global router's incremental mode is not
-   used, because it found none of the replaced cells' nets to reroute.
-   With ``full``, every signal net's wires are destroyed before the global
-   route, since the global router does not count the kept wires and routed
-   the changed nets alone into detours.
-#. Repair the ECO'd lane on its extracted wires with the lane's own ECO
-   stage, which routes it again on the guides and keeps the clock wires.
+#. Route the ECO's changes. The three forms of ``KIT_ECO_ROUTE_LANE`` and
+   ``KIT_ECO_ROUTE_TOP`` differ in which wires they keep:
+
+   * ``incremental`` destroys the wires of the nets whose pins changed or
+     moved, routes those nets globally while every other net keeps its
+     wires and frozen guides, and routes them in detail around the kept
+     wires;
+   * ``full`` destroys every signal wire, routes every signal net globally
+     and then in detail, and keeps only the clock wires, because the global
+     router does not count kept wires and sent the changed nets alone into
+     detours;
+   * ``auto`` runs ``incremental`` and then ``full`` if violations are left.
+
+   The lane runs ``full`` and the top ``auto``. The global router's
+   incremental mode is not used, because it found none of the replaced
+   cells' nets to reroute.
+#. Repair the ECO'd lane again on the extracted wires of that route, with
+   the lane's own ECO stage. Its repair works as in the third step, routes
+   the nets it changed globally among the others' guides, and then routes
+   every signal net in detail on those guides, with the clock wires kept.
+   This route is the last one, so nothing repairs its wires. The ECO's
+   sign-off run times them, and its hold margin must cover the difference.
 #. Insert the fill cells and write ``6_1_fill.odb``, from which the flow's
    own final report and GDS steps write ``6_final`` (database, DEF,
    netlist, SPEF with the updated rules) and the GDS.
