@@ -108,9 +108,9 @@ TOP_FINAL_SOURCE ?= eco_second
 ifeq ($(TOP_FINAL_SOURCE),route)
 TOP_FINAL_KEY := $(call key,,$(TOP_ROUTE_KEY) $(LANE_ABSTRACT_KEY) route)
 else ifeq ($(TOP_FINAL_SOURCE),eco)
-TOP_FINAL_KEY := $(call key,,$(TOP_ECO_KEY))
+TOP_FINAL_KEY := $(call key,flow/pru_top/split_grid.tcl,$(TOP_ECO_KEY))
 else
-TOP_FINAL_KEY := $(call key,,$(TOP_ECO_SECOND_KEY))
+TOP_FINAL_KEY := $(call key,flow/pru_top/split_grid.tcl,$(TOP_ECO_SECOND_KEY))
 endif
 
 .PHONY: images-final images-final-lane help synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane final-lane abstract-lane \
@@ -172,13 +172,14 @@ $(LANE)/stamps/eco.$(LANE_ECO_KEY): $(LANE)/stamps/route.$(LANE_ROUTE_KEY)
 	$(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/pru_lane/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@touch $@
 
-# Final report, netlist and GDS of the ECO's database: flow, results and
-# the ECO's results if they lie elsewhere
+# Final report, netlist and GDS of the ECO's database: flow, results, the
+# ECO's results if they lie elsewhere, and a step on the copied database
 # With density fill off (USE_FILL, off on this platform) the flow's fill
 # step only copies the routed database, so the ECO's database is copied in
 # its place and the flow's own steps follow.
 define final_from_eco
 	cp $(or $(3),$(2))/5_4_eco.odb $(2)/6_1_fill.odb
+	$(4)
 	$(1) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
 	$(1) do-gds
 endef
@@ -268,6 +269,9 @@ $(TOP)/stamps/eco.$(TOP_ECO_KEY): $(TOP)/stamps/route.$(TOP_ROUTE_KEY) $(LANE)/s
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/pru_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@touch $@
 
+# Split the grid's shapes that exceed the kit's maximum widths
+TOP_SPLIT_GRID = $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/pru_top/split_grid.tcl RUN_LOG_NAME_STEM=6_0_split_grid
+
 # Repair and route the top again on the extracted wires of the first pass
 # Nothing repairs the wires of the first pass's full route, and on the route
 # of runs/r17 its global route alone moved setup from +15.5 to -22.4 ps and
@@ -300,13 +304,13 @@ else ifeq ($(TOP_FINAL_SOURCE),eco)
 $(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/eco.$(TOP_ECO_KEY) $(LANE)/stamps/final.$(LANE_FINAL_KEY)
 	@echo "final-top: final report, netlist and GDS of the ECO's first pass, with the lanes' GDS"
 	@rm -f $(TOP)/stamps/final.*
-	$(call final_from_eco,$(TOP_FLOW),$(TOP_RESULTS))
+	$(call final_from_eco,$(TOP_FLOW),$(TOP_RESULTS),,$(TOP_SPLIT_GRID))
 	@touch $@
 else
 $(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/eco_second.$(TOP_ECO_SECOND_KEY) $(LANE)/stamps/final.$(LANE_FINAL_KEY)
 	@echo "final-top: final report, netlist and GDS of the ECO's second pass, with the lanes' GDS"
 	@rm -f $(TOP)/stamps/final.*
-	$(call final_from_eco,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_ECO_SECOND_RESULTS))
+	$(call final_from_eco,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_ECO_SECOND_RESULTS),$(TOP_SPLIT_GRID))
 	@touch $@
 endif
 
