@@ -228,6 +228,11 @@ case, but no second independent review was held on it.
        entry.
      - ``gaps`` (seed 3) checks the spacing of every offered request
 
+The grid's split shapes (the plan's *Power grid and IR drop*) were added
+after sign-off's drc flagged the M9 straps and the stacks' M6 landings on
+the routed top. No independent review was held on that change. Sign-off's
+drc, grid, LVS and IR checks on the routed top cover it.
+
 Review of the closure changes
 =============================
 

@@ -943,6 +943,16 @@ M9, each net on a 40 um grid with the two grids offset by 20 um in x and y
 and centred on the die, so each net has one bump per 1,600 um² of die. Each
 bump is a 16 um pad on an M9 strap of its net.
 
+The kit allows at most 2 um of M9 and 0.64 um of M6 across its direction,
+and the grid generator draws both wider: the M9 straps at 6 um and each
+stack's M6 landing 0.756 um tall. The final stage therefore splits each M9
+strap into two 1.9 um strips at its edges, 2.2 um apart (wide M9 needs
+1.0 um), with the M8-to-M9 cuts refitted into the strips, and keeps eight
+cut rows in each stack, whose landing is then 0.600 um tall. A stack then
+has 28.2 / 8 = 3.5 ohm, and each strap keeps 3.8 um of its 6 um of M9.
+Sign-off's ir check read 0.57% on VDD after the split, against 0.52%
+before it, on the top of runs/r18.
+
 The static drop limit of 3% is shared as 1% in the lane and 2% in the top,
 because the drops of the two levels add. The lane's current flows at most
 2.7 um along a rail to a strap and then into its pins, while the top carries

@@ -378,3 +378,13 @@ says otherwise; hold is at FF.
      - 2 after pass 30 (M6 spacing); LVS passes; drc not run
      - 216 slew pins over at SS; clocks and IR pass
      - The top routed with a timing-driven global route
+   * - ECO stage, first pass, on the route of runs/r17, every signal net routed again timing-driven
+     - pru_top
+     - ECO to GDS; whole sign-off run; flat timing
+     - +15.5 on the repair's estimates; -22.4 on its global route; -77.0 at sign-off
+     - 0; -109.8; -1,305
+     - +20.0; +6.4 at sign-off
+     - 0
+     - 0 after pass 19; drc 1,287 M6 and 42 M9 width markers from the grid, gone with the grid split
+     - 6,646 cells changed (2,924 hold buffers); 104 slew pins over at SS; flat setup -254.5
+     - The top's ECO on the timing-driven route
