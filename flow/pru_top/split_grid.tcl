@@ -90,6 +90,44 @@ foreach item $straps {
   }
 }
 
+# Split the supply pins, which are the M9 straps
+set split_pins 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      set shapes {}
+      set wide 0
+      foreach box [$pin getBoxes] {
+        set layer [$box getTechLayer]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        if {[$layer getName] eq "M9" && $x1 - $x0 > 2 * $strip} {
+          lappend shapes [list $layer $x0 $y0 [expr {$x0 + $strip}] $y1] [list $layer [expr {$x1 - $strip}] $y0 $x1 $y1]
+          incr wide
+        } else {
+          lappend shapes [list $layer $x0 $y0 $x1 $y1]
+        }
+      }
+      if {$wide == 0} {
+        continue
+      }
+      set status [$pin getPlacementStatus]
+      odb::dbBPin_destroy $pin
+      set strip_pin [odb::dbBPin_create $bterm]
+      $strip_pin setPlacementStatus $status
+      foreach shape $shapes {
+        odb::dbBox_create $strip_pin {*}$shape
+      }
+      incr split_pins $wide
+    }
+  }
+}
+if {$split_pins != [llength $straps]} {
+  error "Split $split_pins supply pins for [llength $straps] M9 straps"
+}
+
 # Fit the M8 to M9 vias into the strips
 set split_vias 0
 foreach item $top_vias {
@@ -157,6 +195,6 @@ foreach item $landings {
   odb::dbSBox_destroy $box
   odb::dbSBox_create $wire $layer $x0 [expr {$y - $landing_height / 2}] $x1 [expr {$y + $landing_height / 2}] $type
 }
-utl::report "Split [llength $straps] M9 straps into [llength $strips] strips and $split_vias vias to M9 into strips; [llength $stacks] stack vias keep $stack_cuts cuts; [llength $landings] M6 landings are [expr {$landing_height / double($dbu)}] um tall"
+utl::report "Split [llength $straps] M9 straps and their pins into [llength $strips] strips and $split_vias vias to M9 into strips; [llength $stacks] stack vias keep $stack_cuts cuts; [llength $landings] M6 landings are [expr {$landing_height / double($dbu)}] um tall"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
