@@ -37,3 +37,24 @@ pru_lane_eco,setup_slack_ns,0.027152
 pru_lane_eco,synth_cells,26955
 pru_lane_eco,timed_endpoints,26030
 pru_lane_eco,wire_length_um,217226
+pru_top,bench_cycles,7190
+pru_top,bench_first_point_worst_cycles,27
+pru_top,bench_gap_points_per_cycle,5.931
+pru_top,bench_lanes,6
+pru_top,bench_latency_bound_checks,6
+pru_top,bench_points_per_cycle,5.953
+pru_top,bench_steady_window_cycles,4128
+pru_top,cell_area_um2,8130.23
+pru_top,core_area_um2,90051.2
+pru_top,die_area_um2,91442.7
+pru_top,excepted_endpoints,2384
+pru_top,exceptions,16
+pru_top,hold_slack_ns,0.007679
+pru_top,max_delays_ns,1
+pru_top,period_ns,1
+pru_top,points_per_lane_cycle,0.992167
+pru_top,power_mw,291.769
+pru_top,setup_slack_ns,-0.051627
+pru_top,synth_cells,35931
+pru_top,timed_endpoints,50192
+pru_top,wire_length_um,1.11359e+06
