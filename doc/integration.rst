@@ -345,14 +345,11 @@ The design and its kit-update ECO are not signed off. On the latest
 layouts the following is open, as listed in the pending list and the
 README's open items:
 
-* The top of runs/r17 misses setup by 140.3 ps at SS (141 endpoints; the
-  core reset register through the reset tree into the read tracker), its
-  output setup by 47.3 ps on ``scan_out[9]``, and hold by 11.3 ps at FF
-  from lane 3's ``point_data`` into the merger's queue. 216 pins exceed the
-  320 ps slew limit at SS, and 2 M6 spacing violations are left. Its
-  clocks, LVS and IR drop (0.50%) pass. Its drc, whole sign-off run and
-  flat timing have not been run on this layout, and its ECO stage has not
-  finished on it.
+* The top of runs/r18 (the route of runs/r17 and two passes of the ECO
+  stage) misses setup by 51.6 ps at SS (33 endpoints; ``scan_in[27]`` into
+  the read tracker, then the distributor's fill nets into lanes 3 and 0),
+  and 61 pins exceed the 320 ps slew limit at SS. Its routing, drc, LVS,
+  clocks, hold (+7.7 ps at FF) and IR drop (1.74%) pass at sign-off.
 * The lane of runs/r14 is signed off on the installed kit (setup +22.9 ps
   at SS, hold +5.0 ps at FF, port skew 44.3 ps). Its hold margin is at the
   edge of the 4 to 6 ps that a block loses when it is timed flat inside
@@ -362,11 +359,11 @@ README's open items:
   +27.2 ps and hold +3.8 ps on the updated kit. The top's kit ECO has not
   been run.
 * The lane's views are built from the lane of runs/r14. The top's views
-  have been built from the layouts of runs/r14 and runs/r17 for flat
-  timing only, and the ECO'd views have not been built.
-* Flat timing on the layouts of runs/r14 reads -317.5 ps of setup at SS,
-  from the distributor's data into the lanes' fill buffers, and -49.8 ps
-  of hold at FF.
+  have been built from the layouts of runs/r14, r17 and r18 for flat
+  timing only, and the kit-ECO'd views have not been built.
+* Flat timing on the layouts of runs/r18 reads -276.6 ps of setup at SS,
+  from the distributor's fill nets into the lanes' first buffers, and
+  -10.3 ps of hold at FF.
 * Pins of ``pass_in`` and of the AXI port that fall on tracks blocked by
   the via stacks must jog around them, and nothing holds the column stages
   of the color settings near their lanes. The project's IR check still lands
@@ -419,11 +416,11 @@ run that made it. Setup is at SS and hold at FF, in ``func``.
    * - Setup and hold WNS, lane and top before the ECO
      - 0 or more
      - not yet run
-     - lane +22.9 and +5.0 ps (runs/r14), top -140.3 and -11.3 ps (runs/r17)
+     - lane +22.9 and +5.0 ps (runs/r14), top -51.6 and +7.7 ps (runs/r18)
    * - Flat timing, setup and hold WNS
      - 0 or more
      - not yet run
-     - -317.5 and -49.8 ps (runs/r14)
+     - -276.6 and -10.3 ps (runs/r18)
    * - Banned instances after the ECO, lane and top
      - 0
      - not yet run
@@ -444,25 +441,25 @@ run that made it. Setup is at SS and hold at FF, in ``func``.
    * - Port-register skew at SS, top
      - 5% of the period or 30 ps
      - not yet run
-     - ``core_clk`` 27.1 ps, ``bus_clk`` 44.0 ps, ``ring_clk`` 18.7 ps
-       (runs/r17)
+     - ``core_clk`` 26.2 ps, ``bus_clk`` 40.3 ps, ``ring_clk`` 18.3 ps
+       (runs/r18)
    * - Clock-pin slew at TT, top
      - 60 ps
      - not yet run
-     - 38.2 ps (runs/r17)
+     - 40.7 ps (runs/r18)
    * - Static IR drop, top and lane
      - 2% and 1%
      - not yet run
-     - top 0.50% in sign-off's check and 1.23% on the bump plan
-       (runs/r17), lane 0.26% and 0.51% (runs/r14)
+     - top 1.74% in sign-off's check and 1.70% on the bump plan
+       (runs/r18), lane 0.26% and 0.51% (runs/r14)
    * - Power at SS, workload
      - none
      - not yet run
-     - lane 45.56 mW (runs/r14), block 290.53 mW (runs/r08)
+     - lane 45.56 mW (runs/r14), block 291.77 mW (runs/r18)
    * - DRC and LVS, top
      - pass
      - not yet run
-     - DRC not yet run, LVS passes (runs/r11)
+     - both pass (runs/r18)
    * - Longest scan chain
      - none
      - not yet run

@@ -388,3 +388,13 @@ says otherwise; hold is at FF.
      - 0 after pass 19; drc 1,287 M6 and 42 M9 width markers from the grid, gone with the grid split
      - 6,646 cells changed (2,924 hold buffers); 104 slew pins over at SS; flat setup -254.5
      - The top's ECO on the timing-driven route
+   * - ECO stage, second pass, on the first pass's route; final stage with the grid split
+     - pru_top
+     - ECO to GDS; whole sign-off run (recorded); flat timing
+     - +20.9 on the repair's estimates; -18.8 on its global route; -51.6 at sign-off
+     - 0; -60.6; -555
+     - +13.0; +7.7 at sign-off
+     - 0
+     - 0 after pass 8; drc, LVS, grid and IR (1.74%) pass
+     - 722 cells changed; 61 slew pins over at SS; flat setup -276.6, hold -10.3
+     - The top's ECO on the timing-driven route

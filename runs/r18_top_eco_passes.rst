@@ -56,11 +56,11 @@ their guides, while the clock nets keep their routed wires, so it is not
 a guide for hold. Its setup reading (-22.4 ps) was 51 ps short of the
 routed figure.
 
-The whole sign-off run
-----------------------
+The whole sign-off run of the first pass
+----------------------------------------
 
 ``make signoff-top SIGNOFF_FLAGS=--record`` on the first pass (six jobs,
-about 40 minutes)::
+about 40 minutes, at commit e04cd93)::
 
     fail setup/func/SS: -0.076966 ns (at least 0), scan_in[7] to gen_lane[1].u_lane/scan_in[3]; 77 of 23997 endpoints miss, by 1.305 ns in all
     fail output_setup/func/SS: -0.016728 ns (at least 0), u_merger/gen_slot[0].u_slot/gen_select[2].u_select/ready_q$_DFF_P_/QN to pt_data[47]; 2 of 1091 endpoints miss, by 0.0284 ns in all
@@ -122,8 +122,11 @@ um landing), in ``flow/pru_top/split_grid.tcl`` (commit dc765ca)::
     Split 43 M9 straps into 86 strips and 860 vias to M9 into strips; 17436 stack vias keep 8 cuts; 5812 M6 landings are 0.6 um tall
 
 On the first pass with the split grid (``signoff run signoff/pru_top.toml
---only drc,lvs,ir,grid,routing``), IR drop reads 0.57% on VDD (0.52%
-before) and the grid check passes. The grid generator itself still draws
+--only drc,lvs,ir,grid,routing``), the M6 markers were gone, LVS and the
+grid check passed, and IR drop read 0.57% on VDD (0.52% before). The 42
+M9 markers stood, at the middle of each strap: the supply pins are the M9
+straps, and their pin shapes kept the 6 um width. The script now splits
+the pins as well (commit ea68a02). The grid generator itself still draws
 the wide shapes, since changing it would rebuild the top from its
 floorplan.
 
@@ -144,3 +147,162 @@ The lane's view times that first buffer at the slews of its own
 characterization, so the level's run reads the path 180 ps better. The
 flat hold misses are lane 5's and lane 2's ``point_data`` into the
 merger's queue heads.
+
+The second pass
+---------------
+
+Nothing repairs the wires of the first pass's route, so the ECO stage now
+runs twice (commit 7f1e3e9). The second pass works in a folder of its own
+(``build/pru_top/eco_second``) on the first pass's database, with the same
+script, and the final stage takes its database. Its own log, on seven
+threads::
+
+    Before the repair, slow: setup WNS -73.4 ps, TNS -1247.4 ps; hold WNS 17.5 ps, TNS 0.0 ps
+    Before the repair: 104 pins over their slew limit
+    [INFO RSZ-0038] Inserted 172 buffers in 353 nets.
+    After the electrical repair: 28 pins over their slew limit
+    [INFO RSZ-0032] Inserted 405 hold buffers.
+    After the repair, on extracted and estimated wires, slow: setup WNS 20.9 ps, TNS 0.0 ps; hold WNS 24.6 ps, TNS 0.0 ps
+    After the repair, on extracted and estimated wires, fast: setup WNS 180.2 ps, TNS 0.0 ps; hold WNS 13.0 ps, TNS 0.0 ps
+    Repair changed 722 of 58971 cells: 597 added, 117 resized, 8 removed; 0 others moved
+    After the global route, slow: setup WNS -18.8 ps, TNS -60.6 ps; hold WNS -30.6 ps, TNS -177.6 ps
+    Routing violations after the ECO: 0, of which 0 lie within 1 um of the route stage's 0 and 0 elsewhere
+    After the ECO, slow: setup WNS -47.2 ps, TNS -490.6 ps; hold WNS 22.1 ps, TNS 0.0 ps
+    After the ECO, fast: setup WNS 180.3 ps, TNS 0.0 ps; hold WNS 10.9 ps, TNS 0.0 ps
+    After the ECO: 61 pins over their slew limit
+
+The detailed route took 1 hour 26 minutes (peak 27.4 GB) and ended with
+no violation after pass 8. The repair changed a ninth as many cells as the
+first pass's, and the swing from its estimates to the routed wires fell
+from 89 ps to 68 ps, so a third pass would gain less again. The hold
+repair stopped at +13.0 ps at FF, short of its 20 ps margin.
+
+.. list-table:: The ECO's passes in the flow's own extraction (setup at SS, hold at FF)
+   :header-rows: 1
+
+   * - Point
+     - First pass
+     - Second pass
+   * - Before the repair
+     - -140.3 ps, hold -2.0 ps, 216 slew pins
+     - -73.4 ps, hold +12.9 ps, 104 slew pins
+   * - After the repair, on its estimates
+     - +15.5 ps, hold +20.0 ps, 7 slew pins
+     - +20.9 ps, hold +13.0 ps, 28 slew pins
+   * - Cells changed
+     - 6,646 (2,924 hold buffers)
+     - 722 (405 hold buffers)
+   * - On the global route
+     - -22.4 ps
+     - -18.8 ps
+   * - After the detailed route
+     - -73.4 ps (TNS -1.25 ns), hold +12.9 ps, 104 slew pins
+     - -47.2 ps (TNS -0.49 ns), hold +10.9 ps, 61 slew pins
+   * - Detailed route
+     - 49 minutes, 12 threads, 0 violations
+     - 86 minutes, 7 threads, 0 violations
+
+The whole sign-off run of the second pass
+-----------------------------------------
+
+The final stage took the second pass's database and split the grid's
+shapes, supply pins included (commit ea68a02)::
+
+    Split 43 M9 straps and their pins into 86 strips and 860 vias to M9 into strips; 17436 stack vias keep 8 cuts; 5812 M6 landings are 0.6 um tall
+
+``make signoff-top SIGNOFF_FLAGS=--record`` (eight jobs, 37 minutes; the
+lane's own run copied beside it, so that the levels check reads it)::
+
+    fail setup/func/SS: -0.051627 ns (at least 0), scan_in[27] to u_read_tracker/attribute_received_q[5][1]$_SDFFCE_PN0P_/SI; 33 of 23997 endpoints miss, by 0.5546 ns in all
+    fail slew/func/SS: 61 pins over; worst gen_column[2].u_cfg_stage/cfg_coef[49]$_DFF_P_/D 0.7681 ns (at most 0.32), gen_column[1].u_cfg_stage/cfg_coef[49]$_DFF_P_/D 0.7502 ns (at most 0.32)
+    fail pending/*: nothing fails under the pending row pru_top:routing: remove the row
+    fail pending/*: nothing fails under the pending row pru_top:drc: remove the row
+    fail pending/*: nothing fails under the pending row pru_top:record: remove the row
+    SIGNOFF FAIL pru_top (not signed off): 24 passed; failed: routing, drc, record; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The routing, drc and record checks failed only on their pending rows,
+which no longer cover a miss and are removed. What is left is setup at SS
+and slew.
+
+.. list-table:: The top at sign-off
+   :header-rows: 1
+
+   * - Figure
+     - runs/r17
+     - First pass
+     - Second pass, split grid
+   * - Setup at SS
+     - -140.3 ps (141)
+     - -77.0 ps (77)
+     - -51.6 ps (33, TNS -0.555 ns)
+   * - Output setup at SS
+     - -47.3 ps
+     - -16.7 ps
+     - +5.8 ps
+   * - Hold, worst corner
+     - -11.3 ps
+     - +6.4 ps
+     - +7.7 ps at FF
+   * - Slew pins over at SS, TT, FF
+     - 216, 51, 49
+     - 104, 28, 19
+     - 61, 28, 22
+   * - Routing violations, drc
+     - 2, not run
+     - 0, 1,329 markers
+     - 0, pass
+   * - IR drop (with the lanes' current)
+     - not read
+     - not read
+     - 1.53% VDD, 1.74% VSS (at most 2%)
+   * - Port skew at SS: core, bus, ring
+     - 27.1, 44.0, 18.7 ps
+     - 42.8 ps at most, passing
+     - 26.2, 40.3, 18.3 ps
+   * - Clock slew at TT
+     - 38.2 ps
+     - 38.4 ps
+     - 40.7 ps
+   * - Power, with the lanes
+     - not read
+     - not read
+     - 291.8 mW
+
+The setup misses are the scan inputs into the read tracker and the second
+passing-bus stage in func mode (400 ps outside budget) and the
+distributor's fill nets into lanes 3 and 0 (-38.5 to -43.2 ps). The
+runs/r17 and first-pass runs read IR without the lanes' currents, since
+no lane run stood in their build folders; with them, the drop peaks at
+lanes 2 and 4.
+
+The worst slew pins are the column stages' ``cfg_coef[49]`` inputs
+(768 ps). On the first pass the column stages' inputs read up to 394 ps
+(``cfg_coef[7]``), so the second pass's route of every signal net took
+some of these nets round further.
+
+Flat timing of the second pass::
+
+    func   slow  setup WNS   -276.6 TNS   -66673.9  hold WNS     -5.2 TNS      -10.0
+    func   fast  setup WNS    115.9 TNS        0.0  hold WNS    -10.3 TNS     -168.8
+    shift  slow  setup WNS    537.5 TNS        0.0  hold WNS     -5.2 TNS      -10.0
+    shift  fast  setup WNS    728.4 TNS        0.0  hold WNS    -10.3 TNS     -168.8
+
+The worst path is again a fill net: a ``BUFx6f`` drives 103.7 fF to five
+lane pins, and lane 3's first buffer behind its pin takes 689.5 ps.
+
+What is left and what was not run
+---------------------------------
+
+* Setup at SS (-51.6 ps) and 61 slew pins. Each pass's route of every
+  signal net takes back part of its repair (89 ps, then 68 ps). A repair
+  that reads the nets it changes at their routed length, or a last pass
+  that routes only the nets it changes, would end the swing. A third pass
+  was not run.
+* The fill nets into the lanes need a buffer per lane pin row, so that the
+  lanes see a slew inside their views' range (flat -276.6 ps).
+* The scan inputs' func budget (400 ps outside) leaves about 270 ps for
+  the wire from the west edge; a budget of their own needs an SDC change,
+  which starts the top's synthesis again.
+* The grid generator still draws 6 um M9 and ten-row stacks, which the
+  final stage splits.
+* The top's kit ECO was not run.

@@ -9,18 +9,18 @@ through two register stages and is configured over a 34-bit register ring.
 It is built hierarchically on ASAP7 at 1.0 GHz: the lane (`pru_lane`, six
 SRAMs) is a hardened partition placed six times under the top (`pru_top`).
 
-![Routed top: six lanes in two rows about the spine, the AXI pins on the north edge and the point pins on the south edge, the passing-bus stages in the two channels; the white cross right of the middle marks the detailed route's 2 violations (runs/r17)](doc/images/pru_top_route.png)
+![Routed top: six lanes in two rows about the spine, the AXI pins on the north edge and the point pins on the south edge, the passing-bus stages in the two channels (runs/r18, second pass of the ECO, no routing violation)](doc/images/pru_top_route.png)
 
 The design is **not signed off**. The lane is: its whole sign-off run
 ends `SIGNOFF PASS pru_lane` (runs/r14), and after the kit update taken as
 an ECO on it, `SIGNOFF PASS pru_lane_eco` (runs/r16). The top is not. Its
-route on the current flow (runs/r17) ends with 2 routing violations, and a
-sign-off run of its slack, slew, clocks, routing, LVS and IR reads setup
--140.3 ps at SS, output setup -47.3 ps, hold -11.3 ps at FF and 216 slew
-pins at SS; its clocks, LVS and IR drop pass, and so does the project's
-clock-slew check. Its whole
-sign-off run, drc, its ECO and its kit-update ECO have not been run on
-this layout. Every miss is listed in `signoff/pending`.
+whole sign-off run on the layout of runs/r18 (the route of runs/r17 and
+two passes of the ECO stage) ends `SIGNOFF FAIL pru_top` on setup at SS
+(-51.6 ps, 33 endpoints) and slew (61 pins over at SS). Its LVS, clocks,
+hold, IR drop and every other check pass; routing (no violation), drc and
+record failed only on pending rows that no longer covered a miss, which
+are removed. Flat timing and the top's kit-update ECO are open. Every
+miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -28,36 +28,38 @@ Lane figures come from runs/r14: the lane's RTL of commit df8cc3f, its
 clock tree on the flow of commit 382fd21 and the ECO stage of commit
 cd5ebc5, whose whole sign-off run (`make signoff-lane
 SIGNOFF_FLAGS=--record` at commit b107d6a) is recorded in
-runs/signoff.csv. Top figures marked runs/r17 come from the same RTL, the
-tree of runs/r14 and the route of commit edd6c88 (`make final-top
-TOP_FINAL_SOURCE=route`, then `signoff run signoff/pru_top.toml --only
-slack,clocks,electrical,routing,lvs,ir`); those marked runs/r14 from the
-flow of commit 93a9c16; runs/r11 from the flow of commit c3cebb9; runs/r08
-from the flow of commits f0bdcd6 to c5defb9 and the RTL of commit 2df38b8.
-Kit-update figures come from runs/r16 (the ECO scripts of commits 0fad77d
-and 438da6f on the lane of runs/r14, whose whole sign-off run is recorded
-as pru_lane_eco). Each names the run that made it; the records are in
-`runs/`.
+runs/signoff.csv. Top figures marked runs/r18 come from the same RTL, the
+tree of runs/r14, the route of runs/r17 (commit edd6c88), the two passes
+of the ECO stage (script of commit e04cd93) and the final stage of commit
+ea68a02, whose whole sign-off run (`make signoff-top
+SIGNOFF_FLAGS=--record` at commit ea68a02) is recorded in
+runs/signoff.csv; those marked runs/r17 come from the route alone, runs/r14
+from the flow of commit 93a9c16, runs/r11 from the flow of commit c3cebb9
+and runs/r08 from the flow of commits f0bdcd6 to c5defb9 and the RTL of
+commit 2df38b8. Kit-update figures come from runs/r16 (the ECO scripts of
+commits 0fad77d and 438da6f on the lane of runs/r14, whose whole sign-off
+run is recorded as pru_lane_eco). Each names the run that made it; the
+records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | lane +22.9 ps (runs/r14); top -140.3 ps (141 endpoints, TNS -3.05 ns; the core reset register through the reset tree into the read tracker) on the route of runs/r17, whose route step read +0.9 ps on its global route; -165.3 ps (361 endpoints) on runs/r14; flat -317.5 ps on the layouts of runs/r14 (the distributor's data into the lanes' fill buffers) | sign-off runs, route step logs, `make flat-timing` |
-| Passing bus, ring | 800 MHz, 100 MHz | top: bus_clk hold -2.7 ps at SS from `pass_in` into stage 1 (runs/r11); the worst setup paths are core_clk's | top sign-off run (timing part) |
-| Hold at FF | 10 ps uncertainty | lane +5.0 ps (runs/r14); top -11.3 ps (142 endpoints, lane 3's `point_data` into the merger's queue) on runs/r17 (-19.1 ps on runs/r14, -235.0 ps in runs/r08); flat -49.8 ps on runs/r14 | sign-off runs |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | lane +22.9 ps (runs/r14); top -51.6 ps on runs/r18 (33 endpoints, TNS -0.555 ns; scan_in[27] into the read tracker's scan input, then the distributor's fill nets into lanes 3 and 0 at -43.2 to -38.5 ps), -140.3 ps on the route alone (runs/r17), -165.3 ps on runs/r14; flat -276.6 ps on runs/r18 (the distributor's fill nets into the lanes) | sign-off runs, `make flat-timing` |
+| Passing bus, ring | 800 MHz, 100 MHz | top on runs/r18: bus_clk hold +7.7 ps at FF from `pass_in` into stage 1 and setup -23.7 ps at SS from `scan_in[29]` into stage 2 in func; ring_clk passes every check | top sign-off run |
+| Hold at FF | 10 ps uncertainty | lane +5.0 ps (runs/r14); top +7.7 ps on runs/r18 (-11.3 ps on runs/r17, -235.0 ps in runs/r08); flat -10.3 ps at FF on runs/r18 (lane 5's `point_data` into the merger's queue heads) | sign-off runs, `make flat-timing` |
 | Port budgets | AXI 400 ps, point 550 ps, passing bus 550 ps, ring 4 ns | in the SDC; the lane's sign-off run passes the sdc, constrained and exceptions checks | lane sign-off run |
 | Clock-path slew | sign-off's 60 ps at TT; the SDCs' 75 ps at every corner | sign-off's clock slew passes at TT at both levels (lane 45.1 ps, runs/r14; top 38.2 ps, runs/r17); the project's check passes at every corner and mode on the lane (65.4 ps at SS, runs/r14) and on the top (69.6 ps at SS at a read-tracker clock gate, runs/r17; 80.2 ps at one pin on runs/r14) | sign-off runs, `make check-clock-slew-lane check-clock-slew-top` |
-| Port skew | 5% of the period (ASAP7) | lane 44.3 ps for core_clk at SS (runs/r14); top at SS on runs/r17: core_clk 27.1 ps, bus_clk 44.0 ps (limit 62.5 ps) and ring_clk 18.7 ps, every corner passing (bus_clk 71.2 ps at SS on runs/r14) | sign-off runs |
+| Port skew | 5% of the period (ASAP7) | lane 44.3 ps for core_clk at SS (runs/r14); top at SS on runs/r18: core_clk 26.2 ps, bus_clk 40.3 ps (limit 62.5 ps) and ring_clk 18.3 ps, every corner passing (bus_clk 71.2 ps at SS on runs/r14) | sign-off runs |
 | SLVT share | at most 35% at each level | lane 18.92% of 34,496 logic cells (runs/r14), top 0.00% of 52,324 logic cells (runs/r14) | `make check-slvt-lane check-slvt-top` |
 | Starting utilization | 54% lane, 52% top free area | lane 53.9% of its free area by the floorplan's sum; top 53.9% of its free rows on the placed top, over its 52% since the 981 flops of the RTL changes went into a frozen outline (runs/r11) | floorplan logs, `make check-floorplan-top` |
 | Channels between lanes | at most 12 um | 5.728 um, fixed at RTL freeze, holding the passing-bus stages | floorplan check |
-| Static IR drop | 3% (1% lane, 2% top) | lane: sign-off's ir check reads 0.26% (runs/r14), and the project's check on the bump plan 0.51% (runs/r14); top: sign-off's ir check reads 0.50% (VDD and VSS, runs/r17), and the project's check on the bump plan 1.02% (VDD) and 1.23% (VSS) on runs/r17 | sign-off's ir check, `make check-ir-top` |
+| Static IR drop | 3% (1% lane, 2% top) | lane: sign-off's ir check reads 0.26% (runs/r14), and the project's check on the bump plan 0.51% (runs/r14); top on runs/r18, with the lanes' current and the split grid: sign-off's ir check reads 1.53% (VDD) and 1.74% (VSS), and the project's check on the bump plan 1.30% (VDD) and 1.70% (VSS) | sign-off's ir check, `make check-ir-top` |
 | Latency | a near point at the port within 10 core cycles of its line-buffer read | 9 cycles over 16,384 near points (`make check-latency`), also checked by RTL assertions | bench run `workload` |
 | Patch read with bank select | one cycle | one cycle (pipeline cycle 2) | RTL |
 | Throughput | 0.95 points per lane per cycle | 5.953 points per cycle at 6 lanes (0.992 per lane); 5.931 under address-channel gaps | bench runs `workload`, `gaps` |
 | Size | about 192,000 cells | synthesis: lane 26,955 cells with 6,360 flops, top 35,931 cells with 10,153 flops; six lanes and the top 197,661 | synthesis counts (runs/r11) |
 | Scan | full scan, chains within a domain | lane 4 chains of 1,565 to 1,566; all 31 chains of the top shift on its final netlists of runs/r14 and runs/r17 with the lanes' (7 of its own: 4 core chains of 2,015 to 2,016, 2 bus of 600, 1 ring of 415) | `make check-scan-lane check-scan-top` |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels; top mutants 29 of 30 with 20 of 20 control | lane sign-off run, mutants run |
-| Power | the workload's activity on the final netlist | lane 45.56 mW at SS (runs/r14); top 290.53 mW (runs/r08, SRAM power from their views only, an estimate) | sign-off runs |
+| Power | the workload's activity on the final netlist | lane 45.56 mW at SS (runs/r14); top with its lanes 291.77 mW (runs/r18, SRAM power from their views only, an estimate) | sign-off runs |
 | Kit update ECO | no banned cells, under 3% changed, sign-off on the updated kit | lane of runs/r14: `SIGNOFF PASS pru_lane_eco` (runs/r16): 0 banned after 3,875 replaced, 0.97% changed beyond them (230 added, 105 reconnected), 0 routing violations, setup +27.2 ps at SS, hold +3.8 ps, no slew pin over; top not run | runs/r16 (`make signoff-lane-eco kit-eco-checks-lane`) |
 
 The lane's whole sign-off run (`make signoff-lane SIGNOFF_FLAGS=--record`)
@@ -113,8 +115,19 @@ Closed:
   the first global route from -315.0 ps to -41.6 ps and the route step's
   time from about two hours to 42 minutes, and the detailed router runs to
   pass 30 (2 violations left, 285 before).
-* The review of the closure changes (doc/design_review.rst), each finding
-  with its fix or reason.
+* The review of the closure changes and of the route and kit ECO changes
+  (doc/design_review.rst), each finding with its fix or reason.
+* The top's ECO stage runs in two passes on the routed database. Each
+  repairs on the extracted wires (20 ps of setup and hold margin, slew 20%
+  under the limit) and routes every signal net again, timing-driven, with
+  the clock wires kept. On the route of runs/r17 both ended with no
+  routing violation, and setup went from -140.3 ps to -73.4 ps and then
+  -47.2 ps in the flow's extraction (runs/r18).
+* The top's drc passes. The final stage splits the grid's 6 um M9 straps
+  and their supply pins into 1.9 um strips and keeps eight cuts in each
+  stack, since the kit allows 2 um of M9 and 0.64 um of M6 (1,329 markers
+  before, runs/r18). Its routing, LVS, clocks, hold and IR checks pass at
+  sign-off, with the lanes' current (runs/r18).
 
 RTL freeze: the RTL is frozen at commit 2df38b8. Outlines, as the floorplan
 logs give them:
@@ -145,49 +158,48 @@ Made since, each with its reason:
 
 Open (each miss is listed in `signoff/pending`):
 
-* The top. Its route of runs/r17 reads setup -140.3 ps at SS, output
-  setup -47.3 ps, hold -11.3 ps at FF, 216 slew pins at SS (worst
-  784.7 ps) and 2 routing violations (M6 spacing to a VDD strap) at
-  sign-off, against -165.3 ps, -44.6 ps, -19.1 ps, 241 pins and 285
-  violations on runs/r14. The timing-driven global route (runs/r15,
-  runs/r17) removed most of the swing from the tree's estimates to the
-  route: the first global route now reads -41.6 ps and hold +3.8 ps
-  (-315.0 ps and -91.8 ps before), and the route step ends at +0.9 ps and
-  +9.8 ps with no overflow. What is left comes from the detailed route's
-  detours and the reset tree's depth. The ECO stage has not been run on
-  this route, nor its drc, whole sign-off run or flat timing (flat
-  timing ran on runs/r14); the project's SLVT, clock-slew, IR and scan
-  checks pass on it.
+* The top's setup at SS: -51.6 ps on runs/r18 (33 endpoints). Each ECO
+  pass repairs on Steiner estimates of the nets it changes and then routes
+  every signal net again, which took back 89 ps of its repair on the first
+  pass and 68 ps on the second. A repair that reads those nets at their
+  routed length, or a last pass that routes only its own changes, would
+  end that swing; a third pass was not run.
+* The top's slew: 61 pins over 320 ps at SS on runs/r18 (worst 768.1 ps at
+  the column stages' `cfg_coef[49]` inputs), for the same cause.
+* Flat timing on runs/r18: func setup -276.6 ps at SS, where the level's
+  own run reads -51.6 ps. A `BUFx6f` drives a fill net of 103.7 fF to
+  five lane pins, and the lane's first buffer behind the pin takes 689.5
+  ps flat, far more than the lane's view gives it. The fill nets need a
+  buffer per lane pin row. Flat hold misses by 10.3 ps at FF, from lane
+  5's `point_data` into the merger's queue heads.
 * The top's scan ports carry a 400 ps outside budget in func mode, which
   the project's sign-off configuration sets (the locked limits set none for
-  them). Their paths run from the west edge to the far lanes: a scan input
-  into lane 1 was the worst path after the route step's second repair on
-  runs/r14, and on runs/r17 `scan_out[9]` misses output setup by 47.3 ps
-  from lane 2's `scan_out[1]`. A func budget of their own needs the top to
-  be synthesized again, since the SDC keys synthesis.
-* The top's ECO on its routed database. On the route of runs/r14 it
-  repaired setup to -31.3 ps on its estimates, but its global route of the
-  1,719 changed nets among the kept wires put them on the low layers, and
-  after its detailed route (0 violations) setup read -828.0 ps (runs/r16).
-  The script now takes every signal net's wires off and routes them all
-  globally, timing-driven, and has not been run since. Until it is, the
-  top's final stage can start from the routed database
-  (`TOP_FINAL_SOURCE=route`).
+  them). Their paths run from the west edge to the far lanes and stages,
+  and `scan_in[27]` leads the setup misses above. A func budget of their
+  own needs the top to be synthesized again, since the SDC keys synthesis.
+* The grid generator draws 6 um M9 straps and ten-row stacks, which the
+  final stage splits. Drawing them within the kit's widths in the power
+  grid script rebuilds the top from its floorplan. With the split, IR
+  drop reads 1.74% at sign-off against the top's 2%.
 * The kit-update ECO at the top. The top's kit ECO, the ECO'd views,
   flat timing on the updated kit and release 1.0 have not been run. The
   lane's kit ECO is signed off (runs/r16): it routes every signal net
   globally with its wires off first, since the changed nets routed alone
   among the kept wires came out long (24 slew pins over at sign-off), and
   the lane's ECO stage then repairs it on its routed wires. The top's kit
-  ECO routes incrementally first and keeps that weakness there.
+  ECO routes incrementally first and keeps that weakness there, and has no
+  second repair after its route (review of the route and kit ECO changes,
+  finding 5).
 * The top's starting utilization is 53.9%, over its 52%, since the outline
   is frozen and the RTL changes added 981 flops at the top.
 * Review findings left open: the bump plan's offset against the M9 straps'
   alternation and pins on tracks that the stacks block
   (doc/design_review.rst). The control trees on data nets are gone: the
-  trees are built for scan_en and the resets only (runs/r14). The plan's
-  paragraphs on the timing-driven global route and the kit ECO's global
-  route have not been reviewed.
+  trees are built for scan_en and the resets only (runs/r14). From the
+  review of the route and kit ECO changes, the kit ECO's last route is not
+  repaired (finding 2) and its buffer cap does not bound the change count
+  (finding 3); the lane's run passes both, and the top's has not been run.
+  The grid's split was not reviewed independently.
 * The top's own logic is about 35,900 cells, not the planned 16,000; it is
   within the sign-off size bar (1.5 times 32,000).
 * Repeated code to fold together: the SDC copy without `set_driving_cell`
@@ -196,12 +208,13 @@ Open (each miss is listed in `signoff/pending`):
   modules), the plain-master switch of the route step's two routes, and
   the route swing probe's copy of the route step's loading and global
   route. Work done twice, left in place because mending it would start a
-  stage of hours again: the top's ECO adds the timing-driven route options
-  that the top's settings now carry as well, and takes wires off in a loop
-  of its own where the shared ECO script has a procedure for it; the kit
-  ECO takes every signal wire off before its global route and again before
-  its detailed route, and writes the lane's final report and GDS once
-  before the repair on the routed wires and once after it.
+  stage of hours again: the kit ECO takes every signal wire off before its
+  global route and again before its detailed route, and writes the lane's
+  final report and GDS once before the repair on the routed wires and once
+  after it. The top's ECO overrides three commands of the shared ECO
+  script (`repair_design`'s slew margin, the global route, the hold
+  margin) rather than passing them as settings, since changing the shared
+  script would run the signed-off lane's ECO again.
 
 ## Building and testing
 
@@ -213,9 +226,9 @@ which runs `signoff run --only lock,design,bench,coverage` at both levels,
 the mutants, the lane flow through placement with its scan chains, `signoff
 run --early` on every level, the floorplan and scan check, the project
 checks' failing cases, and the updated kit's check with the kit and
-banned-cell checks' failing cases. It took 19 minutes on four threads from
-an empty `build/` (clean clone of commit f6d6b9f, 1,143 s, with the
-sign-off run of the top beside it).
+banned-cell checks' failing cases. It took 20 minutes on four threads from
+an empty `build/` (clean clone of commit ea68a02, 1,198 s, with a detailed
+route and a drc run of the top beside it).
 
 `make signoff` builds both levels to GDS, runs the sign-off command on the
 lane and then on the top, and then the project's own checks: the scan shift
@@ -231,8 +244,14 @@ run in order. `make signoff-lane
 SIGNOFF_FLAGS=--record` (and `signoff-top`) renews runs/signoff.csv. The
 ECO stage (`make eco-lane`, `make eco-top`) writes its repaired database
 beside the routed one only when its route adds no violation; the lane's
-final stage starts from it (about 70 minutes on four threads), and so
-does the top's, unless `TOP_FINAL_SOURCE=route` is given.
+final stage starts from it (about 70 minutes on four threads). The top's
+ECO runs a second pass on the first pass's database in
+`build/pru_top/eco_second` (`make eco-second-top`), and the top's final
+stage starts from the second pass and splits the grid's wide shapes.
+`TOP_FINAL_SOURCE=eco` takes the first pass instead, and
+`TOP_FINAL_SOURCE=route` the routed database. On runs/r18 each pass took
+about 1 hour 20 minutes to 2 hours, most of it the detailed route (49
+minutes on twelve threads, 86 on seven, peak 27 GB).
 
 Other targets: `make bench` (every bench run in Verilator), `make cases`
 (regenerates tests/cases from the reference model), the flow stages
