@@ -880,8 +880,11 @@ takes every signal net's wires off and routes all of them globally, with
 the same timing-driven settings, and in detail, keeping the clock wires.
 The hold margin is twice the route step's, because sign-off read hold 9.4
 ps worse than the flow's own session on the same path of the routed top.
-Nothing repairs the wires of this last route, so its margins must cover
-the change from the estimates to the routed wires.
+The stage runs twice, the second pass on the first pass's routed wires,
+and nothing repairs the wires of the second pass's route, so its margins
+must cover the change from the estimates to the routed wires. On the top
+of runs/r18 that change took 89 ps of setup on the first pass and 68 ps on
+the second, more than the 20 ps margin.
 
 Passing-bus stages
 ------------------
