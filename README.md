@@ -47,7 +47,7 @@ records are in `runs/`.
 | Passing bus, ring | 800 MHz, 100 MHz | top on runs/r18: bus_clk hold +7.7 ps at FF from `pass_in` into stage 1 and setup -23.7 ps at SS from `scan_in[29]` into stage 2 in func; ring_clk passes every check | top sign-off run |
 | Hold at FF | 10 ps uncertainty | lane +5.0 ps (runs/r14); top +7.7 ps on runs/r18 (-11.3 ps on runs/r17, -235.0 ps in runs/r08); flat -10.3 ps at FF on runs/r18 (lane 5's `point_data` into the merger's queue heads) | sign-off runs, `make flat-timing` |
 | Port budgets | AXI 400 ps, point 550 ps, passing bus 550 ps, ring 4 ns | in the SDC; the lane's sign-off run passes the sdc, constrained and exceptions checks | lane sign-off run |
-| Clock-path slew | sign-off's 60 ps at TT; the SDCs' 75 ps at every corner | sign-off's clock slew passes at TT at both levels (lane 45.1 ps, runs/r14; top 38.2 ps, runs/r17); the project's check passes at every corner and mode on the lane (65.4 ps at SS, runs/r14) and on the top (69.6 ps at SS at a read-tracker clock gate, runs/r17; 80.2 ps at one pin on runs/r14) | sign-off runs, `make check-clock-slew-lane check-clock-slew-top` |
+| Clock-path slew | sign-off's 60 ps at TT; the SDCs' 75 ps at every corner | sign-off's clock slew passes at TT at both levels (lane 45.1 ps, runs/r14; top 40.7 ps, runs/r18); the project's check passes at every corner and mode on the lane (65.4 ps at SS, runs/r14) and on the top (69.1 ps at SS at a read-tracker clock gate, runs/r18; 80.2 ps at one pin on runs/r14) | sign-off runs, `make check-clock-slew-lane check-clock-slew-top` |
 | Port skew | 5% of the period (ASAP7) | lane 44.3 ps for core_clk at SS (runs/r14); top at SS on runs/r18: core_clk 26.2 ps, bus_clk 40.3 ps (limit 62.5 ps) and ring_clk 18.3 ps, every corner passing (bus_clk 71.2 ps at SS on runs/r14) | sign-off runs |
 | SLVT share | at most 35% at each level | lane 18.92% of 34,496 logic cells (runs/r14), top 0.00% of 52,324 logic cells (runs/r14) | `make check-slvt-lane check-slvt-top` |
 | Starting utilization | 54% lane, 52% top free area | lane 53.9% of its free area by the floorplan's sum; top 53.9% of its free rows on the placed top, over its 52% since the 981 flops of the RTL changes went into a frozen outline (runs/r11) | floorplan logs, `make check-floorplan-top` |
