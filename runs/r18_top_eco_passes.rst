@@ -280,6 +280,13 @@ The worst slew pins are the column stages' ``cfg_coef[49]`` inputs
 (``cfg_coef[7]``), so the second pass's route of every signal net took
 some of these nets round further.
 
+The project's checks on the same layout, with the sign-off run's
+parasitics, all pass: IR drop on the bump plan 1.30% (VDD) and 1.70% (VSS)
+against 2%, clock-path slew 69.1 ps at SS against 75 ps (a read-tracker
+clock gate), SLVT 0.00% of 55,829 logic cells, and all 31 scan chains
+shift (``make check-ir-top check-clock-slew-top check-slvt-top
+check-scan-top``).
+
 Flat timing of the second pass::
 
     func   slow  setup WNS   -276.6 TNS   -66673.9  hold WNS     -5.2 TNS      -10.0
