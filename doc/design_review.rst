@@ -380,7 +380,7 @@ and had only the requirements and the plan.
      - Medium
      - Fixed in the plan. The step now gives the wires that each of
        ``incremental``, ``full`` and ``auto`` keeps.
-     - The lane's kit ECO log (runs/r16)
+     - The lane's kit ECO log (run record *The ECO stage on the routed top, and the kit ECO's slew on the lane*)
    * - 2
      - With ``full`` the final wires come after the last repair, so a path
        closed on the old wires is only timed on the new ones. The lane's
@@ -392,7 +392,7 @@ and had only the requirements and the plan.
        routing again. No repair follows that route. The ECO'd lane passes
        sign-off (setup +27.2 ps at SS, hold +3.8 ps at FF), so the case
        stays a rule for the top's kit ECO, which has not been run.
-     - ``signoff run signoff/pru_lane_eco.toml`` (runs/r16)
+     - ``signoff run signoff/pru_lane_eco.toml`` (run record *The ECO stage on the routed top, and the kit ECO's slew on the lane*)
    * - 3
      - The 2% buffer cap does not keep the change under 3%, because every
        inserted buffer also reconnects a driver or a load, and the second
@@ -402,7 +402,7 @@ and had only the requirements and the plan.
        removed, resized, moved and reconnected instance after both
        repairs, and fails over 3%. The lane reads 0.97% (230 added, 105
        reconnected).
-     - ``make kit-eco-checks-lane`` (runs/r16)
+     - ``make kit-eco-checks-lane`` (run record *The ECO stage on the routed top, and the kit ECO's slew on the lane*)
    * - 4
      - The kept clock wires are kept wires that the global router does
        not count, and the rerouted neighbours change the clock nets'
@@ -411,7 +411,7 @@ and had only the requirements and the plan.
      - The detailed router clears the clock wires' tracks. On the lane it
        ended with no violation, and the ECO'd lane's clocks check passes
        (port skew 43.3 ps at SS).
-     - Sign-off's routing and clocks checks on the ECO'd lane (runs/r16)
+     - Sign-off's routing and clocks checks on the ECO'd lane (run record *The ECO stage on the routed top, and the kit ECO's slew on the lane*)
    * - 5
      - The second repair's new buffers have no guides, and the top's
        ``auto`` can fall back to ``full`` with no repair after it, where a
@@ -432,7 +432,8 @@ and had only the requirements and the plan.
        573 to 433 fF with the resistance weighting, and the critical nets
        alone changed nothing. The top's ECO stage routes with the same
        settings and reports the timing of its global route.
-     - Runs/r15 (probe), the top's ECO log
+     - Run record *The top's timing swing from the tree's estimates to the
+       first global route* (probe), the top's ECO log
    * - 7
      - A full reroute against the 3% limit and the frozen ports, pins and
        outline.

@@ -882,9 +882,10 @@ The hold margin is twice the route step's, because sign-off read hold 9.4
 ps worse than the flow's own session on the same path of the routed top.
 The stage runs twice, the second pass on the first pass's routed wires,
 and nothing repairs the wires of the second pass's route, so its margins
-must cover the change from the estimates to the routed wires. On the top
-of runs/r18 that change took 89 ps of setup on the first pass and 68 ps on
-the second, more than the 20 ps margin.
+must cover the change from the estimates to the routed wires. On the
+routed top that change took 89 ps of setup on the first pass and 68 ps on
+the second, more than the 20 ps margin (run record *The top's ECO on the
+timing-driven route*).
 
 Passing-bus stages
 ------------------
@@ -954,7 +955,8 @@ strap into two 1.9 um strips at its edges, 2.2 um apart (wide M9 needs
 cut rows in each stack, whose landing is then 0.600 um tall. A stack then
 has 28.2 / 8 = 3.5 ohm, and each strap keeps 3.8 um of its 6 um of M9.
 Sign-off's ir check read 0.57% on VDD after the split, against 0.52%
-before it, on the top of runs/r18.
+before it, on the same layout without the lanes' current (run record
+*The top's ECO on the timing-driven route*).
 
 The static drop limit of 3% is shared as 1% in the lane and 2% in the top,
 because the drops of the two levels add. The lane's current flows at most
@@ -1087,8 +1089,13 @@ Results
    * - This grid
      - 1.31% (VDD) at lane 2, 1.47% (VSS) at lane 4
      - 1.13% (VDD), 1.33% (VSS)
+   * - This grid, split, on the routed top
+     - 1.53% (VDD) at lane 2, 1.74% (VSS) at lane 4
+     - 1.30% (VDD), 1.70% (VSS)
 
-Sign-off's figures for this grid come from the final top of runs/r08 with
+The split grid's figures come from the routed top of the run record *The
+top's ECO on the timing-driven route*, each lane at the power of its own
+run. Sign-off's figures for this grid come from the final top of runs/r08 with
 its grid taken up and this one built in its place by ``flow/pru_top/pdn.tcl``
 (its signal routing was not redone, so its M6 and M7 wires may cross the new
 stacks' pads), each lane at the 46.09 mW of its own run. The project's check was run on the same layout with sign-off's SS
