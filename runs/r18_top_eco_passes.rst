@@ -51,10 +51,10 @@ the detailed route 49 minutes on twelve threads (peak 24.5 GB), from
 of 111 of the 2,785 clock nets.
 
 The global route's hold reading (-49.0 ps at FF) did not hold after the
-detailed route (+12.9 ps). That reading estimates the clock nets from
-their guides, while the clock nets keep their routed wires, so it is not
-a guide for hold. Its setup reading (-22.4 ps) was 51 ps short of the
-routed figure.
+detailed route (+12.9 ps). That reading estimates every net from the
+global route's guides, the clock nets included, while the clock nets keep
+their routed wires. This is the likely cause; it was not traced. Its setup
+reading (-22.4 ps) was 51 ps short of the routed figure.
 
 The whole sign-off run of the first pass
 ----------------------------------------
