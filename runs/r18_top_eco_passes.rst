@@ -143,8 +143,9 @@ Flat timing
 The worst path is the distributor's beat number into lane 3, as on
 runs/r14 (-317.5 ps). A ``BUFx5`` drives 97.8 fF to four lanes at 287 ps
 of slew, and the lane's first hold buffer behind the pin takes 536.6 ps.
-The lane's view times that first buffer at the slews of its own
-characterization, so the level's run reads the path 180 ps better. The
+The level's run reads the path about 180 ps better. The likely cause, not
+traced, is that the lane's view times that first buffer at the slews of
+its own characterization. The
 flat hold misses are lane 5's and lane 2's ``point_data`` into the
 merger's queue heads.
 
@@ -174,7 +175,7 @@ threads::
 The detailed route took 1 hour 26 minutes (peak 27.4 GB) and ended with
 no violation after pass 8. The repair changed a ninth as many cells as the
 first pass's, and the swing from its estimates to the routed wires fell
-from 89 ps to 68 ps, so a third pass would gain less again. The hold
+from 89 ps to 68 ps. The hold
 repair stopped at +13.0 ps at FF, short of its 20 ps margin.
 
 .. list-table:: The ECO's passes in the flow's own extraction (setup at SS, hold at FF)

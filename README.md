@@ -169,8 +169,8 @@ Open (each miss is listed in `signoff/pending`):
 * Flat timing on runs/r18: func setup -276.6 ps at SS, where the level's
   own run reads -51.6 ps. A `BUFx6f` drives a fill net of 103.7 fF to
   five lane pins, and the lane's first buffer behind the pin takes 689.5
-  ps flat, far more than the lane's view gives it. The fill nets need a
-  buffer per lane pin row. Flat hold misses by 10.3 ps at FF, from lane
+  ps flat. Why the lane's view reads it shorter was not traced. The fill
+  nets need a buffer per lane pin row. Flat hold misses by 10.3 ps at FF, from lane
   5's `point_data` into the merger's queue heads.
 * The top's scan ports carry a 400 ps outside budget in func mode, which
   the project's sign-off configuration sets (the locked limits set none for
