@@ -305,7 +305,15 @@ What is left and what was not run
   signal net takes back part of its repair (89 ps, then 68 ps). A repair
   that reads the nets it changes at their routed length, or a last pass
   that routes only the nets it changes, would end the swing. A third pass
-  was not run.
+  was started by hand on the second pass's database, in a folder of its
+  own and outside make, with ten threads::
+
+      Repair changed 282 of 59560 cells: 203 added, 76 resized, 3 removed; 0 others moved
+      After the repair, on extracted and estimated wires, slow: setup WNS 21.7 ps, TNS 0.0 ps; hold WNS 25.4 ps, TNS 0.0 ps
+      After the global route, slow: setup WNS -27.2 ps, TNS -72.9 ps; hold WNS -30.6 ps, TNS -187.1 ps
+
+  Its global route read 8 ps worse than the second pass's. Its detailed
+  route had not finished when this record was written.
 * The fill nets into the lanes need a buffer per lane pin row, so that the
   lanes see a slew inside their views' range (flat -276.6 ps).
 * The scan inputs' func budget (400 ps outside) leaves about 270 ps for

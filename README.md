@@ -163,7 +163,9 @@ Open (each miss is listed in `signoff/pending`):
   every signal net again, which took back 89 ps of its repair on the first
   pass and 68 ps on the second. A repair that reads those nets at their
   routed length, or a last pass that routes only its own changes, would
-  end that swing; a third pass was not run.
+  end that swing. A third pass, started by hand in its own folder, changed
+  282 cells and read +21.7 ps on its estimates and -27.2 ps on its global
+  route; its detailed route had not finished at this commit.
 * The top's slew: 61 pins over 320 ps at SS on runs/r18 (worst 768.1 ps at
   the column stages' `cfg_coef[49]` inputs), for the same cause.
 * Flat timing on runs/r18: func setup -276.6 ps at SS, where the level's
