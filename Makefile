@@ -102,8 +102,8 @@ TOP_ECO_KEY := $(call key,flow/pru_top/eco.tcl flow/pru_top/setup_eco.tcl flow/l
 TOP_ECO_SECOND_KEY := $(call key,,$(TOP_ECO_KEY) second)
 # The top's final stage takes the database of the ECO's second pass. With
 # TOP_FINAL_SOURCE=route it takes the routed database instead, to sign off
-# a route before its ECO, and with TOP_FINAL_SOURCE=eco that of the first
-# pass.
+# a route before its ECO, without the grid split, and with
+# TOP_FINAL_SOURCE=eco that of the first pass.
 TOP_FINAL_SOURCE ?= eco_second
 ifeq ($(TOP_FINAL_SOURCE),route)
 TOP_FINAL_KEY := $(call key,,$(TOP_ROUTE_KEY) $(LANE_ABSTRACT_KEY) route)

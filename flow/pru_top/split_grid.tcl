@@ -7,7 +7,6 @@
 # 1.9 um strips at its edges, 2.2 um apart, and each stack keeps eight cuts.
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set dbu [$block getDefUnits]
 set strip [expr {round(1.9 * $dbu)}]
 set stack_cuts 8
@@ -26,6 +25,11 @@ proc resized_via {block via rows cols} {
   set new [odb::dbVia_create $block $name]
   $new setViaParams $params
   return $new
+}
+
+# Give the left and right edges of the two strips that replace a span
+proc strip_edges {x0 x1 strip} {
+  return [list $x0 [expr {$x0 + $strip}] [expr {$x1 - $strip}] $x1]
 }
 
 proc box_center {box} {
@@ -84,7 +88,7 @@ foreach item $straps {
   set y0 [$box yMin]
   set y1 [$box yMax]
   odb::dbSBox_destroy $box
-  foreach {left right} [list $x0 [expr {$x0 + $strip}] [expr {$x1 - $strip}] $x1] {
+  foreach {left right} [strip_edges $x0 $x1 $strip] {
     odb::dbSBox_create $wire $layer $left $y0 $right $y1 $type
     lappend strips [list $left $right $y0 $y1]
   }
@@ -104,7 +108,9 @@ foreach net [$block getNets] {
         set layer [$box getTechLayer]
         lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
         if {[$layer getName] eq "M9" && $x1 - $x0 > 2 * $strip} {
-          lappend shapes [list $layer $x0 $y0 [expr {$x0 + $strip}] $y1] [list $layer [expr {$x1 - $strip}] $y0 $x1 $y1]
+          foreach {left right} [strip_edges $x0 $x1 $strip] {
+            lappend shapes [list $layer $left $y0 $right $y1]
+          }
           incr wide
         } else {
           lappend shapes [list $layer $x0 $y0 $x1 $y1]
@@ -166,22 +172,24 @@ foreach item $top_vias {
 }
 
 # Keep eight cuts in each stack
+# The M5 to M6 via's new height is the height of the M6 landings.
+set landing_height 0
 foreach item $stacks {
   lassign $item wire box
   set via [$box getBlockVia]
   lassign [box_center $box] x y
   set type [$box getWireShapeType]
   set cols [[$via getViaParams] getNumCutCols]
+  set new [resized_via $block $via $stack_cuts $cols]
+  if {[[[$new getViaParams] getTopLayer] getName] eq "M6"} {
+    set landing [$new getBBox]
+    set landing_height [expr {max($landing_height, [$landing yMax] - [$landing yMin])}]
+  }
   odb::dbSBox_destroy $box
-  odb::dbSBox_create $wire [resized_via $block $via $stack_cuts $cols] $x $y $type
+  odb::dbSBox_create $wire $new $x $y $type
 }
 
 # Shorten the M6 landings to the stacks' new height
-set landing_height 0
-set sample [[$block findVia "VIA56_10_1_78_78_r${stack_cuts}c1"] getBBox]
-if {$sample ne "NULL"} {
-  set landing_height [expr {[$sample yMax] - [$sample yMin]}]
-}
 if {$landing_height == 0 || $landing_height > $m6_height} {
   error "The stack's new M6 landing is [expr {$landing_height / double($dbu)}] um tall"
 }
