@@ -107,6 +107,11 @@ TOP_ECO_THIRD_KEY := $(call key,flow/pru_top/eco_local.tcl flow/pru_top/eco_slew
 # The last pass swaps cells of the second pass's setup paths and slew
 # drivers to their low-threshold twins, which changes no wire
 TOP_ECO_VT_KEY := $(call key,flow/pru_top/eco_vt.tcl,$(TOP_ECO_SECOND_KEY) vt)
+# The repeater pass buffers the threshold pass's top where a wire is most of
+# a miss and routes only the nets that it touches. A lane pin takes a slew
+# buffer only over TOP_ECO_BUFFER_LANE_SLEW ps, so that the pass stays small.
+TOP_ECO_BUFFER_LANE_SLEW ?= 700
+TOP_ECO_BUFFER_KEY := $(call key,flow/pru_top/eco_buffer.tcl flow/pru_top/eco_slew.tcl flow/pru_top/eco_local.tcl,$(TOP_ECO_VT_KEY) buffer $(TOP_ECO_BUFFER_LANE_SLEW))
 # The top's final stage takes the database of the ECO's threshold pass. With
 # TOP_FINAL_SOURCE=route it takes the routed database instead, to sign off
 # a route before its ECO, without the grid split, and with
@@ -122,15 +127,17 @@ else ifeq ($(TOP_FINAL_SOURCE),eco_third)
 TOP_FINAL_KEY := $(call key,flow/pru_top/split_grid.tcl,$(TOP_ECO_THIRD_KEY))
 else ifeq ($(TOP_FINAL_SOURCE),eco_second)
 TOP_FINAL_KEY := $(call key,flow/pru_top/split_grid.tcl,$(TOP_ECO_SECOND_KEY))
+else ifeq ($(TOP_FINAL_SOURCE),eco_buffer)
+TOP_FINAL_KEY := $(call key,flow/pru_top/split_grid.tcl,$(TOP_ECO_BUFFER_KEY))
 else
 TOP_FINAL_KEY := $(call key,flow/pru_top/split_grid.tcl,$(TOP_ECO_VT_KEY))
 endif
 
 .PHONY: images-final images-final-lane help synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane final-lane abstract-lane \
-  synth-top floorplan-top place-top cts-top route-top eco-top eco-second-top eco-third-top eco-vt-top final-top images
+  synth-top floorplan-top place-top cts-top route-top eco-top eco-second-top eco-third-top eco-vt-top eco-buffer-top final-top images
 help:
 	@echo "Flow targets: synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane final-lane abstract-lane"
-	@echo "  synth-top floorplan-top place-top cts-top route-top eco-top eco-second-top eco-third-top eco-vt-top final-top images"
+	@echo "  synth-top floorplan-top place-top cts-top route-top eco-top eco-second-top eco-third-top eco-vt-top eco-buffer-top final-top images"
 
 # Lane stages
 synth-lane: $(LANE)/stamps/synth.$(LANE_SYNTH_KEY)
@@ -240,6 +247,7 @@ eco-top: $(TOP)/stamps/eco.$(TOP_ECO_KEY)
 eco-second-top: $(TOP)/stamps/eco_second.$(TOP_ECO_SECOND_KEY)
 eco-third-top: $(TOP)/stamps/eco_third.$(TOP_ECO_THIRD_KEY)
 eco-vt-top: $(TOP)/stamps/eco_vt.$(TOP_ECO_VT_KEY)
+eco-buffer-top: $(TOP)/stamps/eco_buffer.$(TOP_ECO_BUFFER_KEY)
 final-top: $(TOP)/stamps/final.$(TOP_FINAL_KEY)
 
 $(TOP)/stamps/synth.$(TOP_SYNTH_KEY): | $(LANE)/stamps/early_abstract.$(LANE_EARLY_ABSTRACT_KEY)
@@ -347,6 +355,18 @@ $(TOP)/stamps/eco_vt.$(TOP_ECO_VT_KEY): $(TOP)/stamps/eco_second.$(TOP_ECO_SECON
 	$(call top_eco_pass,$(TOP_ECO_VT),$(TOP_ECO_VT_FLOW),$(TOP_ECO_SECOND),$(ROOT)/flow/pru_top/eco_vt.tcl)
 	@touch $@
 
+# Buffer the threshold pass's top where a wire is most of a miss, and route
+# only the nets that it touches (flow/pru_top/eco_buffer.tcl)
+TOP_ECO_BUFFER := $(TOP)/eco_buffer
+TOP_ECO_BUFFER_RESULTS := $(TOP_ECO_BUFFER)/results/asap7/pru_top/base
+TOP_ECO_BUFFER_FLOW = $(subst WORK_HOME=$(TOP) ,WORK_HOME=$(TOP_ECO_BUFFER) ,$(TOP_FLOW))
+
+$(TOP)/stamps/eco_buffer.$(TOP_ECO_BUFFER_KEY): $(TOP)/stamps/eco_vt.$(TOP_ECO_VT_KEY)
+	@echo "eco-top: repeater pass on the threshold pass's top, touched nets routed"
+	@rm -f $(TOP)/stamps/eco_buffer.*
+	$(call top_eco_pass,$(TOP_ECO_BUFFER),$(TOP_ECO_BUFFER_FLOW),$(TOP_ECO_VT),$(ROOT)/flow/pru_top/eco_buffer.tcl,ECO_SLEW_BLOCK_LIMIT=$(TOP_ECO_BUFFER_LANE_SLEW))
+	@touch $@
+
 ifeq ($(TOP_FINAL_SOURCE),route)
 $(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/route.$(TOP_ROUTE_KEY) $(LANE)/stamps/abstract.$(LANE_ABSTRACT_KEY) $(LANE)/stamps/final.$(LANE_FINAL_KEY)
 	@echo "final-top: final report, netlist and GDS of the routed database, with the lanes' GDS"
@@ -371,6 +391,12 @@ $(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/eco_second.$(TOP_ECO_SECOND_
 	@echo "final-top: final report, netlist and GDS of the ECO's second pass, with the lanes' GDS"
 	@rm -f $(TOP)/stamps/final.*
 	$(call final_from_eco,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_ECO_SECOND_RESULTS),$(TOP_SPLIT_GRID))
+	@touch $@
+else ifeq ($(TOP_FINAL_SOURCE),eco_buffer)
+$(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/eco_buffer.$(TOP_ECO_BUFFER_KEY) $(LANE)/stamps/final.$(LANE_FINAL_KEY)
+	@echo "final-top: final report, netlist and GDS of the ECO's repeater pass, with the lanes' GDS"
+	@rm -f $(TOP)/stamps/final.*
+	$(call final_from_eco,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_ECO_BUFFER_RESULTS),$(TOP_SPLIT_GRID))
 	@touch $@
 else
 $(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/eco_vt.$(TOP_ECO_VT_KEY) $(LANE)/stamps/final.$(LANE_FINAL_KEY)

@@ -28,6 +28,10 @@ namespace eval eco_slew {
   # With the top's margin for estimated nets (SLEW_MARGIN, 20%), 2,315
   # loads on 844 kept nets read over the target there.
   variable margin 5
+  # Loads on a block's pins (the lanes' timing views carry no slew limit)
+  # are buffered only over this slew, in ps, where ECO_SLEW_BLOCK_LIMIT
+  # sets it; by default they are held to the same target as every pin
+  variable block_limit [expr {[info exists ::env(ECO_SLEW_BLOCK_LIMIT)] ? $::env(ECO_SLEW_BLOCK_LIMIT) : 0.0}]
   variable buffer_cell BUFx6f_ASAP7_75t_L
   variable buffers {}
   variable planned 0
@@ -103,6 +107,7 @@ proc eco_slew::buffer_kept_nets {} {
   variable reroute
   set block [ord::get_db_block]
   variable margin
+  variable block_limit
   set target [expr {$limit * (1.0 - $margin / 100.0)}]
   if {![info exists ::pins_before]} {
     error "eco_slew: the ECO script's record of pins before the repair is missing"
@@ -126,6 +131,9 @@ proc eco_slew::buffer_kept_nets {} {
     }
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    if {$block_limit > 0 && $slew <= $block_limit && [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
       continue
     }
     set net [$iterm getNet]
