@@ -110,6 +110,8 @@ TOP_ECO_VT_KEY := $(call key,flow/pru_top/eco_vt.tcl,$(TOP_ECO_SECOND_KEY) vt)
 # The repeater pass buffers the threshold pass's top where a wire is most of
 # a miss and routes only the nets that it touches. A lane pin takes a slew
 # buffer only over TOP_ECO_BUFFER_LANE_SLEW ps, so that the pass stays small.
+# Its detailed route stalled at 4,072 violations (runs/r21), so the final
+# stage does not take it by default.
 TOP_ECO_BUFFER_LANE_SLEW ?= 700
 TOP_ECO_BUFFER_KEY := $(call key,flow/pru_top/eco_buffer.tcl flow/pru_top/eco_slew.tcl flow/pru_top/eco_local.tcl,$(TOP_ECO_VT_KEY) buffer $(TOP_ECO_BUFFER_LANE_SLEW))
 # The top's final stage takes the database of the ECO's threshold pass. With

@@ -932,6 +932,22 @@ longer than their trees, and slow edges into lane pins); those need
 buffers and new wires, which each route of every signal net has so far
 undone.
 
+A repeater pass (``flow/pru_top/eco_buffer.tcl``) was tried on the
+threshold pass's database: a ``BUFx6f`` ahead of each kept net's loads
+over 304 ps (a lane pin over 700 ps), a ``BUFx12f`` halfway along each
+wire over 60 ps on a setup path under 15 ps, M2 to M5 closed to the
+global router between the lanes and the die's north and south edges, and
+a route of only the touched nets. Its 125 buffers took setup from -2.1 to
++4.4 ps and the slew pins from 41 to 10 on estimates. Routed with the
+route stage's layer adjustments, the nets routed again came back up to
+four times their length and setup read -598.1 ps; with every track given
+to the global router, the detailed route stalled at 2,576 to 4,072
+violations, since it does not clear kept wires (run record *The top's
+repeater pass*); half the reserve overflowed and detoured like the
+full one. The final stage does not take it. The buffers need sites that
+no kept M1 or M2 wire crosses, or the routed wire split at the buffer,
+so that no kept net is routed again; both are untried.
+
 Passing-bus stages
 ------------------
 

@@ -448,3 +448,43 @@ says otherwise; hold is at FF.
      - 0; drc and LVS pass
      - 0 banned after 3,545 replaced; 0.53% changed beyond them; 114 slew pins over at SS
      - The top's threshold pass
+   * - Repeater pass on the threshold pass's top, touched nets routed with the route stage's layer adjustments
+     - pru_top
+     - ECO, routed; no final stage or sign-off run
+     - +4.4 on the buffers' estimates; -598.1 after the route (flow's extraction)
+     - -23,651.2 after the route
+     - +10.3 after the route
+     - 81
+     - 0 after pass 10
+     - 125 buffers added, 1,023 nets routed again; 128 slew pins over after the route
+     - The top's repeater pass
+   * - Repeater pass, every track to the global router, M2 wires over the new cells kept
+     - pru_top
+     - ECO, detailed route stopped in pass 6
+     - +4.4 on the buffers' estimates
+     - 0.0 on the buffers' estimates
+     - +9.5 before the route
+     - 0
+     - 2,576 after pass 5, stalled
+     - 125 buffers added, 276 nets routed again
+     - The top's repeater pass
+   * - Repeater pass, every track to the global router, M1 and M2 wires over the new cells taken off
+     - pru_top
+     - ECO, detailed route stopped in pass 11
+     - +4.4 on the buffers' estimates
+     - 0.0 on the buffers' estimates
+     - +9.5 before the route
+     - 0
+     - 4,072 after pass 10, stalled
+     - 125 buffers added, 1,023 nets routed again
+     - The top's repeater pass
+   * - Repeater pass, 0.12 of M2 to M5 kept for the detailed router
+     - pru_top
+     - ECO, stopped after its global route
+     - +4.4 on the buffers' estimates
+     - 0.0 on the buffers' estimates
+     - +9.5 before the route
+     - 209
+     - n/a
+     - 125 buffers added, 1,023 nets routed globally (183,028 um)
+     - The top's repeater pass

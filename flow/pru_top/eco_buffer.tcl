@@ -27,10 +27,17 @@
 #     buffer and the nets whose M1 or M2 wires lie over a new cell
 #     (eco_local.tcl), globally on every track of M2 to M7; every other net
 #     keeps its wires. With the M2 wires over the new cells left in place,
-#     the detailed route stalled at 2,576 violations after pass 4, since
+#     the detailed route stalled at 2,576 violations after pass 5, since
 #     the router does not clear kept wires.
 # A local route of 4,900 nets did not converge on the second pass's database
-# (runs/r19); this pass keeps the count to the nets above.
+# (runs/r19); this pass keeps the count to the nets above (1,023).
+#
+# The pass does not yet give a usable top (run record *The top's repeater
+# pass*): with the route stage's layer adjustments its route converged but
+# the nets routed again came back up to four times their length (setup
+# -598.1 ps); with every track, the detailed route stalled at
+# 4,072 violations after pass 10. It is kept as a stage of its own that the
+# final stage does not take by default.
 
 namespace eval eco_buffer {
   variable setup_margin [expr {[info exists ::env(ECO_BUFFER_SETUP_MARGIN)] ? $::env(ECO_BUFFER_SETUP_MARGIN) : 15.0}]
@@ -164,7 +171,10 @@ proc eco_buffer::close_margins {} {
 # the detailed router (fastroute.tcl). Among kept wires that left the nets
 # routed again at more than twice their length: a probe on this pass's
 # first route, with 313 of its nets routed again, read 128,650 um of
-# global route with those adjustments and 58,791 um without them.
+# global route with those adjustments and 58,791 um without them. With
+# every track the detailed route then stalled (runs/r21); with 0.12 of
+# M2 to M5 kept, the global route overflowed (209) and came out as long
+# as with the route stage's adjustments (183,028 um for 1,023 nets).
 proc eco_buffer::free_layers {} {
   foreach layer {M2 M3 M4 M5 M6 M7} {
     set_global_routing_layer_adjustment $layer 0.0

@@ -48,8 +48,10 @@ final stage of commit 33e0c2b, whose whole sign-off run (`make
 signoff-top SIGNOFF_FLAGS=--record`, with those scripts and the pending
 rows of runs/r18) is recorded in runs/signoff.csv, from flat timing
 and the project's checks on it, and from the top's kit ECO on it (the
-same scripts, recorded as pru_top_eco).
-Each names the run that made it; the records are in `runs/`.
+same scripts, recorded as pru_top_eco). Figures marked runs/r21 come from
+the repeater pass of commit 51bdb34 in the flow's extraction, with no
+final stage or sign-off run. Each names the run that made it; the records
+are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -181,7 +183,13 @@ Open (each miss is listed in `signoff/pending`):
   net again lost 68 to 237 ps in that route, mostly on nets that the
   repair had not touched (runs/r18, r19). A route of only the touched
   nets did not converge on the top (3,928 violations after pass 8,
-  runs/r19).
+  runs/r19). The repeater pass (`make eco-buffer-top`, runs/r21) buffered
+  that wire and 123 slew loads (setup +4.4 ps on estimates) and routed
+  only the 1,023 touched nets: with the route stage's layer adjustments
+  they came back up to four times their length (-598.1 ps); with every
+  track to the global router the detailed route stalled at 2,576 to
+  4,072 violations; half the route stage's reserve detoured like the
+  full one. The final stage does not take it.
 * The top's slew: 42 pins over 320 ps at SS on runs/r20 (worst 758.7 ps
   at the column stages' `cfg_coef[49]` inputs; 61 on runs/r18). The nets
   behind them are fill and configuration nets routed up to 2.7 times
@@ -190,8 +198,11 @@ Open (each miss is listed in `signoff/pending`):
   its buffers on Steiner trees, and the third pass's buffers ahead of
   such loads did not hold through its new route (runs/r19). Attempts so
   far: the route step's repair, the two ECO passes, the third pass's slew
-  buffers and the threshold pass. Layer assignment of these nets, or
-  buffers that a route keeps, is the next step.
+  buffers, the threshold pass, and the repeater pass, whose buffers and
+  closed edge strips took the count to 10 on estimates but whose route of
+  the touched nets either lengthened them (128 pins over) or did not
+  converge (runs/r21). Buffer sites that no kept wire crosses, or
+  splitting a routed wire at its buffer, are untried.
 * Flat timing on runs/r20: func setup -210.4 ps at SS (-276.6 ps on
   runs/r18), where the level's own run reads -5.8 ps. The fill nets
   reach the lane pins with edges of up to 1.4 ns, which the lane's timing
@@ -287,6 +298,11 @@ second pass instead, `TOP_FINAL_SOURCE=eco` the first,
 `build/pru_top/eco_third`), which buffers the nets whose routed wires
 break the slew limit before its repair; `TOP_ECO_THIRD_ROUTE=local`
 routes only what that pass touches, which did not converge (runs/r19).
+`TOP_FINAL_SOURCE=eco_buffer` takes the repeater pass (`make
+eco-buffer-top`, in `build/pru_top/eco_buffer`), which buffers the
+threshold pass's top where a wire is most of a miss and routes only the
+nets it touches; its detailed route stalled (runs/r21, about an hour on
+twelve threads, peak 36 GB).
 On runs/r18 each pass took about 1 hour 20 minutes to 2 hours, most of
 it the detailed route (49 minutes on twelve threads, 86 on seven, peak
 27 GB); the third pass's global route alone took 39 minutes.
