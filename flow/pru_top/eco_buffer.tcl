@@ -60,13 +60,7 @@ proc eco_buffer::buffer_setup_wires {} {
   variable buffer_cell
   variable count
   set block [ord::get_db_block]
-  set blocks {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "BLOCK"} {
-      set box [$inst getBBox]
-      lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
+  set blocks [eco_slew::block_boxes $block]
   set pins_now [net_pins $block]
   set paths 0
   set wires 0
@@ -79,16 +73,14 @@ proc eco_buffer::buffer_setup_wires {} {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       set arrival [get_property $point arrival]
+      set iterm ""
       if {$previous ne "" && [get_property $pin direction] eq "input" && ![$pin is_top_level_port]
           && $arrival - $previous_arrival > $wire_min} {
         set iterm [sta::sta_to_db_pin $pin]
         set net [$iterm getNet]
         set name [$net getName]
-        if {[dict exists $done $name]} {
-          set previous $pin
-          set previous_arrival $arrival
-          continue
-        }
+      }
+      if {$iterm ne "" && ![dict exists $done $name]} {
         dict set done $name 1
         incr wires
         if {[$previous is_top_level_port] || [$net getSigType] eq "CLOCK"

@@ -100,6 +100,18 @@ proc eco_slew::free_point {from to blocks} {
   return {}
 }
 
+# The boxes of the blocks (the lanes), in dbu
+proc eco_slew::block_boxes {block} {
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set box [$inst getBBox]
+      lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $blocks
+}
+
 proc eco_slew::buffer_kept_nets {} {
   variable limit
   variable buffer_cell
@@ -112,13 +124,7 @@ proc eco_slew::buffer_kept_nets {} {
   if {![info exists ::pins_before]} {
     error "eco_slew: the ECO script's record of pins before the repair is missing"
   }
-  set blocks {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "BLOCK"} {
-      set box [$inst getBBox]
-      lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
+  set blocks [block_boxes $block]
 
   # Loads over the target on nets that kept their wires and pins
   set pins_now [net_pins $block]
