@@ -49,8 +49,9 @@ signoff-top SIGNOFF_FLAGS=--record`, with those scripts and the pending
 rows of runs/r18) is recorded in runs/signoff.csv, from flat timing
 and the project's checks on it, and from the top's kit ECO on it (the
 same scripts, recorded as pru_top_eco). Figures marked runs/r21 come from
-the repeater pass of commit 51bdb34 in the flow's extraction, with no
-final stage or sign-off run. Each names the run that made it; the records
+the repeater pass in the flow's extraction, with no final stage or
+sign-off run: its third run used the script of commit 51bdb34, and the
+record gives the one setting in which each other run differed. Each names the run that made it; the records
 are in `runs/`.
 
 | Target | Specification | Measured | Run |
