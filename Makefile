@@ -110,17 +110,28 @@ TOP_ECO_VT_KEY := $(call key,flow/pru_top/eco_vt.tcl,$(TOP_ECO_SECOND_KEY) vt)
 # The repeater pass buffers the threshold pass's top where a wire is most of
 # a miss and routes only the nets that it touches. A lane pin takes a slew
 # buffer only over TOP_ECO_BUFFER_LANE_SLEW ps, so that the pass stays small.
-# Its detailed route stalled at 4,072 violations (runs/r21), so the final
-# stage does not take it by default.
+# With its buffers on the straight way and a global route its detailed
+# route stalled at 4,072 violations (runs/r21); beside the nets' own wires,
+# guided along them, it converged with every touched net at its length
+# (runs/r22).
 TOP_ECO_BUFFER_LANE_SLEW ?= 700
-TOP_ECO_BUFFER_KEY := $(call key,flow/pru_top/eco_buffer.tcl flow/pru_top/eco_slew.tcl flow/pru_top/eco_local.tcl,$(TOP_ECO_VT_KEY) buffer $(TOP_ECO_BUFFER_LANE_SLEW))
-# The top's final stage takes the database of the ECO's threshold pass. With
-# TOP_FINAL_SOURCE=route it takes the routed database instead, to sign off
-# a route before its ECO, without the grid split, and with
-# TOP_FINAL_SOURCE=eco, eco_second or eco_third that of the first, second
-# or third pass. The third pass read -216.0 ps after its route against the
-# second pass's -47.2 ps (runs/r19), so it is not the default.
-TOP_FINAL_SOURCE ?= eco_vt
+# Buffers beside each net's own wire, with the touched nets guided along
+# their old wires (wire), or on the way from driver to loads with a global
+# route (line, runs/r21)
+TOP_ECO_BUFFER_SITES ?= wire
+TOP_ECO_BUFFER_KEY := $(call key,flow/pru_top/eco_buffer.tcl flow/pru_top/eco_slew.tcl flow/pru_top/eco_local.tcl,$(TOP_ECO_VT_KEY) buffer $(TOP_ECO_BUFFER_LANE_SLEW) $(TOP_ECO_BUFFER_SITES))
+TOP_ECO_BUFFER2_KEY := $(call key,,$(TOP_ECO_BUFFER_KEY) again)
+TOP_ECO_VT2_KEY := $(call key,flow/pru_top/eco_vt.tcl,$(TOP_ECO_BUFFER_KEY) vt)
+# The top's final stage takes the database of the threshold pass on the
+# repeater pass (eco_vt2). With TOP_FINAL_SOURCE=route it takes the routed
+# database instead, to sign off a route before its ECO, without the grid
+# split; with eco, eco_second or eco_third that of the first, second or
+# third pass; with eco_vt the threshold pass on the second pass (runs/r20);
+# with eco_buffer or eco_buffer2 the first or second repeater pass. The
+# third pass read -216.0 ps after its route against the second pass's
+# -47.2 ps (runs/r19), and the second repeater pass -56.9 ps against the
+# first's +3.7 ps (runs/r22), so neither is the default.
+TOP_FINAL_SOURCE ?= eco_vt2
 ifeq ($(TOP_FINAL_SOURCE),route)
 TOP_FINAL_KEY := $(call key,,$(TOP_ROUTE_KEY) $(LANE_ABSTRACT_KEY) route)
 else ifeq ($(TOP_FINAL_SOURCE),eco)
@@ -131,15 +142,19 @@ else ifeq ($(TOP_FINAL_SOURCE),eco_second)
 TOP_FINAL_KEY := $(call key,flow/pru_top/split_grid.tcl,$(TOP_ECO_SECOND_KEY))
 else ifeq ($(TOP_FINAL_SOURCE),eco_buffer)
 TOP_FINAL_KEY := $(call key,flow/pru_top/split_grid.tcl,$(TOP_ECO_BUFFER_KEY))
+else ifeq ($(TOP_FINAL_SOURCE),eco_buffer2)
+TOP_FINAL_KEY := $(call key,flow/pru_top/split_grid.tcl,$(TOP_ECO_BUFFER2_KEY))
+else ifeq ($(TOP_FINAL_SOURCE),eco_vt2)
+TOP_FINAL_KEY := $(call key,flow/pru_top/split_grid.tcl,$(TOP_ECO_VT2_KEY))
 else
 TOP_FINAL_KEY := $(call key,flow/pru_top/split_grid.tcl,$(TOP_ECO_VT_KEY))
 endif
 
 .PHONY: images-final images-final-lane help synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane final-lane abstract-lane \
-  synth-top floorplan-top place-top cts-top route-top eco-top eco-second-top eco-third-top eco-vt-top eco-buffer-top final-top images
+  synth-top floorplan-top place-top cts-top route-top eco-top eco-second-top eco-third-top eco-vt-top eco-buffer-top eco-buffer2-top eco-vt2-top final-top images
 help:
 	@echo "Flow targets: synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane final-lane abstract-lane"
-	@echo "  synth-top floorplan-top place-top cts-top route-top eco-top eco-second-top eco-third-top eco-vt-top eco-buffer-top final-top images"
+	@echo "  synth-top floorplan-top place-top cts-top route-top eco-top eco-second-top eco-third-top eco-vt-top eco-buffer-top eco-buffer2-top eco-vt2-top final-top images"
 
 # Lane stages
 synth-lane: $(LANE)/stamps/synth.$(LANE_SYNTH_KEY)
@@ -250,6 +265,8 @@ eco-second-top: $(TOP)/stamps/eco_second.$(TOP_ECO_SECOND_KEY)
 eco-third-top: $(TOP)/stamps/eco_third.$(TOP_ECO_THIRD_KEY)
 eco-vt-top: $(TOP)/stamps/eco_vt.$(TOP_ECO_VT_KEY)
 eco-buffer-top: $(TOP)/stamps/eco_buffer.$(TOP_ECO_BUFFER_KEY)
+eco-buffer2-top: $(TOP)/stamps/eco_buffer2.$(TOP_ECO_BUFFER2_KEY)
+eco-vt2-top: $(TOP)/stamps/eco_vt2.$(TOP_ECO_VT2_KEY)
 final-top: $(TOP)/stamps/final.$(TOP_FINAL_KEY)
 
 $(TOP)/stamps/synth.$(TOP_SYNTH_KEY): | $(LANE)/stamps/early_abstract.$(LANE_EARLY_ABSTRACT_KEY)
@@ -366,7 +383,37 @@ TOP_ECO_BUFFER_FLOW = $(subst WORK_HOME=$(TOP) ,WORK_HOME=$(TOP_ECO_BUFFER) ,$(T
 $(TOP)/stamps/eco_buffer.$(TOP_ECO_BUFFER_KEY): $(TOP)/stamps/eco_vt.$(TOP_ECO_VT_KEY)
 	@echo "eco-top: repeater pass on the threshold pass's top, touched nets routed"
 	@rm -f $(TOP)/stamps/eco_buffer.*
-	$(call top_eco_pass,$(TOP_ECO_BUFFER),$(TOP_ECO_BUFFER_FLOW),$(TOP_ECO_VT),$(ROOT)/flow/pru_top/eco_buffer.tcl,ECO_SLEW_BLOCK_LIMIT=$(TOP_ECO_BUFFER_LANE_SLEW))
+	$(call top_eco_pass,$(TOP_ECO_BUFFER),$(TOP_ECO_BUFFER_FLOW),$(TOP_ECO_VT),$(ROOT)/flow/pru_top/eco_buffer.tcl,ECO_SLEW_BLOCK_LIMIT=$(TOP_ECO_BUFFER_LANE_SLEW) ECO_BUFFER_SITES=$(TOP_ECO_BUFFER_SITES))
+	@touch $@
+
+# The repeater pass again, on the first repeater pass's top
+# The first pass plans its buffers on Steiner estimates of the halves, and
+# a half from a weak driver along a detoured wire read over the slew limit
+# after its route (runs/r22); this pass reads those halves extracted.
+TOP_ECO_BUFFER2 := $(TOP)/eco_buffer2
+TOP_ECO_BUFFER2_RESULTS := $(TOP_ECO_BUFFER2)/results/asap7/pru_top/base
+TOP_ECO_BUFFER2_FLOW = $(subst WORK_HOME=$(TOP) ,WORK_HOME=$(TOP_ECO_BUFFER2) ,$(TOP_FLOW))
+
+$(TOP)/stamps/eco_buffer2.$(TOP_ECO_BUFFER2_KEY): $(TOP)/stamps/eco_buffer.$(TOP_ECO_BUFFER_KEY)
+	@echo "eco-top: second repeater pass, on the first repeater pass's top"
+	@rm -f $(TOP)/stamps/eco_buffer2.*
+	$(call top_eco_pass,$(TOP_ECO_BUFFER2),$(TOP_ECO_BUFFER2_FLOW),$(TOP_ECO_BUFFER),$(ROOT)/flow/pru_top/eco_buffer.tcl,ECO_SLEW_BLOCK_LIMIT=$(TOP_ECO_BUFFER_LANE_SLEW) ECO_BUFFER_SITES=$(TOP_ECO_BUFFER_SITES))
+	@touch $@
+
+# The threshold pass again, on the first repeater pass's top
+# What the repeater pass leaves on setup lies in cells, not wires: on its
+# top sign-off read -1.9 ps from scan_in[27] through the scan-in tree's
+# buffers to the read tracker (runs/r22). The second repeater pass read
+# -56.9 ps after its route, on a fill net into lane 3 that it buffered
+# again, so this pass takes the first's top.
+TOP_ECO_VT2 := $(TOP)/eco_vt2
+TOP_ECO_VT2_RESULTS := $(TOP_ECO_VT2)/results/asap7/pru_top/base
+TOP_ECO_VT2_FLOW = $(subst WORK_HOME=$(TOP) ,WORK_HOME=$(TOP_ECO_VT2) ,$(TOP_FLOW))
+
+$(TOP)/stamps/eco_vt2.$(TOP_ECO_VT2_KEY): $(TOP)/stamps/eco_buffer.$(TOP_ECO_BUFFER_KEY)
+	@echo "eco-top: threshold pass on the repeater pass's top"
+	@rm -f $(TOP)/stamps/eco_vt2.*
+	$(call top_eco_pass,$(TOP_ECO_VT2),$(TOP_ECO_VT2_FLOW),$(TOP_ECO_BUFFER),$(ROOT)/flow/pru_top/eco_vt.tcl)
 	@touch $@
 
 ifeq ($(TOP_FINAL_SOURCE),route)
@@ -399,6 +446,18 @@ $(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/eco_buffer.$(TOP_ECO_BUFFER_
 	@echo "final-top: final report, netlist and GDS of the ECO's repeater pass, with the lanes' GDS"
 	@rm -f $(TOP)/stamps/final.*
 	$(call final_from_eco,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_ECO_BUFFER_RESULTS),$(TOP_SPLIT_GRID))
+	@touch $@
+else ifeq ($(TOP_FINAL_SOURCE),eco_vt2)
+$(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/eco_vt2.$(TOP_ECO_VT2_KEY) $(LANE)/stamps/final.$(LANE_FINAL_KEY)
+	@echo "final-top: final report, netlist and GDS of the ECO's threshold pass on the repeater pass, with the lanes' GDS"
+	@rm -f $(TOP)/stamps/final.*
+	$(call final_from_eco,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_ECO_VT2_RESULTS),$(TOP_SPLIT_GRID))
+	@touch $@
+else ifeq ($(TOP_FINAL_SOURCE),eco_buffer2)
+$(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/eco_buffer2.$(TOP_ECO_BUFFER2_KEY) $(LANE)/stamps/final.$(LANE_FINAL_KEY)
+	@echo "final-top: final report, netlist and GDS of the ECO's second repeater pass, with the lanes' GDS"
+	@rm -f $(TOP)/stamps/final.*
+	$(call final_from_eco,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_ECO_BUFFER2_RESULTS),$(TOP_SPLIT_GRID))
 	@touch $@
 else
 $(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/eco_vt.$(TOP_ECO_VT_KEY) $(LANE)/stamps/final.$(LANE_FINAL_KEY)

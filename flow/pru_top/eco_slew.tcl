@@ -37,6 +37,18 @@ namespace eval eco_slew {
   variable planned 0
   # Nets with no buffer, which the local route routes again
   variable reroute {}
+  # A pass may choose the buffers' sites itself: locate is called with the
+  # net, its driver and the loads' centre and returns a point (dbu) or
+  # nothing; placed is called with each new buffer, its net and that point.
+  # The pass sets them before this script is read.
+  variable locate
+  variable placed
+  if {![info exists locate]} {
+    set locate {}
+  }
+  if {![info exists placed]} {
+    set placed {}
+  }
 }
 
 # Where a pin, an iterm or a port stands, in dbu
@@ -117,6 +129,8 @@ proc eco_slew::buffer_kept_nets {} {
   variable buffer_cell
   variable buffers
   variable reroute
+  variable locate
+  variable placed
   set block [ord::get_db_block]
   variable margin
   variable block_limit
@@ -182,7 +196,11 @@ proc eco_slew::buffer_kept_nets {} {
       incr ys $y
     }
     set loads [list [expr {$xs / [llength $pins]}] [expr {$ys / [llength $pins]}]]
-    set point [free_point [point_of $driver] $loads $blocks]
+    if {$locate ne ""} {
+      set point [{*}$locate $net $driver $loads]
+    } else {
+      set point [free_point [point_of $driver] $loads $blocks]
+    }
     if {$point eq ""} {
       utl::warn ECO 2 "Slew: no free point between the driver and the loads of $name"
       lappend reroute $name
@@ -200,6 +218,9 @@ proc eco_slew::buffer_kept_nets {} {
       foreach iterm [[$load getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
           lappend buffers [[$iterm getInst] getName]
+          if {$placed ne ""} {
+            {*}$placed [$iterm getInst] $name $point
+          }
         }
       }
       incr count
