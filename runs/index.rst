@@ -488,3 +488,33 @@ says otherwise; hold is at FF.
      - n/a
      - 125 buffers added, 1,023 nets routed globally (183,028 um)
      - The top's repeater pass
+   * - Repeater pass with buffers beside the nets' own wires, touched nets guided along their old wires
+     - pru_top
+     - ECO, routed; final stage and sign-off run (not recorded) stopped after slack and electrical
+     - +3.7 (flow's extraction); -1.9 at sign-off (one endpoint)
+     - 0.0 (flow's extraction)
+     - +9.6 (flow's extraction)
+     - 0 (global route not used for the touched nets)
+     - 0 after pass 6 (27 min)
+     - 131 buffers added, 385 nets routed again at their length (76,447 um before, 79,016 um with the new halves); 72 slew pins over at SS
+     - The top's repeaters on their own wires
+   * - Second repeater pass on the first's top
+     - pru_top
+     - ECO, routed; no final stage or sign-off run
+     - -56.9 (flow's extraction); -11.2 after a threshold pass on it
+     - -162.2 (flow's extraction)
+     - +9.5 (flow's extraction)
+     - 0 (global route not used for the touched nets)
+     - 0 after pass 6 (26 min)
+     - 69 buffers added, 195 nets routed again; 49 slew pins over in its session, 45 after the threshold pass
+     - The top's repeaters on their own wires
+   * - Threshold pass on the repeater pass's top, with its sign-off run
+     - pru_top
+     - sign-off (`SIGNOFF OPEN pru_top` on setup and slew)
+     - -1.9 (one endpoint); flat -190.4
+     - -1.9
+     - +7.5; flat -10.4
+     - n/a
+     - 0; drc and LVS pass
+     - 42 cells swapped to low threshold; 68 slew pins over at SS (46 TT, 41 FF)
+     - The top's repeaters on their own wires

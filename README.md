@@ -9,19 +9,22 @@ through two register stages and is configured over a 34-bit register ring.
 It is built hierarchically on ASAP7 at 1.0 GHz: the lane (`pru_lane`, six
 SRAMs) is a hardened partition placed six times under the top (`pru_top`).
 
-![Routed top: six lanes in two rows about the spine, the AXI pins on the north edge and the point pins on the south edge, the passing-bus stages in the two channels (runs/r18, second pass of the ECO, no routing violation; the threshold pass of runs/r20 changes no wire)](doc/images/pru_top_route.png)
+![Routed top: six lanes in two rows about the spine, the AXI pins on the north edge and the point pins on the south edge, the passing-bus stages in the two channels (runs/r22: the route of runs/r17, two ECO passes, the threshold pass, the repeater pass and the threshold pass again; no routing violation)](doc/images/pru_top_route.png)
 
 The design is **not signed off**. The lane is: its whole sign-off run
 ends `SIGNOFF PASS pru_lane` (runs/r14), and after the kit update taken as
 an ECO on it, `SIGNOFF PASS pru_lane_eco` (runs/r16). The top is not. Its
-whole sign-off run on the layout of runs/r20 (the route of runs/r17, two
-passes of the ECO stage and a threshold pass that changes no wire) ends
-`SIGNOFF OPEN pru_top (not signed off)`, open on setup at SS (-5.8 ps,
-one endpoint) and slew (42 pins over at SS), both pending rows. Its LVS, drc, routing, clocks, hold, IR drop and
-every other check pass. Flat timing fails (-210.4 ps, the fill nets into
-the lanes). The top's kit-update ECO runs to the end with no banned cell,
-but its sign-off run fails on setup (-68.5 ps) and slew (runs/r20). Every miss
-is listed in `signoff/pending`.
+whole sign-off run on the layout of runs/r22 (the route of runs/r17, two
+passes of the ECO stage, the threshold pass, the repeater pass with its
+buffers beside the nets' own wires, and the threshold pass again) ends `SIGNOFF OPEN pru_top (not
+signed off)`, open on setup at SS (-1.9 ps, one endpoint, a scan port's
+path) and slew (68 pins over at SS; the best figure so far is runs/r20's
+42), both pending rows. Its LVS, drc, routing, clocks, hold (+7.5 ps at
+FF), IR drop and every other check of that run pass. Flat timing fails (-190.4 ps, the fill
+nets into the lanes). The top's kit-update ECO was run on the top of
+runs/r20, not yet on this one: it ran to the end with no banned cell, but
+its sign-off run failed on setup (-68.5 ps) and slew (runs/r20). Every
+miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -51,28 +54,34 @@ and the project's checks on it, and from the top's kit ECO on it (the
 same scripts, recorded as pru_top_eco). Figures marked runs/r21 come from
 the repeater pass in the flow's extraction, with no final stage or
 sign-off run: its third run used the script of commit 51bdb34, and the
-record gives the one setting in which each other run differed. Each names the run that made it; the records
-are in `runs/`.
+record gives the one setting in which each other run differed. Top
+figures marked runs/r22 come from the repeater pass with its buffers
+beside the nets' own wires and the threshold pass on it, with the final
+stage, of commit 2c8aba4, whose whole sign-off run (`make signoff-top
+SIGNOFF_FLAGS=--record`, with the pending rows of runs/r21) is recorded in
+runs/signoff.csv, and from flat timing on it; the project's other checks
+were not run again on it, so their top figures stay those of the layouts
+they name. Each names the run that made it; the records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | lane +22.9 ps (runs/r14); top -5.8 ps on runs/r20 (one endpoint: `scan_in[8]` into lane 2's `scan_in[0]`, whose wire takes 183 ps), -51.6 ps on runs/r18 (33 endpoints), -140.3 ps on the route alone (runs/r17); flat -210.4 ps on runs/r20 (the distributor's fill nets into the lanes), -276.6 ps on runs/r18 | sign-off runs, `make flat-timing` |
-| Passing bus, ring | 800 MHz, 100 MHz | top on runs/r20: bus_clk setup and hold pass at every corner (setup -23.7 ps at SS from `scan_in[29]` into stage 2 on runs/r18); ring_clk passes every check | top sign-off run |
-| Hold at FF | 10 ps uncertainty | lane +5.0 ps (runs/r14); top +7.7 ps on runs/r20 and r18 (-11.3 ps on runs/r17, -235.0 ps in runs/r08); flat -10.3 ps at FF on runs/r20 (lane 5's `point_data` into the merger's queue heads) | sign-off runs, `make flat-timing` |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | lane +22.9 ps (runs/r14); top -1.9 ps on runs/r22 (one endpoint: `scan_in[27]` through the scan-in tree to the read tracker), -5.8 ps on runs/r20 (one endpoint: `scan_in[8]` into lane 2's `scan_in[0]`, whose wire takes 183 ps), -51.6 ps on runs/r18 (33 endpoints), -140.3 ps on the route alone (runs/r17); flat -190.4 ps on runs/r22 (the distributor's fill nets into the lanes), -210.4 ps on runs/r20, -276.6 ps on runs/r18 | sign-off runs, `make flat-timing` |
+| Passing bus, ring | 800 MHz, 100 MHz | top on runs/r22 and r20: bus_clk setup and hold pass at every corner (setup -23.7 ps at SS from `scan_in[29]` into stage 2 on runs/r18); ring_clk passes every check | top sign-off run |
+| Hold at FF | 10 ps uncertainty | lane +5.0 ps (runs/r14); top +7.5 ps on runs/r22, +7.7 ps on runs/r20 and r18 (-11.3 ps on runs/r17, -235.0 ps in runs/r08); flat -10.4 ps at FF and -5.1 ps at SS on runs/r22 (the lanes' `point_data` into the merger's queue heads), -10.3 ps on runs/r20 | sign-off runs, `make flat-timing` |
 | Port budgets | AXI 400 ps, point 550 ps, passing bus 550 ps, ring 4 ns | in the SDC; the lane's sign-off run passes the sdc, constrained and exceptions checks | lane sign-off run |
-| Clock-path slew | sign-off's 60 ps at TT; the SDCs' 75 ps at every corner | sign-off's clock slew passes at TT at both levels (lane 45.1 ps, runs/r14; top 40.7 ps, runs/r18 and r20); the project's check passes at every corner and mode on the lane (65.4 ps at SS, runs/r14) and on the top (69.1 ps at SS at a read-tracker clock gate, runs/r18 and r20; 80.2 ps at one pin on runs/r14) | sign-off runs, `make check-clock-slew-lane check-clock-slew-top` |
-| Port skew | 5% of the period (ASAP7) | lane 44.3 ps for core_clk at SS (runs/r14); top at SS on runs/r18 and r20: core_clk 26.2 ps, bus_clk 40.3 ps (limit 62.5 ps) and ring_clk 18.3 ps, every corner passing (bus_clk 71.2 ps at SS on runs/r14) | sign-off runs |
+| Clock-path slew | sign-off's 60 ps at TT; the SDCs' 75 ps at every corner | sign-off's clock slew passes at TT at both levels (lane 45.1 ps, runs/r14; top 40.7 ps, runs/r18, r20 and r22); the project's check passes at every corner and mode on the lane (65.4 ps at SS, runs/r14) and on the top (69.1 ps at SS at a read-tracker clock gate, runs/r18 and r20; 80.2 ps at one pin on runs/r14) | sign-off runs, `make check-clock-slew-lane check-clock-slew-top` |
+| Port skew | 5% of the period (ASAP7) | lane 44.3 ps for core_clk at SS (runs/r14); top at SS on runs/r22: core_clk 26.2 ps, bus_clk 41.6 ps (limit 62.5 ps) and ring_clk 18.9 ps, every corner passing (bus_clk 40.3 ps on runs/r18 and r20) (bus_clk 71.2 ps at SS on runs/r14) | sign-off runs |
 | SLVT share | at most 35% at each level | lane 18.92% of 34,496 logic cells (runs/r14), top 0.00% of 55,829 logic cells (runs/r18 and r20; 13,925 LVT on runs/r20) | `make check-slvt-lane check-slvt-top` |
 | Starting utilization | 54% lane, 52% top free area | lane 53.9% of its free area by the floorplan's sum; top 53.9% of its free rows on the placed top, over its 52% since the 981 flops of the RTL changes went into a frozen outline (runs/r11) | floorplan logs, `make check-floorplan-top` |
 | Channels between lanes | at most 12 um | 5.728 um, fixed at RTL freeze, holding the passing-bus stages | floorplan check |
-| Static IR drop | 3% (1% lane, 2% top) | lane: sign-off's ir check reads 0.26% (runs/r14), and the project's check on the bump plan 0.51% (runs/r14); top on runs/r18 and r20, with the lanes' current and the split grid: sign-off's ir check reads 1.53% (VDD) and 1.74% (VSS), and the project's check on the bump plan 1.30% (VDD) and 1.70% (VSS) | sign-off's ir check, `make check-ir-top` |
+| Static IR drop | 3% (1% lane, 2% top) | lane: sign-off's ir check reads 0.26% (runs/r14), and the project's check on the bump plan 0.51% (runs/r14); top on runs/r18, r20 and r22, with the lanes' current and the split grid: sign-off's ir check reads 1.53% (VDD) and 1.74% (VSS), and the project's check on the bump plan 1.30% (VDD) and 1.70% (VSS) | sign-off's ir check, `make check-ir-top` |
 | Latency | a near point at the port within 10 core cycles of its line-buffer read | 9 cycles over 16,384 near points (`make check-latency`), also checked by RTL assertions | bench run `workload` |
 | Patch read with bank select | one cycle | one cycle (pipeline cycle 2) | RTL |
 | Throughput | 0.95 points per lane per cycle | 5.953 points per cycle at 6 lanes (0.992 per lane); 5.931 under address-channel gaps | bench runs `workload`, `gaps` |
 | Size | about 192,000 cells | synthesis: lane 26,955 cells with 6,360 flops, top 35,931 cells with 10,153 flops; six lanes and the top 197,661 | synthesis counts (runs/r11) |
 | Scan | full scan, chains within a domain | lane 4 chains of 1,565 to 1,566; all 31 chains of the top shift on its final netlists of runs/r14, r17, r18 and r20 with the lanes' (7 of its own: 4 core chains of 2,015 to 2,016, 2 bus of 600, 1 ring of 415) | `make check-scan-lane check-scan-top` |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels; top mutants 29 of 30 with 20 of 20 control | lane sign-off run, mutants run |
-| Power | the workload's activity on the final netlist | lane 45.56 mW at SS (runs/r14); top with its lanes 291.78 mW (runs/r20; 291.77 mW on runs/r18; SRAM power from their views only, an estimate) | sign-off runs |
+| Power | the workload's activity on the final netlist | lane 45.56 mW at SS (runs/r14); top with its lanes 291.85 mW (runs/r22; 291.78 mW on runs/r20; SRAM power from their views only, an estimate) | sign-off runs |
 | Kit update ECO | no banned cells, under 3% changed, sign-off on the updated kit | lane of runs/r14: `SIGNOFF PASS pru_lane_eco` (runs/r16): 0 banned after 3,875 replaced, 0.97% changed beyond them (230 added, 105 reconnected), 0 routing violations, setup +27.2 ps at SS, hold +3.8 ps, no slew pin over; top of runs/r20: 0 banned after 3,545 replaced, 0.53% changed beyond them, 0 routing violations, but `SIGNOFF FAIL pru_top_eco` on setup -68.5 ps at SS and 114 slew pins (runs/r20) | runs/r16 (`make signoff-lane-eco kit-eco-checks-lane`) |
 
 The lane's whole sign-off run (`make signoff-lane SIGNOFF_FLAGS=--record`)
@@ -141,6 +150,13 @@ Closed:
   outline and pin shapes, so that no wire changes: setup at SS went from
   -51.6 ps to -5.8 ps and slew pins from 61 to 42 at sign-off, with hold,
   drc and LVS unchanged (runs/r20).
+* The top's repeater pass routes only the nets it touches and converges:
+  its buffers stand on free sites beside the nets' own routed wires, and
+  each touched net is guided along its old wire, so that 385 nets were
+  routed again with no violation after pass 6 (27 minutes) and none grew
+  by more than 20 um (runs/r22, against -598.1 ps or a stalled route with
+  a global route of the touched nets in runs/r21). Its sign-off run passes
+  drc, LVS, routing, clocks, hold and IR drop.
 * The top's drc passes. The final stage splits the grid's 6 um M9 straps
   and their supply pins into 1.9 um strips and keeps eight cuts in each
   stack, since the kit allows 2 um of M9 and 0.64 um of M6 (1,329 markers
@@ -176,43 +192,48 @@ Made since, each with its reason:
 
 Open (each miss is listed in `signoff/pending`):
 
-* The top's setup at SS: -5.8 ps on runs/r20, one endpoint, where a
-  port net into lane 2's `scan_in[0]` takes 183 ps of wire. The threshold
-  pass recovered the cell delay of the other 32 endpoints of runs/r18
-  (-51.6 ps) and changes no wire, so it cannot recover a wire's delay.
-  Every pass that repaired with new buffers and then routed every signal
-  net again lost 68 to 237 ps in that route, mostly on nets that the
-  repair had not touched (runs/r18, r19). A route of only the touched
-  nets did not converge on the top (3,928 violations after pass 8,
-  runs/r19). The repeater pass (`make eco-buffer-top`, runs/r21) buffered
-  that wire and 123 slew loads (setup +4.4 ps on estimates) and routed
-  only the 1,023 touched nets: with the route stage's layer adjustments
-  they came back up to four times their length (-598.1 ps); with every
-  track to the global router the detailed route stalled at 2,576 to
-  4,072 violations; half the route stage's reserve detoured like the
-  full one. The final stage does not take it.
-* The top's slew: 42 pins over 320 ps at SS on runs/r20 (worst 758.7 ps
-  at the column stages' `cfg_coef[49]` inputs; 61 on runs/r18). The nets
-  behind them are fill and configuration nets routed up to 2.7 times
-  their half perimeter, and passing-bus nets that run 140 to 160 um on M2
-  to M4, where the plan assumed M6 and M7 (runs/r20). The repair plans
-  its buffers on Steiner trees, and the third pass's buffers ahead of
-  such loads did not hold through its new route (runs/r19). Attempts so
-  far: the route step's repair, the two ECO passes, the third pass's slew
-  buffers, the threshold pass, and the repeater pass, whose buffers and
-  closed edge strips took the count to 10 on estimates but whose route of
-  the touched nets either lengthened them (128 pins over) or did not
-  converge (runs/r21). Buffer sites that no kept wire crosses, or
-  splitting a routed wire at its buffer, are untried.
-* Flat timing on runs/r20: func setup -210.4 ps at SS (-276.6 ps on
-  runs/r18), where the level's own run reads -5.8 ps. The fill nets
-  reach the lane pins with edges of up to 1.4 ns, which the lane's timing
-  view neither limits (no `max_transition` on its pins) nor times (a
-  single setup value at each pin), while flat timing times the lane's
-  first buffer on that edge (runs/r19). A slew budget on the lane's
-  ports, carried into its views, would let the top's own checks see it;
-  that rebuilds the top's ECO. Flat hold misses by 10.3 ps at FF, from
-  lane 5's `point_data` into the merger's queue heads.
+* The top's setup at SS: -1.9 ps on runs/r22, one endpoint:
+  `scan_in[27]` through its port buffer and three `BUFx4` of the scan-in
+  tree, all low-threshold already, to the read tracker; each stage drives
+  28 to 34 fF of wire and takes 111 to 140 ps. The repeater pass
+  (`make eco-buffer-top`) buffered the wire into lane 2's `scan_in[0]`
+  that held runs/r20's -5.8 ps. It puts each buffer on a free site beside
+  the net's own routed wire and guides every touched net along its old
+  wire, so that the route converged (no violation after pass 6, 27
+  minutes) with no net more than 20 um longer (runs/r22). Earlier, every
+  pass that routed every signal net again lost 68 to 237 ps in that route
+  (runs/r18, r19), and the repeater pass with a global route of the
+  touched nets lost 598 ps or stalled (runs/r21). The repeater pass's
+  setup step, which buffers wires over 60 ps on the paths that its
+  session reads under 15 ps, left this path alone. Untried: stronger
+  drivers on this path, moved to free sites with their nets guided along
+  their old wires, or the scan ports' own func budget below.
+* The top's slew: 68 pins over 320 ps at SS on runs/r22 (46 at TT, 41 at
+  FF; worst 808.8 ps at the column stages' `cfg_coef[49]` inputs); the
+  best figure so far is runs/r20's 42. Most of runs/r22's are the inputs
+  of the repeater pass's new buffers: the half from a weak driver (`INVx3`,
+  `INVx4`) to the buffer still runs along a wire routed up to 2.7 times its
+  half perimeter, and the pass plans its buffers on the halves' Steiner
+  estimates (6 pins over there). A second repeater pass on the extracted
+  halves (`make eco-buffer2-top`) took the count to 45 in its session but
+  lost 56.9 ps of setup on the fill nets into the lanes, so nothing takes
+  it (runs/r22). Twenty nets, the `cfg_coef[49]` nets among them, find no
+  free site within 8 um of their wires. Seven attempts so far (route
+  repair, the ECO passes, the third pass's buffers, the threshold pass and
+  the repeater passes of runs/r21 and r22). Untried: the buffer at the
+  halfway point by wire length rather than by distance, and a stronger
+  driver in place of a buffer, moved to a free site with its nets guided
+  along their old wires.
+* Flat timing on runs/r22: func setup -190.4 ps at SS (-210.4 ps on
+  runs/r20, -276.6 ps on runs/r18), where the level's own run reads
+  -1.9 ps. The fill nets reach the lane pins with edges of up to 1.4 ns,
+  which the lane's timing view neither limits (no `max_transition` on its
+  pins) nor times (a single setup value at each pin), while flat timing
+  times the lane's first buffer on that edge (runs/r19). The repeater pass
+  buffers lane pins only over 700 ps. A slew budget on the lane's ports,
+  carried into its views, would let the top's own checks see it; that
+  rebuilds the top's ECO. Flat hold misses by 5.1 ps at SS and 10.4 ps at
+  FF, from the lanes' `point_data` into the merger's queue heads.
 * The top's scan ports carry a 400 ps outside budget in func mode, which
   the project's sign-off configuration sets (the locked limits set none for
   them). Their paths run from the west edge to the far lanes and stages,
@@ -223,7 +244,8 @@ Open (each miss is listed in `signoff/pending`):
   grid script rebuilds the top from its floorplan. With the split, IR
   drop reads 1.74% at sign-off against the top's 2%.
 * The kit-update ECO at the top (runs/r20), run to the end on the top of
-  runs/r20: no banned instance, 0.53% of the other instances changed, no
+  runs/r20, before the repeater pass; it has not been run on the top of
+  runs/r22 (about four and a half hours with its sign-off run): no banned instance, 0.53% of the other instances changed, no
   routing violation, but its sign-off run ends `SIGNOFF FAIL
   pru_top_eco` on setup (-68.5 ps at SS, 14 endpoints) and slew (114
   pins at SS). Its route of every signal net took 124.7 ps of setup from
@@ -291,19 +313,25 @@ final stage starts from it (about 70 minutes on four threads). The top's
 ECO runs a second pass on the first pass's database in
 `build/pru_top/eco_second` (`make eco-second-top`) and then the
 threshold pass in `build/pru_top/eco_vt` (`make eco-vt-top`, about 15
-minutes), and the top's final stage starts from the threshold pass and
-splits the grid's wide shapes. `TOP_FINAL_SOURCE=eco_second` takes the
+minutes); the final stage splits the grid's wide shapes.
+`TOP_FINAL_SOURCE=eco_second` takes the
 second pass instead, `TOP_FINAL_SOURCE=eco` the first,
 `TOP_FINAL_SOURCE=route` the routed database, and
 `TOP_FINAL_SOURCE=eco_third` a third pass (`make eco-third-top`, in
 `build/pru_top/eco_third`), which buffers the nets whose routed wires
 break the slew limit before its repair; `TOP_ECO_THIRD_ROUTE=local`
 routes only what that pass touches, which did not converge (runs/r19).
-`TOP_FINAL_SOURCE=eco_buffer` takes the repeater pass (`make
-eco-buffer-top`, in `build/pru_top/eco_buffer`), which buffers the
-threshold pass's top where a wire is most of a miss and routes only the
-nets it touches; its detailed route stalled (runs/r21, about an hour on
-twelve threads, peak 36 GB).
+The repeater pass (`make eco-buffer-top`, in `build/pru_top/eco_buffer`)
+buffers the threshold pass's top where a wire is most of a miss, beside
+each net's own wire, and routes only the nets it touches, along their old
+wires (about 45 minutes on twelve threads, peak 26 GB, runs/r22); the
+threshold pass then runs again on it (`make eco-vt2-top`, in
+`build/pru_top/eco_vt2`), and the top's final stage starts from that.
+`TOP_FINAL_SOURCE=eco_vt` takes the threshold pass on the second ECO pass
+instead (runs/r20), `TOP_FINAL_SOURCE=eco_buffer` the repeater pass alone,
+and `TOP_FINAL_SOURCE=eco_buffer2` a second repeater pass on the first's
+top (`make eco-buffer2-top`, runs/r22); `TOP_ECO_BUFFER_SITES=line` places
+the buffers as runs/r21 did.
 On runs/r18 each pass took about 1 hour 20 minutes to 2 hours, most of
 it the detailed route (49 minutes on twelve threads, 86 on seven, peak
 27 GB); the third pass's global route alone took 39 minutes.
