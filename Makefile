@@ -122,15 +122,18 @@ TOP_ECO_BUFFER_SITES ?= wire
 TOP_ECO_BUFFER_KEY := $(call key,flow/pru_top/eco_buffer.tcl flow/pru_top/eco_slew.tcl flow/pru_top/eco_local.tcl,$(TOP_ECO_VT_KEY) buffer $(TOP_ECO_BUFFER_LANE_SLEW) $(TOP_ECO_BUFFER_SITES))
 TOP_ECO_BUFFER2_KEY := $(call key,,$(TOP_ECO_BUFFER_KEY) again)
 TOP_ECO_VT2_KEY := $(call key,flow/pru_top/eco_vt.tcl,$(TOP_ECO_BUFFER_KEY) vt)
+TOP_ECO_BUFFER_KEEP_SLACK ?= 50
+TOP_ECO_BUFFER3_KEY := $(call key,flow/pru_top/eco_buffer_again.tcl,$(TOP_ECO_VT2_KEY) again $(TOP_ECO_BUFFER_KEEP_SLACK))
 # The top's final stage takes the database of the threshold pass on the
 # repeater pass (eco_vt2). With TOP_FINAL_SOURCE=route it takes the routed
 # database instead, to sign off a route before its ECO, without the grid
 # split; with eco, eco_second or eco_third that of the first, second or
 # third pass; with eco_vt the threshold pass on the second pass (runs/r20);
-# with eco_buffer or eco_buffer2 the first or second repeater pass. The
-# third pass read -216.0 ps after its route against the second pass's
-# -47.2 ps (runs/r19), and the second repeater pass -56.9 ps against the
-# first's +3.7 ps (runs/r22), so neither is the default.
+# with eco_buffer, eco_buffer2 or eco_buffer3 the first, second or third
+# repeater pass. The third pass read -216.0 ps after its route against
+# the second pass's -47.2 ps (runs/r19), and the second and third repeater
+# passes -56.9 and -57.2 ps against the first's +3.7 ps (runs/r22), so none
+# of them is the default.
 TOP_FINAL_SOURCE ?= eco_vt2
 ifeq ($(TOP_FINAL_SOURCE),route)
 TOP_FINAL_KEY := $(call key,,$(TOP_ROUTE_KEY) $(LANE_ABSTRACT_KEY) route)
@@ -146,15 +149,17 @@ else ifeq ($(TOP_FINAL_SOURCE),eco_buffer2)
 TOP_FINAL_KEY := $(call key,flow/pru_top/split_grid.tcl,$(TOP_ECO_BUFFER2_KEY))
 else ifeq ($(TOP_FINAL_SOURCE),eco_vt2)
 TOP_FINAL_KEY := $(call key,flow/pru_top/split_grid.tcl,$(TOP_ECO_VT2_KEY))
+else ifeq ($(TOP_FINAL_SOURCE),eco_buffer3)
+TOP_FINAL_KEY := $(call key,flow/pru_top/split_grid.tcl,$(TOP_ECO_BUFFER3_KEY))
 else
 TOP_FINAL_KEY := $(call key,flow/pru_top/split_grid.tcl,$(TOP_ECO_VT_KEY))
 endif
 
 .PHONY: images-final images-final-lane help synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane final-lane abstract-lane \
-  synth-top floorplan-top place-top cts-top route-top eco-top eco-second-top eco-third-top eco-vt-top eco-buffer-top eco-buffer2-top eco-vt2-top final-top images
+  synth-top floorplan-top place-top cts-top route-top eco-top eco-second-top eco-third-top eco-vt-top eco-buffer-top eco-buffer2-top eco-vt2-top eco-buffer3-top final-top images
 help:
 	@echo "Flow targets: synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane final-lane abstract-lane"
-	@echo "  synth-top floorplan-top place-top cts-top route-top eco-top eco-second-top eco-third-top eco-vt-top eco-buffer-top eco-buffer2-top eco-vt2-top final-top images"
+	@echo "  synth-top floorplan-top place-top cts-top route-top eco-top eco-second-top eco-third-top eco-vt-top eco-buffer-top eco-buffer2-top eco-vt2-top eco-buffer3-top final-top images"
 
 # Lane stages
 synth-lane: $(LANE)/stamps/synth.$(LANE_SYNTH_KEY)
@@ -267,6 +272,7 @@ eco-vt-top: $(TOP)/stamps/eco_vt.$(TOP_ECO_VT_KEY)
 eco-buffer-top: $(TOP)/stamps/eco_buffer.$(TOP_ECO_BUFFER_KEY)
 eco-buffer2-top: $(TOP)/stamps/eco_buffer2.$(TOP_ECO_BUFFER2_KEY)
 eco-vt2-top: $(TOP)/stamps/eco_vt2.$(TOP_ECO_VT2_KEY)
+eco-buffer3-top: $(TOP)/stamps/eco_buffer3.$(TOP_ECO_BUFFER3_KEY)
 final-top: $(TOP)/stamps/final.$(TOP_FINAL_KEY)
 
 $(TOP)/stamps/synth.$(TOP_SYNTH_KEY): | $(LANE)/stamps/early_abstract.$(LANE_EARLY_ABSTRACT_KEY)
@@ -416,6 +422,20 @@ $(TOP)/stamps/eco_vt2.$(TOP_ECO_VT2_KEY): $(TOP)/stamps/eco_buffer.$(TOP_ECO_BUF
 	$(call top_eco_pass,$(TOP_ECO_VT2),$(TOP_ECO_VT2_FLOW),$(TOP_ECO_BUFFER),$(ROOT)/flow/pru_top/eco_vt.tcl)
 	@touch $@
 
+# The repeater pass again on that top, with slew buffers only on nets whose
+# driver has ECO_BUFFER_KEEP_SLACK ps of setup slack and no setup-wire
+# buffers (flow/pru_top/eco_buffer_again.tcl); it read -57.2 ps after its
+# route (runs/r22), so no other stage takes it
+TOP_ECO_BUFFER3 := $(TOP)/eco_buffer3
+TOP_ECO_BUFFER3_RESULTS := $(TOP_ECO_BUFFER3)/results/asap7/pru_top/base
+TOP_ECO_BUFFER3_FLOW = $(subst WORK_HOME=$(TOP) ,WORK_HOME=$(TOP_ECO_BUFFER3) ,$(TOP_FLOW))
+
+$(TOP)/stamps/eco_buffer3.$(TOP_ECO_BUFFER3_KEY): $(TOP)/stamps/eco_vt2.$(TOP_ECO_VT2_KEY)
+	@echo "eco-top: repeater pass again, on the threshold pass's repeater-pass top"
+	@rm -f $(TOP)/stamps/eco_buffer3.*
+	$(call top_eco_pass,$(TOP_ECO_BUFFER3),$(TOP_ECO_BUFFER3_FLOW),$(TOP_ECO_VT2),$(ROOT)/flow/pru_top/eco_buffer_again.tcl,ECO_SLEW_BLOCK_LIMIT=$(TOP_ECO_BUFFER_LANE_SLEW) ECO_BUFFER_SITES=$(TOP_ECO_BUFFER_SITES) ECO_BUFFER_KEEP_SLACK=$(TOP_ECO_BUFFER_KEEP_SLACK) ECO_BUFFER_WIRE=100000)
+	@touch $@
+
 ifeq ($(TOP_FINAL_SOURCE),route)
 $(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/route.$(TOP_ROUTE_KEY) $(LANE)/stamps/abstract.$(LANE_ABSTRACT_KEY) $(LANE)/stamps/final.$(LANE_FINAL_KEY)
 	@echo "final-top: final report, netlist and GDS of the routed database, with the lanes' GDS"
@@ -446,6 +466,12 @@ $(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/eco_buffer.$(TOP_ECO_BUFFER_
 	@echo "final-top: final report, netlist and GDS of the ECO's repeater pass, with the lanes' GDS"
 	@rm -f $(TOP)/stamps/final.*
 	$(call final_from_eco,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_ECO_BUFFER_RESULTS),$(TOP_SPLIT_GRID))
+	@touch $@
+else ifeq ($(TOP_FINAL_SOURCE),eco_buffer3)
+$(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/eco_buffer3.$(TOP_ECO_BUFFER3_KEY) $(LANE)/stamps/final.$(LANE_FINAL_KEY)
+	@echo "final-top: final report, netlist and GDS of the repeater pass again on the threshold pass, with the lanes' GDS"
+	@rm -f $(TOP)/stamps/final.*
+	$(call final_from_eco,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_ECO_BUFFER3_RESULTS),$(TOP_SPLIT_GRID))
 	@touch $@
 else ifeq ($(TOP_FINAL_SOURCE),eco_vt2)
 $(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/eco_vt2.$(TOP_ECO_VT2_KEY) $(LANE)/stamps/final.$(LANE_FINAL_KEY)

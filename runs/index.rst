@@ -508,6 +508,16 @@ says otherwise; hold is at FF.
      - 0 after pass 6 (26 min)
      - 69 buffers added, 195 nets routed again; 49 slew pins over in its session, 45 after the threshold pass
      - The top's repeaters on their own wires
+   * - Third repeater pass, slew buffers only on nets with 50 ps of slack, no setup-wire buffers
+     - pru_top
+     - ECO, routed; no final stage or sign-off run
+     - -57.2 (flow's extraction)
+     - -112.8 (flow's extraction)
+     - +9.5 (flow's extraction)
+     - 0 (global route not used for the touched nets)
+     - 0 after pass 6
+     - 66 buffers added, 2 nets held back for slack; 40 slew pins over in its session
+     - The top's repeaters on their own wires
    * - Threshold pass on the repeater pass's top, with its sign-off run
      - pru_top
      - sign-off (`SIGNOFF OPEN pru_top` on setup and slew)

@@ -5,10 +5,15 @@ Runs: the repeater pass (``make eco-buffer-top``, twelve threads,
 ``flow/pru_top/eco_buffer.tcl`` with ``ECO_BUFFER_SITES=wire``) on the
 threshold pass's database of runs/r20; the final stage and a sign-off run
 on it (not recorded); the same pass again on its own database (``make
-eco-buffer2-top``, ten threads); the threshold pass on that
-(``make eco-vt2-top``); the final stage on it and the top's whole sign-off
-run (``make signoff-top SIGNOFF_FLAGS=--record SIGNOFF_RUN="signoff run -j 8"``, recorded in runs/signoff.csv), flat timing (``make flat-timing``) and the layout picture, with the scripts of commit 2c8aba4. Two probes came first: one stopped the pass at its
-detailed route, one counted where buffer sites could be found.
+eco-buffer2-top``, ten threads) and a threshold pass on that; the
+threshold pass on the first repeater pass's top (``make eco-vt2-top``),
+the final stage on it and the top's whole sign-off run (``make signoff-top
+SIGNOFF_FLAGS=--record SIGNOFF_RUN="signoff run -j 8"``, recorded in
+runs/signoff.csv), flat timing (``make flat-timing``), the project's top
+checks and the layout picture, with the scripts of commit 2c8aba4; then a
+third repeater pass on that top (``make eco-buffer3-top``, commit of this
+record) and two path probes. Two probes came first: one stopped the pass
+at its detailed route, one counted where buffer sites could be found.
 
 Why the buffers go beside the net's own wire
 --------------------------------------------
@@ -108,14 +113,13 @@ length::
 
 Its detailed route also converged (3,582, 213, 115, 9, 8 and 8
 violations after passes 0 to 5, none after pass 6, 26 min 26 s, peak
-25.4 GB; 2 clock nets' wires changed). But a second buffer on the
-setup-critical fill nets cost more than it gained: the worst endpoint is
-lane 3's ``fill_data[468]`` at -56.9 ps. The threshold pass on it
-(a first version of ``make eco-vt2-top``, which took this pass's top)
-swapped 25 cells and read -11.2 ps with 45 pins over the slew limit
-in its session. Since the slew buffers of this pass take no account of
-the paths through them, the second pass is kept as a stage
-(``eco-buffer2-top``) that no other stage takes.
+25.4 GB; 2 clock nets' wires changed). But its buffers cost more setup
+than they gained: the worst endpoint is lane 3's ``fill_data[468]`` at
+-56.9 ps (the third pass below finds why). The threshold pass on it (a
+first version of ``make eco-vt2-top``, which took this pass's top)
+swapped 25 cells and read -11.2 ps with 45 pins over the slew limit in
+its session. The second pass is kept as a stage (``eco-buffer2-top``)
+that no other stage takes.
 
 The threshold pass again
 ------------------------
@@ -196,6 +200,48 @@ against -210.4 ps of setup and -10.3 ps of hold on runs/r20. The worst
 setup path runs from the distributor's ``data_out[477]`` into lanes 3
 and 0's attribute fill buffers.
 
+The project's top checks on the same final top (``make check-slvt-top
+check-clock-slew-top check-ir-top check-scan-top``) pass: SLVT 0.00% of
+55,960 logic cells (14,098 low-threshold), clock-tree slew 69.1 ps at SS
+against the SDCs' 75 ps, IR drop on the bump plan 1.30% (VDD) and 1.70%
+(VSS) against the top's 2%, and all 31 scan chains shift.
+
+Third repeater pass: slew buffers only on nets with slack
+--------------------------------------------------------
+
+To find whether the second pass lost its setup on nets with little slack,
+a third pass (``make eco-buffer3-top``, ``flow/pru_top/eco_buffer_again.tcl``,
+ten threads) ran the repeater pass on the top above with two changes: a net
+over the slew limit takes a buffer only where its driver has at least
+50 ps of setup slack at SS, and the setup step buffers no wire::
+
+    Slew: 126 loads on 101 kept nets over 304 ps (worst 1248.0 ps): 66 buffers inserted, 0 port buffers moved, 35 nets without a buffer
+    After the slew buffers: 15 pins over their slew limit
+    Repair changed 66 of 59691 cells: 66 added, 0 resized, 0 removed; 0 others moved
+    Routing violations after the ECO: 0
+    After the ECO, slow: setup WNS -57.2 ps, TNS -112.8 ps; hold WNS 21.4 ps, TNS 0.0 ps
+    After the ECO: 40 pins over their slew limit
+
+Only two nets were held back (12.3 and 28.3 ps), and the route again
+converged (no violation after pass 6), but setup fell to -57.2 ps at the
+same endpoint as in the second pass, lane 3's ``fill_data[468]``. A
+probe of that path on both databases (not kept) read:
+
+* before the pass, ``place8500`` (``BUFx6f``) drove ``net8499``, 107.6 fF
+  to three loads; the lane pin read 231.5 ps of wire, a 716 ps edge and
+  +214.5 ps of slack;
+* after it, the new buffer stood near that driver: its near half kept
+  30.4 fF and its far half 94.4 fF to two loads, and the lane pin read
+  115.7 ps more for the stage, 427.2 ps of wire and a 1,278 ps edge.
+
+``net8499`` runs far from the straight way to lane 3, and the site's score
+(distances to the driver and the loads, and the detour over the straight
+way) put the buffer near the driver, not halfway along the wire. The
+slack filter cannot catch this, since the net had slack to spare before
+the pass. The fix is a site halfway by wire length along the routed tree,
+which is untried. No other stage takes this pass, and no final stage or
+sign-off run was made on it.
+
 What the runs show
 ------------------
 
@@ -205,7 +251,9 @@ What the runs show
 * A buffer halfway by distance on a detoured wire leaves the driver's
   half over the slew limit, and the Steiner estimate hides it; the slew
   target is now missed by more pins than on runs/r20.
-* A second round of buffers on the setup-critical fill nets cost 60 ps of
-  setup; slew buffers need the paths' slack in their choice.
+* A second round of buffers cost about 57 ps of setup on one fill net
+  into lane 3, with or without the nets of little slack: a buffer put
+  near the driver of a detoured wire leaves the far half as long as the
+  old net and adds a stage. The site needs to be halfway by wire length.
 * The setup miss of runs/r20 is gone, and the one left is a cell and wire
   miss of 1.9 ps on a scan port's path.

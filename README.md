@@ -59,9 +59,9 @@ figures marked runs/r22 come from the repeater pass with its buffers
 beside the nets' own wires and the threshold pass on it, with the final
 stage, of commit 2c8aba4, whose whole sign-off run (`make signoff-top
 SIGNOFF_FLAGS=--record`, with the pending rows of runs/r21) is recorded in
-runs/signoff.csv, and from flat timing on it; the project's other checks
-were not run again on it, so their top figures stay those of the layouts
-they name. Each names the run that made it; the records are in `runs/`.
+runs/signoff.csv, from flat timing on it, and from the project's top
+checks run again on it (`make check-slvt-top check-clock-slew-top
+check-ir-top check-scan-top`, each passing). Each names the run that made it; the records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -69,17 +69,17 @@ they name. Each names the run that made it; the records are in `runs/`.
 | Passing bus, ring | 800 MHz, 100 MHz | top on runs/r22 and r20: bus_clk setup and hold pass at every corner (setup -23.7 ps at SS from `scan_in[29]` into stage 2 on runs/r18); ring_clk passes every check | top sign-off run |
 | Hold at FF | 10 ps uncertainty | lane +5.0 ps (runs/r14); top +7.5 ps on runs/r22, +7.7 ps on runs/r20 and r18 (-11.3 ps on runs/r17, -235.0 ps in runs/r08); flat -10.4 ps at FF and -5.1 ps at SS on runs/r22 (the lanes' `point_data` into the merger's queue heads), -10.3 ps on runs/r20 | sign-off runs, `make flat-timing` |
 | Port budgets | AXI 400 ps, point 550 ps, passing bus 550 ps, ring 4 ns | in the SDC; the lane's sign-off run passes the sdc, constrained and exceptions checks | lane sign-off run |
-| Clock-path slew | sign-off's 60 ps at TT; the SDCs' 75 ps at every corner | sign-off's clock slew passes at TT at both levels (lane 45.1 ps, runs/r14; top 40.7 ps, runs/r18, r20 and r22); the project's check passes at every corner and mode on the lane (65.4 ps at SS, runs/r14) and on the top (69.1 ps at SS at a read-tracker clock gate, runs/r18 and r20; 80.2 ps at one pin on runs/r14) | sign-off runs, `make check-clock-slew-lane check-clock-slew-top` |
+| Clock-path slew | sign-off's 60 ps at TT; the SDCs' 75 ps at every corner | sign-off's clock slew passes at TT at both levels (lane 45.1 ps, runs/r14; top 40.7 ps, runs/r18, r20 and r22); the project's check passes at every corner and mode on the lane (65.4 ps at SS, runs/r14) and on the top (69.1 ps at SS at a read-tracker clock gate, runs/r18, r20 and r22; 80.2 ps at one pin on runs/r14) | sign-off runs, `make check-clock-slew-lane check-clock-slew-top` |
 | Port skew | 5% of the period (ASAP7) | lane 44.3 ps for core_clk at SS (runs/r14); top at SS on runs/r22: core_clk 26.2 ps, bus_clk 41.6 ps (limit 62.5 ps) and ring_clk 18.9 ps, every corner passing (bus_clk 40.3 ps on runs/r18 and r20) (bus_clk 71.2 ps at SS on runs/r14) | sign-off runs |
-| SLVT share | at most 35% at each level | lane 18.92% of 34,496 logic cells (runs/r14), top 0.00% of 55,829 logic cells (runs/r18 and r20; 13,925 LVT on runs/r20) | `make check-slvt-lane check-slvt-top` |
+| SLVT share | at most 35% at each level | lane 18.92% of 34,496 logic cells (runs/r14), top 0.00% of 55,960 logic cells (runs/r22; 14,098 LVT; 55,829 cells and 13,925 LVT on runs/r20) | `make check-slvt-lane check-slvt-top` |
 | Starting utilization | 54% lane, 52% top free area | lane 53.9% of its free area by the floorplan's sum; top 53.9% of its free rows on the placed top, over its 52% since the 981 flops of the RTL changes went into a frozen outline (runs/r11) | floorplan logs, `make check-floorplan-top` |
 | Channels between lanes | at most 12 um | 5.728 um, fixed at RTL freeze, holding the passing-bus stages | floorplan check |
-| Static IR drop | 3% (1% lane, 2% top) | lane: sign-off's ir check reads 0.26% (runs/r14), and the project's check on the bump plan 0.51% (runs/r14); top on runs/r18, r20 and r22, with the lanes' current and the split grid: sign-off's ir check reads 1.53% (VDD) and 1.74% (VSS), and the project's check on the bump plan 1.30% (VDD) and 1.70% (VSS) | sign-off's ir check, `make check-ir-top` |
+| Static IR drop | 3% (1% lane, 2% top) | lane: sign-off's ir check reads 0.26% (runs/r14), and the project's check on the bump plan 0.51% (runs/r14); top on runs/r18, r20 and r22, with the lanes' current and the split grid: sign-off's ir check reads 1.53% (VDD) and 1.74% (VSS), and the project's check on the bump plan 1.30% (VDD) and 1.70% (VSS), on runs/r22 too | sign-off's ir check, `make check-ir-top` |
 | Latency | a near point at the port within 10 core cycles of its line-buffer read | 9 cycles over 16,384 near points (`make check-latency`), also checked by RTL assertions | bench run `workload` |
 | Patch read with bank select | one cycle | one cycle (pipeline cycle 2) | RTL |
 | Throughput | 0.95 points per lane per cycle | 5.953 points per cycle at 6 lanes (0.992 per lane); 5.931 under address-channel gaps | bench runs `workload`, `gaps` |
 | Size | about 192,000 cells | synthesis: lane 26,955 cells with 6,360 flops, top 35,931 cells with 10,153 flops; six lanes and the top 197,661 | synthesis counts (runs/r11) |
-| Scan | full scan, chains within a domain | lane 4 chains of 1,565 to 1,566; all 31 chains of the top shift on its final netlists of runs/r14, r17, r18 and r20 with the lanes' (7 of its own: 4 core chains of 2,015 to 2,016, 2 bus of 600, 1 ring of 415) | `make check-scan-lane check-scan-top` |
+| Scan | full scan, chains within a domain | lane 4 chains of 1,565 to 1,566; all 31 chains of the top shift on its final netlists of runs/r14, r17, r18, r20 and r22 with the lanes' (7 of its own: 4 core chains of 2,015 to 2,016, 2 bus of 600, 1 ring of 415) | `make check-scan-lane check-scan-top` |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels; top mutants 29 of 30 with 20 of 20 control | lane sign-off run, mutants run |
 | Power | the workload's activity on the final netlist | lane 45.56 mW at SS (runs/r14); top with its lanes 291.85 mW (runs/r22; 291.78 mW on runs/r20; SRAM power from their views only, an estimate) | sign-off runs |
 | Kit update ECO | no banned cells, under 3% changed, sign-off on the updated kit | lane of runs/r14: `SIGNOFF PASS pru_lane_eco` (runs/r16): 0 banned after 3,875 replaced, 0.97% changed beyond them (230 added, 105 reconnected), 0 routing violations, setup +27.2 ps at SS, hold +3.8 ps, no slew pin over; top of runs/r20: 0 banned after 3,545 replaced, 0.53% changed beyond them, 0 routing violations, but `SIGNOFF FAIL pru_top_eco` on setup -68.5 ps at SS and 114 slew pins (runs/r20) | runs/r16 (`make signoff-lane-eco kit-eco-checks-lane`) |
@@ -216,14 +216,19 @@ Open (each miss is listed in `signoff/pending`):
   half perimeter, and the pass plans its buffers on the halves' Steiner
   estimates (6 pins over there). A second repeater pass on the extracted
   halves (`make eco-buffer2-top`) took the count to 45 in its session but
-  lost 56.9 ps of setup on the fill nets into the lanes, so nothing takes
-  it (runs/r22). Twenty nets, the `cfg_coef[49]` nets among them, find no
-  free site within 8 um of their wires. Seven attempts so far (route
-  repair, the ECO passes, the third pass's buffers, the threshold pass and
-  the repeater passes of runs/r21 and r22). Untried: the buffer at the
-  halfway point by wire length rather than by distance, and a stronger
-  driver in place of a buffer, moved to a free site with its nets guided
-  along their old wires.
+  lost 56.9 ps of setup on a fill net into lane 3, so nothing takes it;
+  a third pass that buffered only nets with 50 ps of slack (`make
+  eco-buffer3-top`) read 40 pins and the same -57.2 ps, and a probe found
+  the cause: on a wire that runs far from the straight way, the site's
+  score put the buffer near the driver, so the far half kept 94 of the
+  108 fF and the path gained a stage (runs/r22). Twenty nets, the
+  `cfg_coef[49]` nets among them, find no free site within 8 um of their
+  wires. Eight attempts so far (route repair, the ECO passes, the third
+  pass's buffers, the threshold pass, the repeater pass of runs/r21 and
+  the three of runs/r22). Untried: the buffer at the halfway point by
+  wire length along the routed tree, and a stronger driver in place of a
+  buffer, moved to a free site with its nets guided along their old
+  wires.
 * Flat timing on runs/r22: func setup -190.4 ps at SS (-210.4 ps on
   runs/r20, -276.6 ps on runs/r18), where the level's own run reads
   -1.9 ps. The fill nets reach the lane pins with edges of up to 1.4 ns,
@@ -329,8 +334,10 @@ threshold pass then runs again on it (`make eco-vt2-top`, in
 `build/pru_top/eco_vt2`), and the top's final stage starts from that.
 `TOP_FINAL_SOURCE=eco_vt` takes the threshold pass on the second ECO pass
 instead (runs/r20), `TOP_FINAL_SOURCE=eco_buffer` the repeater pass alone,
-and `TOP_FINAL_SOURCE=eco_buffer2` a second repeater pass on the first's
-top (`make eco-buffer2-top`, runs/r22); `TOP_ECO_BUFFER_SITES=line` places
+`TOP_FINAL_SOURCE=eco_buffer2` a second repeater pass on the first's
+top (`make eco-buffer2-top`, runs/r22), and `TOP_FINAL_SOURCE=eco_buffer3`
+a third on the final source, with slew buffers only on nets with slack to
+spare (`make eco-buffer3-top`, runs/r22); `TOP_ECO_BUFFER_SITES=line` places
 the buffers as runs/r21 did.
 On runs/r18 each pass took about 1 hour 20 minutes to 2 hours, most of
 it the detailed route (49 minutes on twelve threads, 86 on seven, peak
