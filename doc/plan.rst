@@ -944,9 +944,22 @@ four times their length and setup read -598.1 ps; with every track given
 to the global router, the detailed route stalled at 2,576 to 4,072
 violations, since it does not clear kept wires (run record *The top's
 repeater pass*); half the reserve overflowed and detoured like the
-full one. The final stage does not take it. The buffers need sites that
-no kept M1 or M2 wire crosses, or the routed wire split at the buffer,
-so that no kept net is routed again; both are untried.
+full one.
+
+The pass now puts each buffer on a free site within 8 um of the net's own
+routed wire, clear of other nets' M1 and M2 wires where one is found, and
+replaces the global route's guides of every net that lost its wire by the
+gcells of its old wire: both halves of a buffered net take the old net's
+wire, and a net taken off for a new cell beside it takes its own. The old
+wire's tracks are free again, so each net is routed where it ran. On the
+threshold pass's top this route converged with no violation after pass 6
+and no net over 20 um longer, and the threshold pass on it is the final
+stage's source (run record *The top's repeaters on their own wires*):
+sign-off reads setup -1.9 ps and 68 slew pins. Its sites are chosen by
+distance to the driver and the loads, which on a wire that runs far from
+the straight way puts the buffer near the driver and leaves the driver's
+half, or the far half, as long as the old net; a site halfway by wire
+length along the routed tree is the next step.
 
 Passing-bus stages
 ------------------

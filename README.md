@@ -297,8 +297,8 @@ which runs `signoff run --only lock,design,bench,coverage` at both levels,
 the mutants, the lane flow through placement with its scan chains, `signoff
 run --early` on every level, the floorplan and scan check, the project
 checks' failing cases, and the updated kit's check with the kit and
-banned-cell checks' failing cases. It took 20 minutes on four threads from
-an empty `build/` (clean clone of commit 15c8d2b, 1,242 s, with other runs of the top beside it).
+banned-cell checks' failing cases. It took 18 minutes on four threads from
+an empty `build/` (clean clone of commit 32d57f6, 1,059 s, with the top's repeater pass routing beside it).
 
 `make signoff` builds both levels to GDS, runs the sign-off command on the
 lane and then on the top, and then the project's own checks: the scan shift
