@@ -135,24 +135,23 @@ TOP_ECO_BUFFER3_KEY := $(call key,flow/pru_top/eco_buffer_again.tcl,$(TOP_ECO_VT
 # passes -56.9 and -57.2 ps against the first's +3.7 ps (runs/r22), so none
 # of them is the default.
 TOP_FINAL_SOURCE ?= eco_vt2
+# The stage whose database the final stage takes, and its description;
+# any other value takes the threshold pass on the second pass
+TOP_FINAL_STAGES := eco eco_second eco_third eco_vt eco_buffer eco_buffer2 eco_vt2 eco_buffer3
+TOP_FINAL_STAGE := $(if $(filter $(TOP_FINAL_STAGES),$(TOP_FINAL_SOURCE)),$(TOP_FINAL_SOURCE),eco_vt)
+TOP_FINAL_VAR := TOP_$(shell echo $(TOP_FINAL_STAGE) | tr a-z A-Z)
+TOP_FINAL_WHAT_eco := the ECO's first pass
+TOP_FINAL_WHAT_eco_second := the ECO's second pass
+TOP_FINAL_WHAT_eco_third := the ECO's third pass
+TOP_FINAL_WHAT_eco_vt := the ECO's threshold pass
+TOP_FINAL_WHAT_eco_buffer := the ECO's repeater pass
+TOP_FINAL_WHAT_eco_buffer2 := the ECO's second repeater pass
+TOP_FINAL_WHAT_eco_vt2 := the ECO's threshold pass on the repeater pass
+TOP_FINAL_WHAT_eco_buffer3 := the repeater pass again on the threshold pass
 ifeq ($(TOP_FINAL_SOURCE),route)
 TOP_FINAL_KEY := $(call key,,$(TOP_ROUTE_KEY) $(LANE_ABSTRACT_KEY) route)
-else ifeq ($(TOP_FINAL_SOURCE),eco)
-TOP_FINAL_KEY := $(call key,flow/pru_top/split_grid.tcl,$(TOP_ECO_KEY))
-else ifeq ($(TOP_FINAL_SOURCE),eco_third)
-TOP_FINAL_KEY := $(call key,flow/pru_top/split_grid.tcl,$(TOP_ECO_THIRD_KEY))
-else ifeq ($(TOP_FINAL_SOURCE),eco_second)
-TOP_FINAL_KEY := $(call key,flow/pru_top/split_grid.tcl,$(TOP_ECO_SECOND_KEY))
-else ifeq ($(TOP_FINAL_SOURCE),eco_buffer)
-TOP_FINAL_KEY := $(call key,flow/pru_top/split_grid.tcl,$(TOP_ECO_BUFFER_KEY))
-else ifeq ($(TOP_FINAL_SOURCE),eco_buffer2)
-TOP_FINAL_KEY := $(call key,flow/pru_top/split_grid.tcl,$(TOP_ECO_BUFFER2_KEY))
-else ifeq ($(TOP_FINAL_SOURCE),eco_vt2)
-TOP_FINAL_KEY := $(call key,flow/pru_top/split_grid.tcl,$(TOP_ECO_VT2_KEY))
-else ifeq ($(TOP_FINAL_SOURCE),eco_buffer3)
-TOP_FINAL_KEY := $(call key,flow/pru_top/split_grid.tcl,$(TOP_ECO_BUFFER3_KEY))
 else
-TOP_FINAL_KEY := $(call key,flow/pru_top/split_grid.tcl,$(TOP_ECO_VT_KEY))
+TOP_FINAL_KEY := $(call key,flow/pru_top/split_grid.tcl,$($(TOP_FINAL_VAR)_KEY))
 endif
 
 .PHONY: images-final images-final-lane help synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane final-lane abstract-lane \
@@ -407,11 +406,11 @@ $(TOP)/stamps/eco_buffer2.$(TOP_ECO_BUFFER2_KEY): $(TOP)/stamps/eco_buffer.$(TOP
 	@touch $@
 
 # The threshold pass again, on the first repeater pass's top
-# What the repeater pass leaves on setup lies in cells, not wires: on its
-# top sign-off read -1.9 ps from scan_in[27] through the scan-in tree's
-# buffers to the read tracker (runs/r22). The second repeater pass read
-# -56.9 ps after its route, on a fill net into lane 3 that it buffered
-# again, so this pass takes the first's top.
+# It swaps the cells of setup paths under 10 ps and the drivers of nets over
+# the slew limit that the repeater pass left (42 cells on runs/r22), and
+# changes no wire. The second repeater pass read -56.9 ps after its route,
+# on a fill net into lane 3 that it buffered again, so this pass takes the
+# first's top.
 TOP_ECO_VT2 := $(TOP)/eco_vt2
 TOP_ECO_VT2_RESULTS := $(TOP_ECO_VT2)/results/asap7/pru_top/base
 TOP_ECO_VT2_FLOW = $(subst WORK_HOME=$(TOP) ,WORK_HOME=$(TOP_ECO_VT2) ,$(TOP_FLOW))
@@ -443,53 +442,13 @@ $(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/route.$(TOP_ROUTE_KEY) $(LAN
 	$(TOP_FLOW) do-finish
 	$(TOP_FLOW) do-gds
 	@touch $@
-else ifeq ($(TOP_FINAL_SOURCE),eco)
-$(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/eco.$(TOP_ECO_KEY) $(LANE)/stamps/final.$(LANE_FINAL_KEY)
-	@echo "final-top: final report, netlist and GDS of the ECO's first pass, with the lanes' GDS"
-	@rm -f $(TOP)/stamps/final.*
-	$(call final_from_eco,$(TOP_FLOW),$(TOP_RESULTS),,$(TOP_SPLIT_GRID))
-	@touch $@
-else ifeq ($(TOP_FINAL_SOURCE),eco_third)
-$(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/eco_third.$(TOP_ECO_THIRD_KEY) $(LANE)/stamps/final.$(LANE_FINAL_KEY)
-	@echo "final-top: final report, netlist and GDS of the ECO's third pass, with the lanes' GDS"
-	@rm -f $(TOP)/stamps/final.*
-	$(call final_from_eco,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_ECO_THIRD_RESULTS),$(TOP_SPLIT_GRID))
-	@touch $@
-else ifeq ($(TOP_FINAL_SOURCE),eco_second)
-$(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/eco_second.$(TOP_ECO_SECOND_KEY) $(LANE)/stamps/final.$(LANE_FINAL_KEY)
-	@echo "final-top: final report, netlist and GDS of the ECO's second pass, with the lanes' GDS"
-	@rm -f $(TOP)/stamps/final.*
-	$(call final_from_eco,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_ECO_SECOND_RESULTS),$(TOP_SPLIT_GRID))
-	@touch $@
-else ifeq ($(TOP_FINAL_SOURCE),eco_buffer)
-$(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/eco_buffer.$(TOP_ECO_BUFFER_KEY) $(LANE)/stamps/final.$(LANE_FINAL_KEY)
-	@echo "final-top: final report, netlist and GDS of the ECO's repeater pass, with the lanes' GDS"
-	@rm -f $(TOP)/stamps/final.*
-	$(call final_from_eco,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_ECO_BUFFER_RESULTS),$(TOP_SPLIT_GRID))
-	@touch $@
-else ifeq ($(TOP_FINAL_SOURCE),eco_buffer3)
-$(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/eco_buffer3.$(TOP_ECO_BUFFER3_KEY) $(LANE)/stamps/final.$(LANE_FINAL_KEY)
-	@echo "final-top: final report, netlist and GDS of the repeater pass again on the threshold pass, with the lanes' GDS"
-	@rm -f $(TOP)/stamps/final.*
-	$(call final_from_eco,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_ECO_BUFFER3_RESULTS),$(TOP_SPLIT_GRID))
-	@touch $@
-else ifeq ($(TOP_FINAL_SOURCE),eco_vt2)
-$(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/eco_vt2.$(TOP_ECO_VT2_KEY) $(LANE)/stamps/final.$(LANE_FINAL_KEY)
-	@echo "final-top: final report, netlist and GDS of the ECO's threshold pass on the repeater pass, with the lanes' GDS"
-	@rm -f $(TOP)/stamps/final.*
-	$(call final_from_eco,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_ECO_VT2_RESULTS),$(TOP_SPLIT_GRID))
-	@touch $@
-else ifeq ($(TOP_FINAL_SOURCE),eco_buffer2)
-$(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/eco_buffer2.$(TOP_ECO_BUFFER2_KEY) $(LANE)/stamps/final.$(LANE_FINAL_KEY)
-	@echo "final-top: final report, netlist and GDS of the ECO's second repeater pass, with the lanes' GDS"
-	@rm -f $(TOP)/stamps/final.*
-	$(call final_from_eco,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_ECO_BUFFER2_RESULTS),$(TOP_SPLIT_GRID))
-	@touch $@
 else
-$(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/eco_vt.$(TOP_ECO_VT_KEY) $(LANE)/stamps/final.$(LANE_FINAL_KEY)
-	@echo "final-top: final report, netlist and GDS of the ECO's threshold pass, with the lanes' GDS"
+# The first pass writes its database among the route stage's results, so
+# it names no folder of its own (TOP_ECO_RESULTS is unset)
+$(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/$(TOP_FINAL_STAGE).$($(TOP_FINAL_VAR)_KEY) $(LANE)/stamps/final.$(LANE_FINAL_KEY)
+	@echo "final-top: final report, netlist and GDS of $(TOP_FINAL_WHAT_$(TOP_FINAL_STAGE)), with the lanes' GDS"
 	@rm -f $(TOP)/stamps/final.*
-	$(call final_from_eco,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_ECO_VT_RESULTS),$(TOP_SPLIT_GRID))
+	$(call final_from_eco,$(TOP_FLOW),$(TOP_RESULTS),$($(TOP_FINAL_VAR)_RESULTS),$(TOP_SPLIT_GRID))
 	@touch $@
 endif
 
