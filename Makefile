@@ -115,11 +115,13 @@ TOP_ECO_VT_KEY := $(call key,flow/pru_top/eco_vt.tcl,$(TOP_ECO_SECOND_KEY) vt)
 # guided along them, it converged with every touched net at its length
 # (runs/r22).
 TOP_ECO_BUFFER_LANE_SLEW ?= 700
-# Buffers beside each net's own wire, with the touched nets guided along
-# their old wires (wire), or on the way from driver to loads with a global
-# route (line, runs/r21)
-TOP_ECO_BUFFER_SITES ?= wire
-TOP_ECO_BUFFER_KEY := $(call key,flow/pru_top/eco_buffer.tcl flow/pru_top/eco_slew.tcl flow/pru_top/eco_local.tcl,$(TOP_ECO_VT_KEY) buffer $(TOP_ECO_BUFFER_LANE_SLEW) $(TOP_ECO_BUFFER_SITES))
+# Slew buffers planned on each net's routed tree, a chain on a long net
+# (tree); one a net beside its own wire nearest halfway by distance (wire,
+# runs/r22); or on the way from driver to loads with a global route (line,
+# runs/r21). In the tree and wire modes the touched nets are guided along
+# their old wires.
+TOP_ECO_BUFFER_SITES ?= tree
+TOP_ECO_BUFFER_KEY := $(call key,flow/pru_top/eco_buffer.tcl flow/pru_top/eco_slew.tcl flow/pru_top/eco_local.tcl flow/pru_top/eco_tree.tcl,$(TOP_ECO_VT_KEY) buffer $(TOP_ECO_BUFFER_LANE_SLEW) $(TOP_ECO_BUFFER_SITES))
 TOP_ECO_BUFFER2_KEY := $(call key,,$(TOP_ECO_BUFFER_KEY) again)
 TOP_ECO_VT2_KEY := $(call key,flow/pru_top/eco_vt.tcl,$(TOP_ECO_BUFFER_KEY) vt)
 TOP_ECO_BUFFER_KEEP_SLACK ?= 50

@@ -42,6 +42,11 @@
 #     own. The tracks of those wires are free again, so that each net is
 #     routed where it ran, at its old length, and the detailed router finds
 #     room there.
+#   - tree: the slew buffers are planned on each net's routed wire read as
+#     a tree, a chain of them on a long net, each on a free site beside the
+#     wire where it lowers the worst load's estimated slew the most
+#     (eco_tree.tcl); the setup buffers and the guides are the wire
+#     mode's.
 # A local route of 4,900 nets did not converge on the second pass's database
 # (runs/r19).
 
@@ -55,9 +60,11 @@ namespace eval eco_buffer {
   #          halves routed in detail on guides drawn from that wire
   #   line:  on the straight or L-shaped way from the driver to the loads,
   #          with the touched nets routed globally (runs/r21)
+  #   tree:  the slew buffers planned on the net's routed tree
+  #          (eco_tree.tcl), routed as in the wire mode
   variable sites [expr {[info exists ::env(ECO_BUFFER_SITES)] ? $::env(ECO_BUFFER_SITES) : "wire"}]
-  if {$sites ni {wire line}} {
-    error "eco_buffer: ECO_BUFFER_SITES is $sites, where wire or line is expected"
+  if {$sites ni {wire line tree}} {
+    error "eco_buffer: ECO_BUFFER_SITES is $sites, where wire, line or tree is expected"
   }
   # A site is free when no cell stands on it and no M1 or M2 wire, or via
   # onto M1 or M2, of another net lies within this distance of it, in um
@@ -451,6 +458,8 @@ proc eco_buffer::set_guides {net boxes} {
 #     with the boxes from the buffer to the wire's point that it was put
 #     beside on every layer from M2 to that wire's.
 # The old wire's tracks are free again, so each net finds room where it ran.
+# A net between two buffers of one chain (the tree mode) takes the boxes of
+# both.
 proc eco_buffer::route_guides {} {
   variable routes
   variable old_wires
@@ -485,10 +494,12 @@ proc eco_buffer::route_guides {} {
       error "eco_buffer: buffer $name has [llength $halves] signal nets, where 2 are expected"
     }
     foreach net $halves {
-      incr guides [set_guides $net $boxes]
-      incr nets
-      dict set buffered [$net getName] 1
+      dict lappend buffered [$net getName] {*}$boxes
     }
+  }
+  dict for {name boxes} $buffered {
+    incr guides [set_guides [$block findNet $name] [lsort -unique $boxes]]
+    incr nets
   }
   set others 0
   dict for {name shapes} $old_wires {
@@ -548,7 +559,7 @@ proc eco_buffer::buffer_setup_wires {} {
           # step buffered is routed anew already
           incr skipped
         } else {
-          if {$::eco_buffer::sites eq "wire"} {
+          if {$::eco_buffer::sites in {wire tree}} {
             set point_xy [wire_site $buffer_cell $net [sta::sta_to_db_pin $previous] [eco_slew::point_of $iterm]]
           } else {
             set point_xy [eco_slew::free_point [eco_slew::point_of [sta::sta_to_db_pin $previous]] \
@@ -566,7 +577,7 @@ proc eco_buffer::buffer_setup_wires {} {
               utl::warn ECO 4 "Setup: no buffer on $name: $message"
               incr skipped
             } else {
-              if {$::eco_buffer::sites eq "wire"} {
+              if {$::eco_buffer::sites in {wire tree}} {
                 # The buffer drives the load's new net
                 foreach candidate [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
                   if {[$candidate isOutputSignal]} {
@@ -650,7 +661,7 @@ proc eco_buffer::free_layers {} {
 proc repair_timing {args} {
   eco_buffer::buffer_setup_wires
   report_slacks "After the setup buffers"
-  if {$::eco_buffer::sites eq "wire"} {
+  if {$::eco_buffer::sites in {wire tree}} {
     # A net without a buffer keeps its wires
     set rules {}
     dict for {rule count} $::eco_buffer::by_rule {
@@ -665,14 +676,21 @@ proc repair_timing {args} {
 }
 
 # In the wire mode, the slew buffers take sites beside their nets' wires,
-# and both halves of each buffered net are guided along the old wire
-if {$eco_buffer::sites eq "wire"} {
+# and both halves of each buffered net are guided along the old wire; in the
+# tree mode they are planned on the nets' routed trees and guided alike
+if {$eco_buffer::sites in {wire tree}} {
   proc eco_buffer::slew_site {net driver loads} {
     return [eco_buffer::wire_site $::eco_slew::buffer_cell $net $driver $loads]
   }
   namespace eval eco_slew {
     variable locate eco_buffer::slew_site
     variable placed eco_buffer::place_on_site
+  }
+  if {$eco_buffer::sites eq "tree"} {
+    source $::env(BLOCK_FLOW)/eco_tree.tcl
+    namespace eval eco_slew {
+      variable plan eco_tree::plan
+    }
   }
   # The top's ECO script (eco.tcl) wraps this again: it holds back the
   # incremental start and turns the incremental end into a global route of

@@ -49,6 +49,14 @@ namespace eval eco_slew {
   if {![info exists placed]} {
     set placed {}
   }
+  # A pass may also plan and insert every buffer itself: plan is called with
+  # a dict of the nets over the target (the net's name -> its loads over the
+  # target) and appends its buffers to buffers, in place of the point and
+  # buffer a net above
+  variable plan
+  if {![info exists plan]} {
+    set plan {}
+  }
 }
 
 # Where a pin, an iterm or a port stands, in dbu
@@ -131,6 +139,7 @@ proc eco_slew::buffer_kept_nets {} {
   variable reroute
   variable locate
   variable placed
+  variable plan
   set block [ord::get_db_block]
   variable margin
   variable block_limit
@@ -166,6 +175,14 @@ proc eco_slew::buffer_kept_nets {} {
     }
     dict lappend over $name $pin
     set worst [expr {max($worst, $slew)}]
+  }
+
+  if {$plan ne ""} {
+    utl::report [format "Slew: %d loads on %d kept nets over %.0f ps (worst %.1f ps), planned by %s" \
+      [llength [concat {*}[dict values $over]]] [dict size $over] $target $worst $plan]
+    {*}$plan $over
+    hold_buffers
+    return
   }
 
   # A buffer ahead of each net's loads over the target
@@ -249,6 +266,12 @@ proc eco_slew::buffer_kept_nets {} {
   }
   utl::report [format "Slew: %d loads on %d kept nets over %.0f ps (worst %.1f ps): %d buffers inserted, %d port buffers moved, %d nets without a buffer" \
     [llength [concat {*}[dict values $over]]] [dict size $over] $target $worst $count $moved $skipped]
+  hold_buffers
+}
+
+# Hold the new buffers from the timing repair until the legalization
+proc eco_slew::hold_buffers {} {
+  variable buffers
   foreach name $buffers {
     set_dont_touch [get_cells [string map {[ \\[ ] \\]} $name]]
   }
