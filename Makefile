@@ -126,8 +126,10 @@ TOP_ECO_BUFFER2_KEY := $(call key,,$(TOP_ECO_BUFFER_KEY) again)
 TOP_ECO_VT2_KEY := $(call key,flow/pru_top/eco_vt.tcl,$(TOP_ECO_BUFFER_KEY) vt)
 TOP_ECO_BUFFER_KEEP_SLACK ?= 50
 TOP_ECO_BUFFER3_KEY := $(call key,flow/pru_top/eco_buffer_again.tcl,$(TOP_ECO_VT2_KEY) again $(TOP_ECO_BUFFER_KEEP_SLACK))
-# The top's final stage takes the database of the threshold pass on the
-# repeater pass (eco_vt2). With TOP_FINAL_SOURCE=route it takes the routed
+TOP_ECO_TREE2_KEY := $(call key,,$(TOP_ECO_VT2_KEY) tree2 $(TOP_ECO_BUFFER_LANE_SLEW))
+# The top's final stage takes the database of the tree repeater pass again on
+# the threshold pass's repeater-pass top (eco_tree2). With eco_vt2 it takes
+# the threshold pass on the repeater pass itself. With TOP_FINAL_SOURCE=route it takes the routed
 # database instead, to sign off a route before its ECO, without the grid
 # split; with eco, eco_second or eco_third that of the first, second or
 # third pass; with eco_vt the threshold pass on the second pass (runs/r20);
@@ -136,10 +138,10 @@ TOP_ECO_BUFFER3_KEY := $(call key,flow/pru_top/eco_buffer_again.tcl,$(TOP_ECO_VT
 # the second pass's -47.2 ps (runs/r19), and the second and third repeater
 # passes -56.9 and -57.2 ps against the first's +3.7 ps (runs/r22), so none
 # of them is the default.
-TOP_FINAL_SOURCE ?= eco_vt2
+TOP_FINAL_SOURCE ?= eco_tree2
 # The stage whose database the final stage takes, and its description;
 # any other value takes the threshold pass on the second pass
-TOP_FINAL_STAGES := eco eco_second eco_third eco_vt eco_buffer eco_buffer2 eco_vt2 eco_buffer3
+TOP_FINAL_STAGES := eco eco_second eco_third eco_vt eco_buffer eco_buffer2 eco_vt2 eco_buffer3 eco_tree2
 TOP_FINAL_STAGE := $(if $(filter $(TOP_FINAL_STAGES),$(TOP_FINAL_SOURCE)),$(TOP_FINAL_SOURCE),eco_vt)
 TOP_FINAL_VAR := TOP_$(shell echo $(TOP_FINAL_STAGE) | tr a-z A-Z)
 TOP_FINAL_WHAT_eco := the ECO's first pass
@@ -150,6 +152,7 @@ TOP_FINAL_WHAT_eco_buffer := the ECO's repeater pass
 TOP_FINAL_WHAT_eco_buffer2 := the ECO's second repeater pass
 TOP_FINAL_WHAT_eco_vt2 := the ECO's threshold pass on the repeater pass
 TOP_FINAL_WHAT_eco_buffer3 := the repeater pass again on the threshold pass
+TOP_FINAL_WHAT_eco_tree2 := the tree repeater pass again on the threshold pass
 ifeq ($(TOP_FINAL_SOURCE),route)
 TOP_FINAL_KEY := $(call key,,$(TOP_ROUTE_KEY) $(LANE_ABSTRACT_KEY) route)
 else
@@ -157,10 +160,10 @@ TOP_FINAL_KEY := $(call key,flow/pru_top/split_grid.tcl,$($(TOP_FINAL_VAR)_KEY))
 endif
 
 .PHONY: images-final images-final-lane help synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane final-lane abstract-lane \
-  synth-top floorplan-top place-top cts-top route-top eco-top eco-second-top eco-third-top eco-vt-top eco-buffer-top eco-buffer2-top eco-vt2-top eco-buffer3-top final-top images
+  synth-top floorplan-top place-top cts-top route-top eco-top eco-second-top eco-third-top eco-vt-top eco-buffer-top eco-buffer2-top eco-vt2-top eco-buffer3-top eco-tree2-top final-top images
 help:
 	@echo "Flow targets: synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane final-lane abstract-lane"
-	@echo "  synth-top floorplan-top place-top cts-top route-top eco-top eco-second-top eco-third-top eco-vt-top eco-buffer-top eco-buffer2-top eco-vt2-top eco-buffer3-top final-top images"
+	@echo "  synth-top floorplan-top place-top cts-top route-top eco-top eco-second-top eco-third-top eco-vt-top eco-buffer-top eco-buffer2-top eco-vt2-top eco-buffer3-top eco-tree2-top final-top images"
 
 # Lane stages
 synth-lane: $(LANE)/stamps/synth.$(LANE_SYNTH_KEY)
@@ -274,6 +277,7 @@ eco-buffer-top: $(TOP)/stamps/eco_buffer.$(TOP_ECO_BUFFER_KEY)
 eco-buffer2-top: $(TOP)/stamps/eco_buffer2.$(TOP_ECO_BUFFER2_KEY)
 eco-vt2-top: $(TOP)/stamps/eco_vt2.$(TOP_ECO_VT2_KEY)
 eco-buffer3-top: $(TOP)/stamps/eco_buffer3.$(TOP_ECO_BUFFER3_KEY)
+eco-tree2-top: $(TOP)/stamps/eco_tree2.$(TOP_ECO_TREE2_KEY)
 final-top: $(TOP)/stamps/final.$(TOP_FINAL_KEY)
 
 $(TOP)/stamps/synth.$(TOP_SYNTH_KEY): | $(LANE)/stamps/early_abstract.$(LANE_EARLY_ABSTRACT_KEY)
@@ -435,6 +439,21 @@ $(TOP)/stamps/eco_buffer3.$(TOP_ECO_BUFFER3_KEY): $(TOP)/stamps/eco_vt2.$(TOP_EC
 	@echo "eco-top: repeater pass again, on the threshold pass's repeater-pass top"
 	@rm -f $(TOP)/stamps/eco_buffer3.*
 	$(call top_eco_pass,$(TOP_ECO_BUFFER3),$(TOP_ECO_BUFFER3_FLOW),$(TOP_ECO_VT2),$(ROOT)/flow/pru_top/eco_buffer_again.tcl,ECO_SLEW_BLOCK_LIMIT=$(TOP_ECO_BUFFER_LANE_SLEW) ECO_BUFFER_SITES=$(TOP_ECO_BUFFER_SITES) ECO_BUFFER_KEEP_SLACK=$(TOP_ECO_BUFFER_KEEP_SLACK) ECO_BUFFER_WIRE=100000)
+	@touch $@
+
+# The tree repeater pass (ECO_BUFFER_SITES=tree) again on the threshold
+# pass's top: the first tree pass plans its buffers on its model of the
+# routed wires, and its halves read over the limit at sign-off where the
+# model read under; this pass reads them extracted, and routes the nets left
+# without a buffer in the strips over the lanes
+TOP_ECO_TREE2 := $(TOP)/eco_tree2
+TOP_ECO_TREE2_RESULTS := $(TOP_ECO_TREE2)/results/asap7/pru_top/base
+TOP_ECO_TREE2_FLOW = $(subst WORK_HOME=$(TOP) ,WORK_HOME=$(TOP_ECO_TREE2) ,$(TOP_FLOW))
+
+$(TOP)/stamps/eco_tree2.$(TOP_ECO_TREE2_KEY): $(TOP)/stamps/eco_vt2.$(TOP_ECO_VT2_KEY)
+	@echo "eco-top: tree repeater pass again, on the threshold pass's repeater-pass top"
+	@rm -f $(TOP)/stamps/eco_tree2.*
+	$(call top_eco_pass,$(TOP_ECO_TREE2),$(TOP_ECO_TREE2_FLOW),$(TOP_ECO_VT2),$(ROOT)/flow/pru_top/eco_buffer.tcl,ECO_SLEW_BLOCK_LIMIT=$(TOP_ECO_BUFFER_LANE_SLEW) ECO_BUFFER_SITES=tree)
 	@touch $@
 
 ifeq ($(TOP_FINAL_SOURCE),route)

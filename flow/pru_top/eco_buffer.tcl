@@ -506,6 +506,10 @@ proc eco_buffer::route_guides {} {
     if {[dict exists $buffered $name]} {
       continue
     }
+    # A net that the tree mode promotes keeps the global route's guides
+    if {$::eco_buffer::sites eq "tree" && $name in $::eco_tree::promote} {
+      continue
+    }
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] ne "NULL" || [llength $shapes] == 0} {
       continue
@@ -669,6 +673,12 @@ proc repair_timing {args} {
     }
     utl::report "Buffer sites: [join $rules {, }]; [llength $::eco_slew::reroute] slew nets and the setup wires above got no site beside their wires and keep them; $::eco_buffer::no_site nets were looked at without a site found"
     set ::eco_slew::reroute {}
+    # The tree mode routes the nets that it promotes over the lanes again,
+    # with the strips closed to M2 to M5
+    if {$::eco_buffer::sites eq "tree" && [llength $::eco_tree::promote]} {
+      set ::eco_slew::reroute $::eco_tree::promote
+      eco_buffer::close_margins
+    }
   } else {
     eco_buffer::close_margins
     eco_buffer::free_layers

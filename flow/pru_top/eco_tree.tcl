@@ -36,6 +36,17 @@ namespace eval eco_tree {
   variable narrow_cell BUFx6f_ASAP7_75t_L
   # Candidate points tried for a site, at most, for each buffer
   variable tries 60
+  # How far from a point on the wire a site is looked for where none lies
+  # within the repeater pass's reach, in um. On the top of the first tree
+  # pass, with 8 um, 5 of the 12 cell-driven nets left over the limit found
+  # no site; with 16 um and V2 vias allowed, 2 (a probe of the planner).
+  variable far_reach 16.0
+  # Nets left over the target with no buffer and wires in the strips
+  # between the lanes and the die's edges, to be routed again over the lanes
+  variable promote {}
+  # The length of such a net's M2 to M5 wires in the strips, in um, from
+  # which it is routed again
+  variable strip_min 20.0
   # Estimated slew of a load: the driver's transition (its load times the
   # drive's transition per fF, a driver of strength N taking slope / N ps
   # a fF; the libraries' slow tables read 3.8 ps/fF for INVx3, 1.5 for
@@ -388,23 +399,40 @@ proc eco_tree::worst {cuts driver_master {detail 0}} {
 }
 
 # A free site beside a node, on the repeater pass's rules in turn
+# The repeater pass's rules within its reach (8 um) first, then within
+# far_reach, and there also with V2 vias of other nets over the site (their
+# M2 wires over it are already allowed, and the local route takes off the
+# nets whose M2 wires lie over a new cell)
 proc eco_tree::site_at {id width net_name} {
   variable X
   variable Y
   variable L
-  set saved $::eco_buffer::blocking
+  variable far_reach
+  set saved_rule $::eco_buffer::blocking
+  set saved_reach $::eco_buffer::reach
+  set tries {}
   foreach rule $::eco_buffer::rules {
+    lappend tries [list $saved_reach $rule]
+  }
+  foreach rule [concat $::eco_buffer::rules {{M1 V1}}] {
+    lappend tries [list $far_reach $rule]
+  }
+  set found {}
+  foreach try $tries {
+    lassign $try reach rule
+    set ::eco_buffer::reach $reach
     set ::eco_buffer::blocking $rule
     set site [eco_buffer::free_site $X($id) $Y($id) $width $net_name]
     if {$site ne ""} {
-      set ::eco_buffer::blocking $saved
-      dict incr ::eco_buffer::by_rule [join $rule +]
+      dict incr ::eco_buffer::by_rule "[join $rule +] within $reach um"
       lassign $site sx sy orient
-      return [list $sx $sy $orient $L($id) $X($id) $Y($id)]
+      set found [list $sx $sy $orient $L($id) $X($id) $Y($id)]
+      break
     }
   }
-  set ::eco_buffer::blocking $saved
-  return {}
+  set ::eco_buffer::blocking $saved_rule
+  set ::eco_buffer::reach $saved_reach
+  return $found
 }
 
 # Plan and insert the buffers of one net whose driver is a cell. pins is the
@@ -594,7 +622,20 @@ proc eco_tree::buffer_net {net driver loads} {
     }
     eco_buffer::place_on_site $inst $name $sites($cut)
     lappend ::eco_slew::buffers [$inst getName]
-    dict set inserted $cut [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] -filter "direction==input"]
+    # The buffer's input, found from its iterm: a name inside a module
+    # holds escaped brackets, which a second escape would break (on the
+    # first tree pass's top, the buffers of eight chains inside modules were
+    # left on the old net beside the buffer above them, not behind it)
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [sta_pin $iterm]
+      }
+    }
+    if {$input eq ""} {
+      error "eco_tree: buffer [$inst getName] on $name has no input"
+    }
+    dict set inserted $cut $input
     incr added
   }
   return $added
@@ -642,7 +683,16 @@ proc eco_tree::move_port_buffer {net port load limit} {
   for {set id $end} {$id ne ""} {set id $parent($id)} {
     lappend way $id
   }
-  set output [lindex [get_nets -of_objects [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] -filter "direction==output"]] 0]
+  set output ""
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      set output [$term getNet]
+    }
+  }
+  if {$output eq "" || $output eq "NULL"} {
+    utl::warn ECO 13 "Tree: port net $name's input buffer drives no net"
+    return 0
+  }
   set width [[[ord::get_db] findMaster $buffer_cell] getWidth]
   foreach id $way {
     if {$L($id) eq "M1"} {
@@ -661,8 +711,8 @@ proc eco_tree::move_port_buffer {net port load limit} {
       continue
     }
     lassign $site sx sy orient
-    set old_shapes [concat [eco_buffer::wire_shapes $net] [eco_buffer::wire_shapes [sta::sta_to_db_net $output]]]
-    replace_cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] [lindex [get_lib_cells */$buffer_cell] 0]
+    set old_shapes [concat [eco_buffer::wire_shapes $net] [eco_buffer::wire_shapes $output]]
+    replace_cell [get_cells -of_objects $load] [lindex [get_lib_cells */$buffer_cell] 0]
     set ::eco_buffer::last_shapes $old_shapes
     eco_buffer::place_on_site $inst $name $site
     incr stats(moved)
@@ -673,6 +723,38 @@ proc eco_tree::move_port_buffer {net port load limit} {
   utl::warn ECO 15 "Tree: port net $name finds no site for its input buffer"
   incr stats(unmet)
   return 0
+}
+
+# A net left without a buffer whose wire runs in the strips between the
+# lanes and the die's north or south edge, outside the core's rows, on M2 to
+# M5: there a port's net into lane 3's corner ran 139 um on M2 at y = 0.45
+# um, and a passing-bus net 139 um on M2 above the core (sign-off's
+# 329.6 to 374.2 ps on the tree pass's top), where no site lies. The lanes
+# block M1 to M5 only, so with those layers closed in the strips the global
+# router takes such a net over the lane on M6 and M7, whose resistance per
+# um is a quarter of M2's; its guides are then the global route's.
+proc eco_tree::promote_if_in_strips {net} {
+  variable promote
+  variable strip_min
+  set core [[ord::get_db_block] getCoreArea]
+  set length 0
+  foreach shape [eco_buffer::wire_shapes $net] {
+    if {[lindex $shape 0] eq "via"} {
+      continue
+    }
+    lassign $shape layer x0 y0 x1 y1
+    if {$layer ni {M2 M3 M4 M5}} {
+      continue
+    }
+    if {$y1 <= [$core yMin] || $y0 >= [$core yMax]} {
+      incr length [expr {max($x1 - $x0, $y1 - $y0)}]
+    }
+  }
+  if {$length >= [ord::microns_to_dbu $strip_min]} {
+    lappend promote [$net getName]
+    utl::report [format "Tree: %s keeps no buffer and runs %.1f um in the strips: routed again over the lanes" \
+      [$net getName] [ord::dbu_to_microns $length]]
+  }
 }
 
 # The slew step of the repeater pass in this mode: every net in over (name
@@ -710,16 +792,20 @@ proc eco_tree::plan {over} {
       lappend loads [list $pin $limit]
     }
     incr stats(nets)
+    set done 0
     if {$driver ne ""} {
-      buffer_net $net $driver $loads
+      set done [buffer_net $net $driver $loads]
     } elseif {$port ne "" && [llength $loads] == 1} {
       incr stats(ports)
-      move_port_buffer $net $port [lindex $loads 0 0] [lindex $loads 0 1]
+      set done [move_port_buffer $net $port [lindex $loads 0 0] [lindex $loads 0 1]]
     } else {
       utl::warn ECO 16 "Tree: $name has neither a cell driver nor one port load"
       incr stats(unreached)
     }
+    if {!$done} {
+      promote_if_in_strips $net
+    }
   }
-  utl::report [format "Tree: %d slew nets (%d from ports): %d buffers inserted, %d port buffers moved; %d nets still over on the estimates, %d not found on their wires" \
-    $stats(nets) $stats(ports) $stats(buffers) $stats(moved) $stats(unmet) $stats(unreached)]
+  utl::report [format "Tree: %d slew nets (%d from ports): %d buffers inserted, %d port buffers moved; %d nets still over on the estimates, %d not found on their wires; %d nets without a buffer to be routed again over the lanes" \
+    $stats(nets) $stats(ports) $stats(buffers) $stats(moved) $stats(unmet) $stats(unreached) [llength $::eco_tree::promote]]
 }
