@@ -127,9 +127,11 @@ TOP_ECO_VT2_KEY := $(call key,flow/pru_top/eco_vt.tcl,$(TOP_ECO_BUFFER_KEY) vt)
 TOP_ECO_BUFFER_KEEP_SLACK ?= 50
 TOP_ECO_BUFFER3_KEY := $(call key,flow/pru_top/eco_buffer_again.tcl,$(TOP_ECO_VT2_KEY) again $(TOP_ECO_BUFFER_KEEP_SLACK))
 TOP_ECO_TREE2_KEY := $(call key,,$(TOP_ECO_VT2_KEY) tree2 $(TOP_ECO_BUFFER_LANE_SLEW))
-# The top's final stage takes the database of the tree repeater pass again on
-# the threshold pass's repeater-pass top (eco_tree2). With eco_vt2 it takes
-# the threshold pass on the repeater pass itself. With TOP_FINAL_SOURCE=route it takes the routed
+TOP_ECO_TREE3_KEY := $(call key,flow/pru_top/eco_tree_again.tcl,$(TOP_ECO_TREE2_KEY) tree3)
+# The top's final stage takes the database of the third tree repeater pass
+# (eco_tree3), which scales each net's estimates to its extracted slew; with
+# eco_tree2 the second, on the threshold pass's repeater-pass top; with
+# eco_vt2 the threshold pass on the repeater pass itself. With TOP_FINAL_SOURCE=route it takes the routed
 # database instead, to sign off a route before its ECO, without the grid
 # split; with eco, eco_second or eco_third that of the first, second or
 # third pass; with eco_vt the threshold pass on the second pass (runs/r20);
@@ -138,10 +140,10 @@ TOP_ECO_TREE2_KEY := $(call key,,$(TOP_ECO_VT2_KEY) tree2 $(TOP_ECO_BUFFER_LANE_
 # the second pass's -47.2 ps (runs/r19), and the second and third repeater
 # passes -56.9 and -57.2 ps against the first's +3.7 ps (runs/r22), so none
 # of them is the default.
-TOP_FINAL_SOURCE ?= eco_tree2
+TOP_FINAL_SOURCE ?= eco_tree3
 # The stage whose database the final stage takes, and its description;
 # any other value takes the threshold pass on the second pass
-TOP_FINAL_STAGES := eco eco_second eco_third eco_vt eco_buffer eco_buffer2 eco_vt2 eco_buffer3 eco_tree2
+TOP_FINAL_STAGES := eco eco_second eco_third eco_vt eco_buffer eco_buffer2 eco_vt2 eco_buffer3 eco_tree2 eco_tree3
 TOP_FINAL_STAGE := $(if $(filter $(TOP_FINAL_STAGES),$(TOP_FINAL_SOURCE)),$(TOP_FINAL_SOURCE),eco_vt)
 TOP_FINAL_VAR := TOP_$(shell echo $(TOP_FINAL_STAGE) | tr a-z A-Z)
 TOP_FINAL_WHAT_eco := the ECO's first pass
@@ -153,6 +155,7 @@ TOP_FINAL_WHAT_eco_buffer2 := the ECO's second repeater pass
 TOP_FINAL_WHAT_eco_vt2 := the ECO's threshold pass on the repeater pass
 TOP_FINAL_WHAT_eco_buffer3 := the repeater pass again on the threshold pass
 TOP_FINAL_WHAT_eco_tree2 := the tree repeater pass again on the threshold pass
+TOP_FINAL_WHAT_eco_tree3 := the third tree repeater pass
 ifeq ($(TOP_FINAL_SOURCE),route)
 TOP_FINAL_KEY := $(call key,,$(TOP_ROUTE_KEY) $(LANE_ABSTRACT_KEY) route)
 else
@@ -160,10 +163,10 @@ TOP_FINAL_KEY := $(call key,flow/pru_top/split_grid.tcl,$($(TOP_FINAL_VAR)_KEY))
 endif
 
 .PHONY: images-final images-final-lane help synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane final-lane abstract-lane \
-  synth-top floorplan-top place-top cts-top route-top eco-top eco-second-top eco-third-top eco-vt-top eco-buffer-top eco-buffer2-top eco-vt2-top eco-buffer3-top eco-tree2-top final-top images
+  synth-top floorplan-top place-top cts-top route-top eco-top eco-second-top eco-third-top eco-vt-top eco-buffer-top eco-buffer2-top eco-vt2-top eco-buffer3-top eco-tree2-top eco-tree3-top final-top images
 help:
 	@echo "Flow targets: synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane final-lane abstract-lane"
-	@echo "  synth-top floorplan-top place-top cts-top route-top eco-top eco-second-top eco-third-top eco-vt-top eco-buffer-top eco-buffer2-top eco-vt2-top eco-buffer3-top eco-tree2-top final-top images"
+	@echo "  synth-top floorplan-top place-top cts-top route-top eco-top eco-second-top eco-third-top eco-vt-top eco-buffer-top eco-buffer2-top eco-vt2-top eco-buffer3-top eco-tree2-top eco-tree3-top final-top images"
 
 # Lane stages
 synth-lane: $(LANE)/stamps/synth.$(LANE_SYNTH_KEY)
@@ -278,6 +281,7 @@ eco-buffer2-top: $(TOP)/stamps/eco_buffer2.$(TOP_ECO_BUFFER2_KEY)
 eco-vt2-top: $(TOP)/stamps/eco_vt2.$(TOP_ECO_VT2_KEY)
 eco-buffer3-top: $(TOP)/stamps/eco_buffer3.$(TOP_ECO_BUFFER3_KEY)
 eco-tree2-top: $(TOP)/stamps/eco_tree2.$(TOP_ECO_TREE2_KEY)
+eco-tree3-top: $(TOP)/stamps/eco_tree3.$(TOP_ECO_TREE3_KEY)
 final-top: $(TOP)/stamps/final.$(TOP_FINAL_KEY)
 
 $(TOP)/stamps/synth.$(TOP_SYNTH_KEY): | $(LANE)/stamps/early_abstract.$(LANE_EARLY_ABSTRACT_KEY)
@@ -454,6 +458,20 @@ $(TOP)/stamps/eco_tree2.$(TOP_ECO_TREE2_KEY): $(TOP)/stamps/eco_vt2.$(TOP_ECO_VT
 	@echo "eco-top: tree repeater pass again, on the threshold pass's repeater-pass top"
 	@rm -f $(TOP)/stamps/eco_tree2.*
 	$(call top_eco_pass,$(TOP_ECO_TREE2),$(TOP_ECO_TREE2_FLOW),$(TOP_ECO_VT2),$(ROOT)/flow/pru_top/eco_buffer.tcl,ECO_SLEW_BLOCK_LIMIT=$(TOP_ECO_BUFFER_LANE_SLEW) ECO_BUFFER_SITES=tree)
+	@touch $@
+
+# The tree pass a third time, on the second's top, with each net's
+# estimates scaled to its extracted slew (flow/pru_top/eco_tree_again.tcl):
+# the second pass read 14 of its 37 slew nets under their target on its
+# estimates, behind weak drivers with slow input edges
+TOP_ECO_TREE3 := $(TOP)/eco_tree3
+TOP_ECO_TREE3_RESULTS := $(TOP_ECO_TREE3)/results/asap7/pru_top/base
+TOP_ECO_TREE3_FLOW = $(subst WORK_HOME=$(TOP) ,WORK_HOME=$(TOP_ECO_TREE3) ,$(TOP_FLOW))
+
+$(TOP)/stamps/eco_tree3.$(TOP_ECO_TREE3_KEY): $(TOP)/stamps/eco_tree2.$(TOP_ECO_TREE2_KEY)
+	@echo "eco-top: third tree repeater pass, estimates scaled to the extracted slews"
+	@rm -f $(TOP)/stamps/eco_tree3.*
+	$(call top_eco_pass,$(TOP_ECO_TREE3),$(TOP_ECO_TREE3_FLOW),$(TOP_ECO_TREE2),$(ROOT)/flow/pru_top/eco_tree_again.tcl,ECO_SLEW_BLOCK_LIMIT=$(TOP_ECO_BUFFER_LANE_SLEW))
 	@touch $@
 
 ifeq ($(TOP_FINAL_SOURCE),route)
