@@ -128,9 +128,13 @@ TOP_ECO_BUFFER_KEEP_SLACK ?= 50
 TOP_ECO_BUFFER3_KEY := $(call key,flow/pru_top/eco_buffer_again.tcl,$(TOP_ECO_VT2_KEY) again $(TOP_ECO_BUFFER_KEEP_SLACK))
 TOP_ECO_TREE2_KEY := $(call key,,$(TOP_ECO_VT2_KEY) tree2 $(TOP_ECO_BUFFER_LANE_SLEW))
 TOP_ECO_TREE3_KEY := $(call key,flow/pru_top/eco_tree_again.tcl,$(TOP_ECO_TREE2_KEY) tree3)
-# The top's final stage takes the database of the third tree repeater pass
-# (eco_tree3), which scales each net's estimates to its extracted slew; with
-# eco_tree2 the second, on the threshold pass's repeater-pass top; with
+TOP_ECO_FIX_HOLD_MARGIN ?= 8
+TOP_ECO_FIX_SETUP_MARGIN ?= 8
+TOP_ECO_FIX_KEY := $(call key,flow/pru_top/eco_fix.tcl,$(TOP_ECO_TREE3_KEY) fix $(TOP_ECO_FIX_HOLD_MARGIN) $(TOP_ECO_FIX_SETUP_MARGIN))
+# The top's final stage takes the database of the last pass (eco_fix), which
+# mends the hold and setup misses left by the third tree repeater pass; with
+# eco_tree3 that pass, which scales each net's estimates to its extracted
+# slew; with eco_tree2 the second, on the threshold pass's repeater-pass top; with
 # eco_vt2 the threshold pass on the repeater pass itself. With TOP_FINAL_SOURCE=route it takes the routed
 # database instead, to sign off a route before its ECO, without the grid
 # split; with eco, eco_second or eco_third that of the first, second or
@@ -140,10 +144,10 @@ TOP_ECO_TREE3_KEY := $(call key,flow/pru_top/eco_tree_again.tcl,$(TOP_ECO_TREE2_
 # the second pass's -47.2 ps (runs/r19), and the second and third repeater
 # passes -56.9 and -57.2 ps against the first's +3.7 ps (runs/r22), so none
 # of them is the default.
-TOP_FINAL_SOURCE ?= eco_tree3
+TOP_FINAL_SOURCE ?= eco_fix
 # The stage whose database the final stage takes, and its description;
 # any other value takes the threshold pass on the second pass
-TOP_FINAL_STAGES := eco eco_second eco_third eco_vt eco_buffer eco_buffer2 eco_vt2 eco_buffer3 eco_tree2 eco_tree3
+TOP_FINAL_STAGES := eco eco_second eco_third eco_vt eco_buffer eco_buffer2 eco_vt2 eco_buffer3 eco_tree2 eco_tree3 eco_fix
 TOP_FINAL_STAGE := $(if $(filter $(TOP_FINAL_STAGES),$(TOP_FINAL_SOURCE)),$(TOP_FINAL_SOURCE),eco_vt)
 TOP_FINAL_VAR := TOP_$(shell echo $(TOP_FINAL_STAGE) | tr a-z A-Z)
 TOP_FINAL_WHAT_eco := the ECO's first pass
@@ -156,6 +160,7 @@ TOP_FINAL_WHAT_eco_vt2 := the ECO's threshold pass on the repeater pass
 TOP_FINAL_WHAT_eco_buffer3 := the repeater pass again on the threshold pass
 TOP_FINAL_WHAT_eco_tree2 := the tree repeater pass again on the threshold pass
 TOP_FINAL_WHAT_eco_tree3 := the third tree repeater pass
+TOP_FINAL_WHAT_eco_fix := the hold and setup pass on the third tree repeater pass
 ifeq ($(TOP_FINAL_SOURCE),route)
 TOP_FINAL_KEY := $(call key,,$(TOP_ROUTE_KEY) $(LANE_ABSTRACT_KEY) route)
 else
@@ -163,10 +168,10 @@ TOP_FINAL_KEY := $(call key,flow/pru_top/split_grid.tcl,$($(TOP_FINAL_VAR)_KEY))
 endif
 
 .PHONY: images-final images-final-lane help synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane final-lane abstract-lane \
-  synth-top floorplan-top place-top cts-top route-top eco-top eco-second-top eco-third-top eco-vt-top eco-buffer-top eco-buffer2-top eco-vt2-top eco-buffer3-top eco-tree2-top eco-tree3-top final-top images
+  synth-top floorplan-top place-top cts-top route-top eco-top eco-second-top eco-third-top eco-vt-top eco-buffer-top eco-buffer2-top eco-vt2-top eco-buffer3-top eco-tree2-top eco-tree3-top eco-fix-top final-top images
 help:
 	@echo "Flow targets: synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane final-lane abstract-lane"
-	@echo "  synth-top floorplan-top place-top cts-top route-top eco-top eco-second-top eco-third-top eco-vt-top eco-buffer-top eco-buffer2-top eco-vt2-top eco-buffer3-top eco-tree2-top eco-tree3-top final-top images"
+	@echo "  synth-top floorplan-top place-top cts-top route-top eco-top eco-second-top eco-third-top eco-vt-top eco-buffer-top eco-buffer2-top eco-vt2-top eco-buffer3-top eco-tree2-top eco-tree3-top eco-fix-top final-top images"
 
 # Lane stages
 synth-lane: $(LANE)/stamps/synth.$(LANE_SYNTH_KEY)
@@ -282,6 +287,7 @@ eco-vt2-top: $(TOP)/stamps/eco_vt2.$(TOP_ECO_VT2_KEY)
 eco-buffer3-top: $(TOP)/stamps/eco_buffer3.$(TOP_ECO_BUFFER3_KEY)
 eco-tree2-top: $(TOP)/stamps/eco_tree2.$(TOP_ECO_TREE2_KEY)
 eco-tree3-top: $(TOP)/stamps/eco_tree3.$(TOP_ECO_TREE3_KEY)
+eco-fix-top: $(TOP)/stamps/eco_fix.$(TOP_ECO_FIX_KEY)
 final-top: $(TOP)/stamps/final.$(TOP_FINAL_KEY)
 
 $(TOP)/stamps/synth.$(TOP_SYNTH_KEY): | $(LANE)/stamps/early_abstract.$(LANE_EARLY_ABSTRACT_KEY)
@@ -472,6 +478,20 @@ $(TOP)/stamps/eco_tree3.$(TOP_ECO_TREE3_KEY): $(TOP)/stamps/eco_tree2.$(TOP_ECO_
 	@echo "eco-top: third tree repeater pass, estimates scaled to the extracted slews"
 	@rm -f $(TOP)/stamps/eco_tree3.*
 	$(call top_eco_pass,$(TOP_ECO_TREE3),$(TOP_ECO_TREE3_FLOW),$(TOP_ECO_TREE2),$(ROOT)/flow/pru_top/eco_tree_again.tcl,ECO_SLEW_BLOCK_LIMIT=$(TOP_ECO_BUFFER_LANE_SLEW))
+	@touch $@
+
+# Hold buffers and an upsized buffer where the tree passes leave hold or
+# setup under the margins (flow/pru_top/eco_fix.tcl): the second tree pass
+# missed hold by up to 2.7 ps at sign-off on a passing-bus port net that it
+# had routed over a lane, and setup by 0.035 ps on a scan port's path
+TOP_ECO_FIX := $(TOP)/eco_fix
+TOP_ECO_FIX_RESULTS := $(TOP_ECO_FIX)/results/asap7/pru_top/base
+TOP_ECO_FIX_FLOW = $(subst WORK_HOME=$(TOP) ,WORK_HOME=$(TOP_ECO_FIX) ,$(TOP_FLOW))
+
+$(TOP)/stamps/eco_fix.$(TOP_ECO_FIX_KEY): $(TOP)/stamps/eco_tree3.$(TOP_ECO_TREE3_KEY)
+	@echo "eco-top: hold and setup pass on the third tree repeater pass"
+	@rm -f $(TOP)/stamps/eco_fix.*
+	$(call top_eco_pass,$(TOP_ECO_FIX),$(TOP_ECO_FIX_FLOW),$(TOP_ECO_TREE3),$(ROOT)/flow/pru_top/eco_fix.tcl,ECO_SLEW_BLOCK_LIMIT=$(TOP_ECO_BUFFER_LANE_SLEW) ECO_FIX_HOLD_MARGIN=$(TOP_ECO_FIX_HOLD_MARGIN) ECO_FIX_SETUP_MARGIN=$(TOP_ECO_FIX_SETUP_MARGIN))
 	@touch $@
 
 ifeq ($(TOP_FINAL_SOURCE),route)

@@ -958,8 +958,20 @@ stage's source (run record *The top's repeaters on their own wires*):
 sign-off reads setup -1.9 ps and 68 slew pins. Its sites are chosen by
 distance to the driver and the loads, which on a wire that runs far from
 the straight way puts the buffer near the driver and leaves the driver's
-half, or the far half, as long as the old net; a site halfway by wire
-length along the routed tree is the next step.
+half, or the far half, as long as the old net.
+
+The pass's tree mode (``flow/pru_top/eco_tree.tcl``, the default) reads
+each slew net's routed wire as a tree with the layers' resistance and
+capacitance, estimates each load's slew from its Elmore delay (scaled by
+3.4, fitted to sign-off's slews on the top of runs/r22) and the driver's
+load, and adds buffers one at a time where they lower the worst estimate
+the most, a chain of up to four on a long net, on free sites beside the
+wire and off the lanes. Nets left without a buffer whose wires run in the
+strips between the lanes and the die's edges, where no row is, are
+routed again with M2 to M5 closed there, so that the global router takes
+them over the lanes on M6 (the layer that the passing-bus section below
+assumed). A second tree pass reads the first one's halves extracted
+(run record *Repeaters on the routed tree*).
 
 Passing-bus stages
 ------------------
