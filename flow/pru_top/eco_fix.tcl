@@ -13,7 +13,9 @@
 # This pass runs the tree pass's machinery (eco_buffer.tcl, tree mode) with
 # no slew buffers and, in place of its setup step:
 #   - hold: a BUFx2 ahead of each endpoint under ECO_FIX_HOLD_MARGIN ps of
-#     hold at FF whose setup slack at SS is at least 50 ps, on a free site
+#     hold at FF or SS whose setup slack at SS is at least 50 ps (the third
+#     tree pass's session read -4.0 ps at SS on pass_in[16], another port
+#     net that it routed over a lane), on a free site
 #     beside the load; both halves take the old net's wire as guides;
 #   - setup: on each path under ECO_FIX_SETUP_MARGIN ps at SS, the buffer
 #     with the longest stage (its delay and its output wire's) that finds a
@@ -58,10 +60,18 @@ proc eco_fix::hold_buffers {} {
   set paths 0
   set added 0
   set skipped 0
-  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
-                  -endpoint_path_count 1 -slack_max $hold_margin] {
+  set ends {}
+  foreach corner {fast slow} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                    -endpoint_path_count 1 -slack_max $hold_margin] {
+      set pin [get_property $path endpoint]
+      if {$pin ni $ends} {
+        lappend ends $pin
+      }
+    }
+  }
+  foreach pin $ends {
     incr paths
-    set pin [get_property $path endpoint]
     if {[$pin is_top_level_port]} {
       incr skipped
       continue
@@ -106,7 +116,7 @@ proc eco_fix::hold_buffers {} {
     utl::report [format "Hold: %s ahead of %s (setup slack %.1f ps)" [$buffer getName] [get_full_name $pin] $setup]
     incr added
   }
-  utl::report [format "Hold: %d endpoints under %.1f ps at FF: %d buffers inserted, %d left" $paths $hold_margin $added $skipped]
+  utl::report [format "Hold: %d endpoints under %.1f ps at FF or SS: %d buffers inserted, %d left" $paths $hold_margin $added $skipped]
 }
 
 proc eco_fix::upsize_setup {} {
