@@ -24,6 +24,7 @@
     "rtl/top/pru_fetcher.sv",
     "rtl/top/pru_fifo.sv",
     "rtl/top/pru_fill_job.sv",
+    "rtl/top/pru_free_sync.sv",
     "rtl/top/pru_gated_register.sv",
     "rtl/top/pru_merge_queue.sv",
     "rtl/top/pru_merger.sv",

@@ -213,7 +213,9 @@ be 1 (the cycle after the apply write) and 0 (after a read returned 0), so it
 checks every register read, including bits outside a field, unmapped
 addresses, CTRL and writes dropped while pending. STATUS is read only after
 four ring cycles without change, and must then show the exact frame count
-and busy flag.
+and busy flag. The one exception is the ring reset run, which reads STATUS
+in the first two words after the reset with the core's count and busy
+unchanged for far longer, and expects them exactly.
 
 Passing bus
 -----------
@@ -363,11 +365,11 @@ directory.
    * - ``reset_ring``
      - 6
      - Ring reset alone for 40 ns at three phases of ``ring_clk`` with a
-       frame running and the next one armed, register reads in the first
-       cycle after it. Then a ring reset on each core cycle of an apply
-       transfer.
-     - 48,149
-     - 3.1 s
+       frame running and the next one armed, STATUS read in the first two
+       words after it and the other registers next. Then a ring reset on
+       each core cycle of an apply transfer.
+     - 48,159
+     - 3.0 s
    * - ``reset_all``
      - 7
      - All three resets together for exactly 40 ns from three random states,

@@ -249,6 +249,23 @@ module pru_tb;
       fail($sformatf("STATUS reads 0x%05h, expected %0d frames completed and busy %0d", value, frames, busy));
   endtask
 
+  // read STATUS in the first two words after a ring reset, with no wait
+  task automatic check_status_at_once(int frames, bit busy);
+    int ids [2];
+    bit [19:0] value;
+    bit lost;
+    foreach (ids[k])
+      ids[k] = u_ring.post(1'b0, REG_STATUS, 20'd0);
+    foreach (ids[k]) begin
+      u_ring.collect(ids[k], value, lost);
+      if (lost)
+        fail("STATUS read after the ring reset was dropped");
+      else if (value[7:0] != 8'(frames) || value[8] != busy || value[19:9] != 0)
+        fail($sformatf("STATUS read %0d after the ring reset reads 0x%05h, expected %0d frames completed and busy %0d",
+                       k + 1, value, frames, busy));
+    end
+  endtask
+
   // check that every register reads its reset value
   task automatic check_reset_values();
     bit [19:0] value;
@@ -382,7 +399,9 @@ module pru_tb;
       progress($sformatf("ring_rst_n low at phase %0.2f", phases[i]));
       pulse_ring_reset(RESET_MINIMUM);
 
-      // read back at once: settings at reset values, the core still busy
+      // read back at once: STATUS as the core holds it in the first two
+      // words, settings at reset values, the core still busy
+      check_status_at_once(2 * i, 1'b1);
       u_ring.read_register(REG_FRAME_ROWS, value);
       check_reset_values();
       check_status(2 * i, 1'b1);

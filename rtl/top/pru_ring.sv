@@ -104,9 +104,11 @@ module pru_ring
   end
 
   // request an apply
-  pru_sync u_ack_sync (
+  // The ring side's copies of core state are not cleared by a ring reset,
+  // because the ring clock runs through it and a read at the first edge after
+  // it must see the core as it is.
+  pru_free_sync u_ack_sync (
     .clk(clk),
-    .reset_n(reset_n),
     .data_in(apply_ack),
     .data_out(ack_seen)
   );
@@ -131,11 +133,10 @@ module pru_ring
   end
 
   // synchronize the status snapshot
-  pru_sync #(
+  pru_free_sync #(
     .WIDTH(9)
   ) u_status_sync (
     .clk(clk),
-    .reset_n(reset_n),
     .data_in({busy, frame_count_gray}),
     .data_out({busy_seen, count_gray_seen})
   );
