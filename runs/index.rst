@@ -528,3 +528,43 @@ says otherwise; hold is at FF.
      - 0; drc and LVS pass
      - 42 cells swapped to low threshold; 68 slew pins over at SS (46 TT, 41 FF)
      - The top's repeaters on their own wires
+   * - Repeater pass in its tree mode, threshold pass on it, with its sign-off run
+     - pru_top
+     - sign-off (`SIGNOFF FAIL pru_top` on the slack row's pending entry alone, electrical open)
+     - +0.5 at sign-off; flat -91.5
+     - 0.0
+     - +7.6; flat -5.0 at SS, -10.5 at FF
+     - 0 (global route not used for the touched nets)
+     - 0 after pass 4 (27 min); drc and LVS pass
+     - 140 buffers added, 2 port buffers moved; 16 slew pins over at SS (9 TT, 6 FF)
+     - Repeaters on the routed tree
+   * - Second tree pass (chain of commit bb5c9bf), slack and electrical only at sign-off
+     - pru_top
+     - ECO, routed, final stage; sign-off stopped after slack and electrical (not recorded)
+     - -0.035 at sign-off (one endpoint)
+     - 0.0
+     - -2.7 at TT, -2.5 at FF, -1.5 at SS (one endpoint)
+     - 0 (global route not used for the touched nets)
+     - 0 after pass 9 (37 min)
+     - 25 buffers added, 4 nets over the lanes; 13 slew pins over at SS
+     - Repeaters on the routed tree
+   * - Third tree pass, estimates scaled to the extracted slew
+     - pru_top
+     - ECO, routed; no final stage or sign-off run
+     - +4.2 (session)
+     - 0.0 (session)
+     - -4.0 at SS, +5.5 at FF (session)
+     - 0 (global route not used for the touched nets)
+     - 0
+     - 29 buffers added, 3 nets over the lanes; 11 slew pins over in its session
+     - Repeaters on the routed tree
+   * - Hold and setup pass on the third tree pass
+     - pru_top
+     - ECO, detailed route not seen to its end (machine replaced)
+     - n/a
+     - n/a
+     - n/a
+     - 0 (global route not used for the touched nets)
+     - 71 after pass 0, then not seen
+     - 2 hold buffers, 1 buffer upsized
+     - Repeaters on the routed tree

@@ -240,3 +240,23 @@ ahead of its global route, put one hold buffer ahead of
 ``data_out[581]`` (setup slack 455.8 ps) and made ``port_buffer_94``, the
 scan-in path's 82.9 ps ``BUFx4`` stage, a ``BUFx8`` (the two longer
 stages found no site), and read setup +14.5 ps and hold +9.5 ps at FF.
+
+The third tree pass routed with no violation (29 buffers, 3 nets over the
+lanes), and its session read setup +4.2 ps, hold -4.0 ps at SS on
+``pass_in[16]`` into its first passing-bus stage (another port net routed
+over a lane) and +5.5 ps at FF, and 11 slew pins. The hold and setup pass
+on it (scripts of commit cf55154, which adds hold buffers for endpoints
+under 8 ps at SS too) put 2 hold buffers ahead of ``data_out[581]`` and
+``data_out[16]`` and made ``port_buffer_94`` a ``BUFx8``; its detailed
+route read 71 violations after pass 0.
+
+What was not run
+----------------
+
+The build machine was replaced while that route ran, and none of these
+databases was kept. The end of the hold and setup pass's route, its final
+stage and a sign-off run on it were never seen, so the chain that ``make
+signoff`` builds (final stage from ``eco_fix``) has no sign-off figure
+here. Sign-off figures of this record come from the first tree pass's
+final stage only. The top is laid out again, on the RTL with the ring
+reset change, in runs/r24.
