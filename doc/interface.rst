@@ -346,8 +346,8 @@ and sends only the end-of-frame word.
 
 STATUS is a snapshot taken across the clock crossing. The frame count is
 held as a Gray code in the core domain and synchronized bit by bit, so a read
-while it steps returns either the old or the new count, never another value.
-Both fields lag the core by up to three ``ring_clk`` cycles.
+returns a count that the core held within the last three ``ring_clk``
+cycles. Busy lags the core by up to three ``ring_clk`` cycles as well.
 
 Applying settings
 =================
@@ -370,8 +370,9 @@ and the core synchronizes it and on its rising edge loads its shadow copy of
 every setting together with an armed flag equal to START. The core then
 raises an acknowledge, and the ring side drops its request when it sees the
 acknowledge. The core drops the acknowledge, and pending clears when the ring
-side sees it low. While the core domain is out of reset, pending stays 1 for
-at most 8 ``ring_clk`` cycles after the write. While the core is in reset,
+side sees it low. While the core domain is out of reset, a CTRL read that
+the unit takes at the eighth ``ring_clk`` edge after the one that took the
+APPLY write, or later, returns pending 0. While the core is in reset,
 pending stays 1 until the core has left reset and completed the handshake.
 
 Frames
@@ -610,7 +611,8 @@ points are in slots 0 to ``pt_count`` - 1, slot k at
 end-of-frame word has ``pt_last`` 1, ``pt_count`` 0 and ``pt_data`` 0.
 ``pt_last`` is never set on a word with points, and no word has
 ``pt_count`` 0 without ``pt_last``. While ``pt_valid`` is low, ``pt_last``
-and ``pt_count`` are 0.
+and ``pt_count`` are 0, except in a core reset before the edge at which the
+core's registers reset (see `Resets`_).
 
 Each lane adds at most one point to a word, and the slots follow lane order.
 Points are never held back to fill a word. These ordering rules hold:
@@ -668,6 +670,10 @@ the pin is low. Hold each pin low for at least 40 ns, which is 40
 ``core_clk``, 32 ``bus_clk`` and 4 ``ring_clk`` cycles. At power up, assert
 all three.
 
+In ``func`` mode each clock may stop while its reset pin is high. Its domain
+holds its state, the other domains go on, and the apply handshake and STATUS
+wait for the stopped clock.
+
 From the moment a pin falls, without waiting for a clock edge, the ports of
 its domain stop transferring.
 
@@ -719,17 +725,20 @@ the earliest.
        receiver are reset by the same pin.
      - Everything else
    * - ``ring_rst_n``
-     - Ring forwarding register, registers 0x00 and 0x02 to 0x1B, the apply
-       request and the ring side of every crossing. Words in the ring are
-       dropped. The ring master and every other unit are reset by the same
-       pin.
+     - Ring forwarding register, registers 0x02 to 0x1B and CTRL (the apply
+       request, START and pending). Words in the ring are dropped. The ring
+       master and every other unit are reset by the same pin. CTRL reads 0
+       from the first word after the reset.
      - Shadow and active settings, armed flag, the frame in progress and
-       the frame count
+       the frame count. The ring side's synchronizers of busy, frame count
+       and acknowledge keep sampling through the reset, so STATUS reads the
+       core's state from the first word after it.
 
 A core reset leaves the shadow and active settings undefined. Every frame
 needs an apply, which loads the whole shadow, so you must apply the settings
-again after a core reset. STATUS reads 0 frames and not busy once the reset
-has crossed.
+again after a core reset. A STATUS read in the first four ``ring_clk``
+cycles after ``core_rst_n`` falls may return any count. STATUS reads 0
+frames and not busy once the reset has crossed.
 
 Scan
 ====
@@ -777,7 +786,7 @@ Requests that meet
    * - Write to STATUS
      - Dropped
    * - STATUS read while the frame count steps
-     - Old or new count
+     - A count that the core held within the last three ``ring_clk`` cycles
    * - Points of different lanes ready in the same cycle
      - Packed into one word in lane order
    * - Frame with no points

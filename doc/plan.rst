@@ -374,9 +374,13 @@ ring and core domains, and the bus domain has none.
      - Two-flop synchronizer
    * - Frames completed
      - core to ring
-     - 8-bit Gray count, a two-flop synchronizer per bit. Frames are at
-       least 250 core cycles apart (48 paced beats), so the count moves at
-       most one step between ring samples.
+     - 8-bit Gray count, a two-flop synchronizer per bit. Each step changes
+       one bit, and steps are at least 8 core cycles apart (a frame without
+       stripe rows armed behind a running one), far beyond the 1 ns bound,
+       so a read returns a count that the core held. The exception is a
+       core reset, which clears the count at one edge and can change
+       several bits. The interface document leaves STATUS reads in the
+       first four ring cycles after it undefined.
    * - Core busy
      - core to ring
      - Two-flop synchronizer
@@ -409,9 +413,12 @@ only on an apply. The release timing that this gives at the ports is in the
 interface document.
 
 The data flops of the shadow and active settings have no reset. The armed
-flag, the apply acknowledge and the counters are reset. Every frame needs
-an apply, which loads the whole shadow, so no frame runs on settings left
-from before a reset.
+flag, the apply acknowledge and the counters are reset. The ring side's
+synchronizers of the acknowledge, busy and frame count have no reset. They
+keep sampling through a ring reset, which the ring clock runs through, so a
+STATUS read in the first word after it returns the core's state. Every
+frame needs an apply, which loads the whole shadow, so no frame runs on
+settings left from before a reset.
 
 The minimum reset length of 40 ns is four ``ring_clk`` cycles. That covers
 two-flop synchronization and a flush of every pipeline, and it lets the far
@@ -463,9 +470,10 @@ The lengths are those of the stitched databases. At 10 ns per shift cycle,
 the longest chain loads in about 18 us.
 
 The flow leaves ``scan_en`` free, so that hold repair also sees the shift
-paths from one flop's output to the next one's scan input. Its own paths get
-ten core cycles there, since it changes only in shift mode, at 100 MHz, and
-the shift SDC times them for sign-off.
+paths from one flop's output to the next one's scan input, and gives its own
+paths ten core cycles there. Sign-off times no path from ``scan_en``,
+because both modes hold it constant. It changes only while the clocks are
+stopped.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``pru_clock_gate``, with
 the test enable on ``scan_en`` so that every gated register shifts. The

@@ -88,7 +88,7 @@ reason = "apply acknowledge, a level held until the request falls"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config*frame_count_gray", "u_config*busy"]
-reason = "status snapshot: the frame count is Gray-coded, so one bit changes at a time, and busy is a single level"
+reason = "the status snapshot's frame count is Gray-coded, so one bit changes at a time except at a core reset, whose STATUS reads the interface leaves undefined, and busy is a single level"
 
 [[crossing]]
 scheme = "qualified"
