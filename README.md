@@ -14,17 +14,19 @@ SRAMs) is a hardened partition placed six times under the top (`pru_top`).
 The design is **not signed off**. The lane is: its whole sign-off run
 ends `SIGNOFF PASS pru_lane` (runs/r14), and after the kit update taken as
 an ECO on it, `SIGNOFF PASS pru_lane_eco` (runs/r16). The top is not. Its
-whole sign-off run on the layout of runs/r22 (the route of runs/r17, two
-passes of the ECO stage, the threshold pass, the repeater pass with its
-buffers beside the nets' own wires, and the threshold pass again) ends `SIGNOFF OPEN pru_top (not
-signed off)`, open on setup at SS (-1.9 ps, one endpoint, a scan port's
-path) and slew (68 pins over at SS; the best figure so far is runs/r20's
-42), both pending rows. Its LVS, drc, routing, clocks, hold (+7.5 ps at
-FF), IR drop and every other check of that run pass. Flat timing fails (-190.4 ps, the fill
-nets into the lanes). The top's kit-update ECO was run on the top of
-runs/r20, not yet on this one: it ran to the end with no banned cell, but
-its sign-off run failed on setup (-68.5 ps) and slew (runs/r20). Every
-miss is listed in `signoff/pending`.
+RTL changed at commit 678dfb6 (a STATUS read right after a ring reset
+read 0), and the top of that RTL is being laid out again by `make
+signoff`'s chain (runs/r24), so it has no layout figure yet. Every top
+figure below comes from the RTL before that commit. There, the best whole
+sign-off run, on the first tree repeater pass's final stage (runs/r23),
+met setup (+0.5 ps at SS) and hold (+7.6 ps at FF) and passed LVS, drc,
+routing, clocks and IR drop, with 16 slew pins over at SS. The chain that
+`make signoff` built then, two more tree passes and a hold and setup pass,
+was not seen to its end: the second tree pass's final stage read hold
+-2.7 ps at TT on a port net into the passing-bus stages (runs/r23). Flat
+timing failed (-91.5 ps, the fill nets into the lanes). The top's
+kit-update ECO was run only on the top of runs/r20 and failed its sign-off
+on setup (-68.5 ps) and slew. Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -61,13 +63,20 @@ stage, of commit 2c8aba4, whose whole sign-off run (`make signoff-top
 SIGNOFF_FLAGS=--record`, with the pending rows of runs/r21) is recorded in
 runs/signoff.csv, from flat timing on it, and from the project's top
 checks run again on it (`make check-slvt-top check-clock-slew-top
-check-ir-top check-scan-top`, each passing). Each names the run that made it; the records are in `runs/`.
+check-ir-top check-scan-top`, each passing). Top figures marked
+runs/r23 come from the tree repeater passes (scripts of commits 103c7fc to
+cf55154) on the top of runs/r20: the first pass's final stage with its
+whole sign-off run (`make signoff-top SIGNOFF_FLAGS=--record`, recorded in
+runs/signoff.csv) and flat timing on it, and the slack and electrical
+checks alone on the second pass's final stage. All top figures come from
+the RTL before commit 678dfb6. Each names the run that made it; the
+records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | lane +22.9 ps (runs/r14); top -1.9 ps on runs/r22 (one endpoint: `scan_in[27]` through the scan-in tree to the read tracker), -5.8 ps on runs/r20 (one endpoint: `scan_in[8]` into lane 2's `scan_in[0]`, whose wire takes 183 ps), -51.6 ps on runs/r18 (33 endpoints), -140.3 ps on the route alone (runs/r17); flat -190.4 ps on runs/r22 (the distributor's fill nets into the lanes), -210.4 ps on runs/r20, -276.6 ps on runs/r18 | sign-off runs, `make flat-timing` |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | lane +22.9 ps (runs/r14); top +0.5 ps on runs/r23's first tree pass, -0.035 ps on its second (one endpoint: `scan_in[27]` to the read tracker), -1.9 ps on runs/r22 (one endpoint: `scan_in[27]` through the scan-in tree to the read tracker), -5.8 ps on runs/r20 (one endpoint: `scan_in[8]` into lane 2's `scan_in[0]`, whose wire takes 183 ps), -51.6 ps on runs/r18 (33 endpoints), -140.3 ps on the route alone (runs/r17); flat -91.5 ps on runs/r23's first tree pass, -190.4 ps on runs/r22 (the distributor's fill nets into the lanes), -210.4 ps on runs/r20, -276.6 ps on runs/r18 | sign-off runs, `make flat-timing` |
 | Passing bus, ring | 800 MHz, 100 MHz | top on runs/r22 and r20: bus_clk setup and hold pass at every corner (setup -23.7 ps at SS from `scan_in[29]` into stage 2 on runs/r18); ring_clk passes every check | top sign-off run |
-| Hold at FF | 10 ps uncertainty | lane +5.0 ps (runs/r14); top +7.5 ps on runs/r22, +7.7 ps on runs/r20 and r18 (-11.3 ps on runs/r17, -235.0 ps in runs/r08); flat -10.4 ps at FF and -5.1 ps at SS on runs/r22 (the lanes' `point_data` into the merger's queue heads), -10.3 ps on runs/r20 | sign-off runs, `make flat-timing` |
+| Hold at FF | 10 ps uncertainty | lane +5.0 ps (runs/r14); top +7.6 ps on runs/r23's first tree pass, but -2.5 ps at FF, -2.7 ps at TT and -1.5 ps at SS on its second (`pass_in[581]` into the first passing-bus stage, a port net routed over a lane); +7.5 ps on runs/r22, +7.7 ps on runs/r20 and r18 (-11.3 ps on runs/r17, -235.0 ps in runs/r08); flat -10.5 ps at FF and -5.0 ps at SS on runs/r23's first tree pass, -10.4 ps and -5.1 ps on runs/r22 (the lanes' `point_data` into the merger's queue heads), -10.3 ps on runs/r20 | sign-off runs, `make flat-timing` |
 | Port budgets | AXI 400 ps, point 550 ps, passing bus 550 ps, ring 4 ns | in the SDC; the lane's sign-off run passes the sdc, constrained and exceptions checks | lane sign-off run |
 | Clock-path slew | sign-off's 60 ps at TT; the SDCs' 75 ps at every corner | sign-off's clock slew passes at TT at both levels (lane 45.1 ps, runs/r14; top 40.7 ps, runs/r18, r20 and r22); the project's check passes at every corner and mode on the lane (65.4 ps at SS, runs/r14) and on the top (69.1 ps at SS at a read-tracker clock gate, runs/r18, r20 and r22; 80.2 ps at one pin on runs/r14) | sign-off runs, `make check-clock-slew-lane check-clock-slew-top` |
 | Port skew | 5% of the period (ASAP7) | lane 44.3 ps for core_clk at SS (runs/r14); top at SS on runs/r22: core_clk 26.2 ps, bus_clk 41.6 ps (limit 62.5 ps) and ring_clk 18.9 ps, every corner passing (bus_clk 40.3 ps on runs/r18 and r20) (bus_clk 71.2 ps at SS on runs/r14) | sign-off runs |
@@ -81,7 +90,7 @@ check-ir-top check-scan-top`, each passing). Each names the run that made it; th
 | Size | about 192,000 cells | synthesis: lane 26,955 cells with 6,360 flops, top 35,931 cells with 10,153 flops; six lanes and the top 197,661 | synthesis counts (runs/r11) |
 | Scan | full scan, chains within a domain | lane 4 chains of 1,565 to 1,566; all 31 chains of the top shift on its final netlists of runs/r14, r17, r18, r20 and r22 with the lanes' (7 of its own: 4 core chains of 2,015 to 2,016, 2 bus of 600, 1 ring of 415) | `make check-scan-lane check-scan-top` |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels; top mutants 29 of 30 with 20 of 20 control | lane sign-off run, mutants run |
-| Power | the workload's activity on the final netlist | lane 45.56 mW at SS (runs/r14); top with its lanes 291.85 mW (runs/r22; 291.78 mW on runs/r20; SRAM power from their views only, an estimate) | sign-off runs |
+| Power | the workload's activity on the final netlist | lane 45.56 mW at SS (runs/r14); top with its lanes 291.86 mW (runs/r23's first tree pass; 291.85 mW on runs/r22, 291.78 mW on runs/r20; SRAM power from their views only, an estimate) | sign-off runs |
 | Kit update ECO | no banned cells, under 3% changed, sign-off on the updated kit | lane of runs/r14: `SIGNOFF PASS pru_lane_eco` (runs/r16): 0 banned after 3,875 replaced, 0.97% changed beyond them (230 added, 105 reconnected), 0 routing violations, setup +27.2 ps at SS, hold +3.8 ps, no slew pin over; top of runs/r20: 0 banned after 3,545 replaced, 0.53% changed beyond them, 0 routing violations, but `SIGNOFF FAIL pru_top_eco` on setup -68.5 ps at SS and 114 slew pins (runs/r20) | runs/r16 (`make signoff-lane-eco kit-eco-checks-lane`) |
 
 The lane's whole sign-off run (`make signoff-lane SIGNOFF_FLAGS=--record`)
@@ -189,56 +198,68 @@ Made since, each with its reason:
   d8b306d): flat timing read -537.0 ps from the configuration registers
   into the lanes' coefficient registers (runs/r08). The lanes take new
   settings one cycle later, well before a frame's first beat.
+* The ring side's synchronizers of the core's busy, frame count and apply
+  acknowledge have no reset (commit 678dfb6): a ring reset alone cleared
+  them, so the first two STATUS reads after it returned 0 frames and not
+  busy while a frame ran. The ring reset run now reads STATUS in the first
+  two words after each reset, and fails on the RTL before the change.
+  This change lays the top out again (runs/r24); the lane is unchanged.
 
 Open (each miss is listed in `signoff/pending`):
 
-* The top's setup at SS: -1.9 ps on runs/r22, one endpoint:
-  `scan_in[27]` through its port buffer and three `BUFx4` of the scan-in
-  tree, all low-threshold already, to the read tracker; each stage drives
-  28 to 34 fF of wire and takes 111 to 140 ps. The repeater pass
-  (`make eco-buffer-top`) buffered the wire into lane 2's `scan_in[0]`
-  that held runs/r20's -5.8 ps. It puts each buffer on a free site beside
-  the net's own routed wire and guides every touched net along its old
-  wire, so that the route converged (no violation after pass 6, 27
-  minutes) with no net more than 20 um longer (runs/r22). Earlier, every
-  pass that routed every signal net again lost 68 to 237 ps in that route
-  (runs/r18, r19), and the repeater pass with a global route of the
-  touched nets lost 598 ps or stalled (runs/r21). The repeater pass's
-  setup step, which buffers wires over 60 ps on the paths that its
-  session reads under 15 ps, left this path alone. Untried: stronger
-  drivers on this path, moved to free sites with their nets guided along
-  their old wires, or the scan ports' own func budget below.
-* The top's slew: 68 pins over 320 ps at SS on runs/r22 (46 at TT, 41 at
-  FF; worst 808.8 ps at the column stages' `cfg_coef[49]` inputs); the
-  best figure so far is runs/r20's 42. Most of runs/r22's are the inputs
-  of the repeater pass's new buffers: the half from a weak driver (`INVx3`,
-  `INVx4`) to the buffer still runs along a wire routed up to 2.7 times its
-  half perimeter, and the pass plans its buffers on the halves' Steiner
-  estimates (6 pins over there). A second repeater pass on the extracted
-  halves (`make eco-buffer2-top`) took the count to 45 in its session but
-  lost 56.9 ps of setup on a fill net into lane 3, so nothing takes it;
-  a third pass that buffered only nets with 50 ps of slack (`make
-  eco-buffer3-top`) read 40 pins and the same -57.2 ps, and a probe found
-  the cause: on a wire that runs far from the straight way, the site's
-  score put the buffer near the driver, so the far half kept 94 of the
-  108 fF and the path gained a stage (runs/r22). Twenty nets, the
-  `cfg_coef[49]` nets among them, find no free site within 8 um of their
-  wires. Eight attempts so far (route repair, the ECO passes, the third
-  pass's buffers, the threshold pass, the repeater pass of runs/r21 and
-  the three of runs/r22). Untried: the buffer at the halfway point by
-  wire length along the routed tree, and a stronger driver in place of a
-  buffer, moved to a free site with its nets guided along their old
-  wires.
-* Flat timing on runs/r22: func setup -190.4 ps at SS (-210.4 ps on
-  runs/r20, -276.6 ps on runs/r18), where the level's own run reads
-  -1.9 ps. The fill nets reach the lane pins with edges of up to 1.4 ns,
-  which the lane's timing view neither limits (no `max_transition` on its
-  pins) nor times (a single setup value at each pin), while flat timing
-  times the lane's first buffer on that edge (runs/r19). The repeater pass
-  buffers lane pins only over 700 ps. A slew budget on the lane's ports,
-  carried into its views, would let the top's own checks see it; that
-  rebuilds the top's ECO. Flat hold misses by 5.1 ps at SS and 10.4 ps at
-  FF, from the lanes' `point_data` into the merger's queue heads.
+* The top of the current RTL (commit 678dfb6) has no layout figure: `make
+  signoff`'s chain is laid out again on it (runs/r24), from synthesis to
+  the hold and setup pass and the final stage, and its sign-off run, flat
+  timing and the project's top checks follow.
+* The top's hold on the RTL before it: the second tree repeater pass's
+  final stage read -2.5 ps at FF, -2.7 ps at TT and -1.5 ps at SS on
+  `pass_in[581]` into its first passing-bus stage, a port net that the
+  pass routed over a lane on M6, which made it faster, and the third
+  pass's session -4.0 ps at SS on `pass_in[16]`, the same class
+  (runs/r23). The hold and setup pass (`make eco-fix-top`) puts a
+  `BUFx2` ahead of each such endpoint that has setup to spare. Its route
+  was not seen to its end.
+* The top's setup at SS: met on runs/r23's first tree pass (+0.5 ps at
+  sign-off), -0.035 ps on its second (one endpoint: `scan_in[27]` through
+  its port buffer and three `BUFx4` of the scan-in tree, all
+  low-threshold, to the read tracker; each stage drives 28 to 34 fF and
+  takes 111 to 140 ps), -1.9 ps on runs/r22 on the same path. The hold
+  and setup pass upsizes that path's longest buffer stage that finds a
+  site to `BUFx8` or `BUFx6f`. Earlier, every pass that routed every
+  signal net again lost 68 to 237 ps in that route (runs/r18, r19), and a
+  repeater pass with a global route of the touched nets lost 598 ps or
+  stalled (runs/r21), so every later pass guides its touched nets along
+  their old wires. Untried: the scan ports' own func budget below.
+* The top's slew: 16 pins over 320 ps at SS on runs/r23's first tree pass
+  (9 at TT, 6 at FF, worst 435.9 ps), the best figure so far, 13 on its
+  second and 11 in its third pass's session (68 on runs/r22, 42 on
+  runs/r20). The tree repeater pass reads each slew net's routed wire as
+  a graph, estimates each load's slew by Elmore delay with a factor
+  fitted to sign-off's slews, and puts a chain of up to four buffers on
+  free sites beside the wire, off the lanes. What is left are nets behind
+  weak drivers in the passing-bus stages and the merger, whose own input
+  edges are slow, and nets with no free site within 16 um of their wires.
+  Eleven attempts so far (route repair, the ECO passes, the third pass's
+  buffers, the threshold pass, the repeater passes of runs/r21 and r22,
+  and the three tree passes of runs/r23).
+* Flat timing on runs/r23's first tree pass: func setup -91.5 ps at SS
+  (-190.4 ps on runs/r22, -276.6 ps on runs/r18), where the level's own
+  run met setup. The fill nets reach the lane pins with slow edges (1,307
+  lane input pins on 510 nets over 320 ps), which the lane's timing view
+  neither limits (no `max_transition` on its pins) nor times (a single
+  setup value at each pin), while flat timing times the lane's first
+  buffer on that edge (runs/r19). The repeater pass buffers lane pins
+  only over 700 ps. A slew budget on the lane's ports, carried into its
+  views, would let the top's own checks see it. Flat hold misses by 5.0
+  ps at SS and 10.5 ps at FF, from the lanes' `point_data` into the
+  merger's queue heads.
+* An apply can be lost when a ring reset comes while `core_clk` is
+  stopped with the core's apply acknowledge high: the first apply after
+  the reset sees the old acknowledge and drops its request, and pending
+  clears once the core clock runs again, with the settings not loaded.
+  The RTL before commit 678dfb6 did the same. Found by reading the RTL,
+  not by a test, and the interface does not yet name this exception to
+  the rule that the apply handshake waits for a stopped clock.
 * The top's scan ports carry a 400 ps outside budget in func mode, which
   the project's sign-off configuration sets (the locked limits set none for
   them). Their paths run from the west edge to the far lanes and stages,
@@ -249,8 +270,9 @@ Open (each miss is listed in `signoff/pending`):
   grid script rebuilds the top from its floorplan. With the split, IR
   drop reads 1.74% at sign-off against the top's 2%.
 * The kit-update ECO at the top (runs/r20), run to the end on the top of
-  runs/r20, before the repeater pass; it has not been run on the top of
-  runs/r22 (about four and a half hours with its sign-off run): no banned instance, 0.53% of the other instances changed, no
+  runs/r20, before the repeater pass and on the RTL before commit 678dfb6;
+  it has not been run on a later top (about four and a half hours with
+  its sign-off run): no banned instance, 0.53% of the other instances changed, no
   routing violation, but its sign-off run ends `SIGNOFF FAIL
   pru_top_eco` on setup (-68.5 ps at SS, 14 endpoints) and slew (114
   pins at SS). Its route of every signal net took 124.7 ps of setup from
@@ -331,7 +353,15 @@ buffers the threshold pass's top where a wire is most of a miss, beside
 each net's own wire, and routes only the nets it touches, along their old
 wires (about 45 minutes on twelve threads, peak 26 GB, runs/r22); the
 threshold pass then runs again on it (`make eco-vt2-top`, in
-`build/pru_top/eco_vt2`), and the top's final stage starts from that.
+`build/pru_top/eco_vt2`). In its default tree mode the repeater pass plans
+its buffers on each net's routed tree (runs/r23). A second tree pass runs
+on that top (`make eco-tree2-top`), a third with each net's estimates
+scaled to its extracted slew (`make eco-tree3-top`), and a hold and setup
+pass on the third (`make eco-fix-top`, in `build/pru_top/eco_fix`), which
+puts hold buffers ahead of endpoints under 8 ps with setup to spare and
+upsizes the longest buffer stage on paths under 8 ps of setup. The top's
+final stage starts from that pass. `TOP_FINAL_SOURCE=eco_tree3`,
+`eco_tree2` and `eco_vt2` take the earlier passes instead,
 `TOP_FINAL_SOURCE=eco_vt` takes the threshold pass on the second ECO pass
 instead (runs/r20), `TOP_FINAL_SOURCE=eco_buffer` the repeater pass alone,
 `TOP_FINAL_SOURCE=eco_buffer2` a second repeater pass on the first's
