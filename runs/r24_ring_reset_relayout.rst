@@ -32,6 +32,26 @@ top's RTL, so the top's synthesis and every stage after it run again. The
 lane's RTL and flow did not change, and its stages ran again only because
 the build machine's ``build/`` was empty.
 
+The route step's first repair stopped
+-------------------------------------
+
+The first global route ended with no overflow (1,167,165 um, 20 minutes)
+and read setup -37.5 ps and hold +4.7 ps on its wires. The slew repair
+added 711 buffers (14 minutes). The setup repair then worked on
+``scan_out[24]`` for 75 iterations, taking up to nine buffers off its path
+and putting them back each time, and the router stopped::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (439, 197) usage=65535 limit=3300
+    Error: global_route.tcl, 91 GRT-0228
+
+A usage of 65535 is an edge count that went below zero: the incremental
+router lost track of the wires that the buffer removals and their undoing
+released and took again. The same step had run on the RTL before the
+change (runs/r17), whose repair took a different course. The top's route
+repair now keeps every buffer in its setup repairs
+(``-skip_buffer_removal``), since resizing and new buffers serve its
+long wires, and the step ran again.
+
 Progress
 --------
 

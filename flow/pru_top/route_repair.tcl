@@ -3,9 +3,12 @@
 # is repaired. Setup and hold then with scan_en low, as in the repair after
 # the tree (clock.tcl), and a hold pass of the shift paths with the enable's
 # own paths left out, as the step after the tree does.
+# The setup repairs keep every buffer: on the top of commit 678dfb6 the
+# incremental router's edge usage underflowed (GRT-0228, usage 65535) after
+# the repair had taken buffers off a scan output's path and put them back.
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
-repair_timing_helper -max_iterations $::env(ROUTE_REPAIR_MAX_ITERATIONS)
+repair_timing_helper -max_iterations $::env(ROUTE_REPAIR_MAX_ITERATIONS) -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $::env(ROUTE_REPAIR_MAX_ITERATIONS) -verbose
@@ -28,7 +31,7 @@ report_guides_timing "Timing on the global route after the first repair"
 global_route -start_incremental
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
-repair_timing_helper -max_iterations $::env(ROUTE_REPAIR_MAX_ITERATIONS)
+repair_timing_helper -max_iterations $::env(ROUTE_REPAIR_MAX_ITERATIONS) -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $::env(ROUTE_REPAIR_MAX_ITERATIONS) -verbose
 detailed_placement -max_displacement {100 100}
