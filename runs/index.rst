@@ -568,3 +568,13 @@ says otherwise; hold is at FF.
      - 71 after pass 0, then not seen
      - 2 hold buffers, 1 buffer upsized
      - Repeaters on the routed tree
+   * - Top laid out again on the ring reset change (commit 678dfb6)
+     - pru_top
+     - route; ECO passes running
+     - -28.4 on global-route wires
+     - -54.3 on global-route wires
+     - +10.0 on global-route wires
+     - 0
+     - 0 after the detailed route
+     - 1,070,743 um of wire
+     - Top laid out again on the ring reset change

@@ -66,3 +66,17 @@ Progress
      - WNS -40.1 ps, TNS -302.7 ps at the slow corner
    * - Top clock tree
      - 4,099 hold buffers, worst slack +1.2 ps (setup), +10.0 ps (hold) on estimates
+   * - Top global route and its repairs (buffers kept)
+     - no overflow; setup -37.5 ps, hold +4.7 ps on the first route; -78.6 ps
+       after the first repair's changes were routed; -28.4 ps (TNS -54.3 ps),
+       hold +10.0 ps after the second
+   * - Top detailed route (ten threads)
+     - 0 violations, 1,070,743 um, 2 h 19 min, peak 22.1 GB
+   * - Lane route, ECO stage, final stage and abstract (four threads)
+     - done; its sign-off run was not repeated
+   * - Top ECO passes, final stage, sign-off run, flat timing, project checks
+     - the first ECO pass was running when this record was written; none
+       of the rest has been run
+
+The top of this RTL therefore has no sign-off figure yet, and every top
+row of signoff/pending stands on the RTL before the change.

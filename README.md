@@ -16,7 +16,9 @@ ends `SIGNOFF PASS pru_lane` (runs/r14), and after the kit update taken as
 an ECO on it, `SIGNOFF PASS pru_lane_eco` (runs/r16). The top is not. Its
 RTL changed at commit 678dfb6 (a STATUS read right after a ring reset
 read 0), and the top of that RTL is being laid out again by `make
-signoff`'s chain (runs/r24), so it has no layout figure yet. Every top
+signoff`'s chain (runs/r24): its route has 0 violations and reads
+-28.4 ps of setup on its global-route wires, and its ECO passes and
+sign-off run have not been run yet. Every top
 figure below comes from the RTL before that commit. There, the best whole
 sign-off run, on the first tree repeater pass's final stage (runs/r23),
 met setup (+0.5 ps at SS) and hold (+7.6 ps at FF) and passed LVS, drc,
@@ -207,10 +209,13 @@ Made since, each with its reason:
 
 Open (each miss is listed in `signoff/pending`):
 
-* The top of the current RTL (commit 678dfb6) has no layout figure: `make
-  signoff`'s chain is laid out again on it (runs/r24), from synthesis to
-  the hold and setup pass and the final stage, and its sign-off run, flat
-  timing and the project's top checks follow.
+* The top of the current RTL (commit 678dfb6) has no sign-off figure:
+  `make signoff`'s chain is laid out again on it (runs/r24). Its route is
+  done (0 violations, setup -28.4 ps on the global-route wires); the ECO
+  passes, the final stage, its sign-off run, flat timing and the project's
+  top checks follow. Its route repair keeps every buffer, since a repair
+  that took buffers off and put them back stopped the incremental router
+  (GRT-0228).
 * The top's hold on the RTL before it: the second tree repeater pass's
   final stage read -2.5 ps at FF, -2.7 ps at TT and -1.5 ps at SS on
   `pass_in[581]` into its first passing-bus stage, a port net that the
