@@ -44,9 +44,10 @@ and putting them back each time, and the router stopped::
     [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (439, 197) usage=65535 limit=3300
     Error: global_route.tcl, 91 GRT-0228
 
-A usage of 65535 is an edge count that went below zero: the incremental
-router lost track of the wires that the buffer removals and their undoing
-released and took again. The same step had run on the RTL before the
+A usage of 65535 reads as an edge count that went below zero. The likely
+cause, not traced in the router, is that the incremental router lost
+track of the wires that the buffer removals and their undoing released
+and took again. The same step had run on the RTL before the
 change (runs/r17), whose repair took a different course. The top's route
 repair now keeps every buffer in its setup repairs
 (``-skip_buffer_removal``), since resizing and new buffers serve its
