@@ -46,7 +46,7 @@ model = ["rtl/models/fakeram7_256x32.v"]
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "bus_rst_n", "ring_rst_n"]
-reason = "each reset pin feeds its domain's synchronizers: one with an asynchronous clear that gates the port handshakes at once, and plain ones, a register stage apart, that reset the domain's flops synchronously"
+reason = "each reset pin feeds its domain's synchronizers: one with an asynchronous clear that gates the port handshakes at once, and plain ones, a register stage apart, that reset the domain's flops synchronously; the ring side's synchronizers of the core's status and apply acknowledge have no reset"
 
 [[crossing]]
 scheme = "synchroniser"
