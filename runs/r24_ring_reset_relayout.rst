@@ -53,6 +53,63 @@ repair now keeps every buffer in its setup repairs
 (``-skip_buffer_removal``), since resizing and new buffers serve its
 long wires, and the step ran again.
 
+The lane rebuilt
+----------------
+
+The lane's whole sign-off run on the rebuilt lane (``make signoff-lane
+SIGNOFF_FLAGS=--record SIGNOFF_RUN="signoff run -j 3"`` at commit 55d7f7f,
+about 40 minutes beside the top's first ECO pass) ends::
+
+    SIGNOFF PASS pru_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its 19 recorded figures are those of runs/r14 to the last digit (setup
++22.874 ps, hold +5.01 ps, 215,820 um of wire, 45.558 mW), so
+runs/signoff.csv did not change: the lane's stages on four threads repeat
+exactly on the new machine.
+
+The first ECO pass
+------------------
+
+The first pass of the top's ECO (``make eco-top NUM_CORES=12``, the
+script of runs/r18) read, on the route's extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point in the pass
+     - Setup at SS
+     - Hold at SS / FF
+     - Slew pins
+   * - Before the repair
+     - -117.6 ps (TNS -1,336.5 ps)
+     - -9.3 / -8.8 ps
+     - 134
+   * - After the repair (extracted and estimated wires)
+     - +20.5 ps
+     - +24.5 / +20.0 ps
+     - 12
+   * - Global route of every signal net
+     - -44.5 ps (``scan_out[9]``)
+     - -28.1 / -47.7 ps (``gen_lane[3].u_lane/scan_in[0]``, TNS -4,602.6 ps at FF)
+     - 103
+   * - After the detailed route (extracted)
+     - -129.5 ps (TNS -2,250.0 ps; ``gen_lane[3].u_lane/fill_beat[5]``)
+     - +3.7 / +0.7 ps
+     - 154
+
+The repair resized 107 cells and added 364 buffers for slew, took setup
+to its margin with 11 buffers and 35 resizes, and added 2,918 hold
+buffers, in about four minutes on twelve threads. The global route of the
+40,038 signal nets (clock wires kept) needed 21 extra iterations to clear
+its overflow and ended with none (1,230,801 um, 42 min 34 s), where the
+same pass on runs/r17's route took 18 minutes with no extra iteration
+(runs/r18). The detailed route went from 32,808 violations after pass 0 to
+0 after its last pass (1,120,204 um, 1 h 48 min on twelve threads, peak
+30.1 GB). Setup after the route is 56 ps worse than runs/r18's first pass
+(-73.4 ps), and it misses on the distributor's fill nets into lane 3, as
+flat timing did on the earlier tops. The second pass repairs on these
+wires.
+
 Progress
 --------
 
@@ -74,10 +131,16 @@ Progress
    * - Top detailed route (ten threads)
      - 0 violations, 1,070,743 um, 2 h 19 min, peak 22.1 GB
    * - Lane route, ECO stage, final stage and abstract (four threads)
-     - done; its sign-off run was not repeated
-   * - Top ECO passes, final stage, sign-off run, flat timing, project checks
-     - the first ECO pass was running when this record was written; none
-       of the rest has been run
+     - done
+   * - Lane sign-off run (rebuilt lane)
+     - ``SIGNOFF PASS pru_lane``, figures equal to runs/r14's
+   * - Top ECO, first pass
+     - 0 violations; setup -129.5 ps, hold +0.7 ps at FF, 154 slew pins
+       in the flow's extraction
+   * - Top ECO passes after the first, final stage, sign-off run, flat
+       timing, project checks
+     - the second pass was running when this record was written; none of
+       the rest has been run
 
 The top of this RTL therefore has no sign-off figure yet, and every top
 row of signoff/pending stands on the RTL before the change.

@@ -12,13 +12,15 @@ SRAMs) is a hardened partition placed six times under the top (`pru_top`).
 ![Routed top: six lanes in two rows about the spine, the AXI pins on the north edge and the point pins on the south edge, the passing-bus stages in the two channels (runs/r22: the route of runs/r17, two ECO passes, the threshold pass, the repeater pass and the threshold pass again; no routing violation)](doc/images/pru_top_route.png)
 
 The design is **not signed off**. The lane is: its whole sign-off run
-ends `SIGNOFF PASS pru_lane` (runs/r14), and after the kit update taken as
+ends `SIGNOFF PASS pru_lane` (runs/r14, and again with the same figures
+on the lane rebuilt in runs/r24), and after the kit update taken as
 an ECO on it, `SIGNOFF PASS pru_lane_eco` (runs/r16). The top is not. Its
 RTL changed at commit 678dfb6 (a STATUS read right after a ring reset
 read 0), and the top of that RTL is being laid out again by `make
-signoff`'s chain (runs/r24): its route has 0 violations and reads
--28.4 ps of setup on its global-route wires, and its ECO passes and
-sign-off run have not been run yet. Every top
+signoff`'s chain (runs/r24): its route has 0 violations, its first
+ECO pass routed clean and read setup -129.5 ps at SS (the fill nets into
+lane 3) and hold +0.7 ps at FF in the flow's extraction, and its later
+ECO passes and sign-off run have not been run yet. Every top
 figure below comes from the RTL before that commit. There, the best whole
 sign-off run, on the first tree repeater pass's final stage (runs/r23),
 met setup (+0.5 ps at SS) and hold (+7.6 ps at FF) and passed LVS, drc,
@@ -36,7 +38,10 @@ Lane figures come from runs/r14: the lane's RTL of commit df8cc3f, its
 clock tree on the flow of commit 382fd21 and the ECO stage of commit
 cd5ebc5, whose whole sign-off run (`make signoff-lane
 SIGNOFF_FLAGS=--record` at commit b107d6a) is recorded in
-runs/signoff.csv. Top figures marked runs/r18 come from the same RTL, the
+runs/signoff.csv. The lane's whole sign-off run on the lane rebuilt
+from an empty `build/` (runs/r24, `make signoff-lane SIGNOFF_FLAGS=--record`
+at commit 55d7f7f) passed with the same figures, so the recorded rows did
+not change. Top figures marked runs/r18 come from the same RTL, the
 tree of runs/r14, the route of runs/r17 (commit edd6c88), the two passes
 of the ECO stage (script of commit e04cd93) and the final stage of commit
 ea68a02, whose whole sign-off run (`make signoff-top
@@ -210,10 +215,11 @@ Made since, each with its reason:
 Open (each miss is listed in `signoff/pending`):
 
 * The top of the current RTL (commit 678dfb6) has no sign-off figure:
-  `make signoff`'s chain is laid out again on it (runs/r24). Its route is
-  done (0 violations, setup -28.4 ps on the global-route wires); the ECO
-  passes, the final stage, its sign-off run, flat timing and the project's
-  top checks follow. Its route repair keeps every buffer, since a repair
+  `make signoff`'s chain is laid out again on it (runs/r24). Its route and
+  the ECO's first pass are done (0 violations; after the pass setup
+  -129.5 ps, hold +0.7 ps at FF and 154 slew pins in the flow's
+  extraction); the later ECO passes, the final stage, its sign-off run,
+  flat timing and the project's top checks follow. Its route repair keeps every buffer, since a repair
   that took buffers off and put them back stopped the incremental router
   (GRT-0228).
 * The top's hold on the RTL before it: the second tree repeater pass's
