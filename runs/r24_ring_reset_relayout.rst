@@ -110,6 +110,16 @@ same pass on runs/r17's route took 18 minutes with no extra iteration
 flat timing did on the earlier tops. The second pass repairs on these
 wires.
 
+The worst path, read in a session of its own on the pass's database and
+its extracted wires (slow corner, ``report_checks -format
+full_clock_expanded``, not a project script), runs from the distributor's
+beat register ``data_out[531]`` through an ``INVx3`` and a ``BUFx5``
+(``place8588``) that drives 115.5 fF to four lane pins. The wire to lane
+3's ``fill_beat[5]`` takes 469.9 ps, and the edge at the lane pin is
+1,407.4 ps, which the repair does not see as a slew miss, since the lane's
+timing view sets no ``max_transition`` on its pins (the open item on the
+lane ports' slew budget); the lane's setup time at that edge is 210.7 ps.
+
 Progress
 --------
 
