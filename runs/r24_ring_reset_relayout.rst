@@ -108,7 +108,9 @@ same pass on runs/r17's route took 18 minutes with no extra iteration
 30.1 GB). Setup after the route is 56 ps worse than runs/r18's first pass
 (-73.4 ps), and it misses on the distributor's fill nets into lane 3, as
 flat timing did on the earlier tops. The second pass repairs on these
-wires.
+wires. Its global route read hold -47.8 ps at FF on the same
+``gen_lane[3].u_lane/scan_in[0]`` as the first pass's, which read +0.7 ps
+once that pass was routed in detail.
 
 The worst path, read in a session of its own on the pass's database and
 its extracted wires (slow corner, ``report_checks -format
@@ -147,10 +149,15 @@ Progress
    * - Top ECO, first pass
      - 0 violations; setup -129.5 ps, hold +0.7 ps at FF, 154 slew pins
        in the flow's extraction
-   * - Top ECO passes after the first, final stage, sign-off run, flat
-       timing, project checks
-     - the second pass was running when this record was written; none of
-       the rest has been run
+   * - Top ECO, second pass (``make final-top NUM_CORES=12``)
+     - repair: setup +20.2 ps, hold +15.7 ps at FF, 47 slew pins (155
+       slew buffers, 6 hold buffers); global route: no overflow after
+       extra iterations, setup -45.7 ps, hold -47.8 ps at FF (TNS
+       -4,603.5 ps), 49 slew pins; detailed route running (33,586
+       violations after pass 0) when this record was written
+   * - Later ECO passes, final stage, sign-off run, flat timing, project
+       checks
+     - not run yet
 
 The top of this RTL therefore has no sign-off figure yet, and every top
 row of signoff/pending stands on the RTL before the change.
