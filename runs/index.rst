@@ -578,3 +578,23 @@ says otherwise; hold is at FF.
      - 0 after the detailed route
      - 1,070,743 um of wire
      - Top laid out again on the ring reset change
+   * - First ECO pass on the ring reset change's top
+     - pru_top
+     - ECO, routed; second pass running, no final stage or sign-off run
+     - -129.5 in the flow's extraction (fill nets into lane 3)
+     - -2,250.0 in the flow's extraction
+     - +0.7 in the flow's extraction
+     - 0 after 21 extra iterations
+     - 0 after the detailed route (1 h 48 min)
+     - 2,918 hold buffers, 364 slew buffers; 154 slew pins over
+     - Top laid out again on the ring reset change
+   * - Lane sign-off on the rebuilt lane
+     - pru_lane
+     - whole sign-off run, recorded
+     - +22.9 at sign-off
+     - 0
+     - +5.0 at sign-off
+     - n/a
+     - drc passes
+     - figures equal to runs/r14's; SIGNOFF PASS pru_lane
+     - Top laid out again on the ring reset change

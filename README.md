@@ -17,10 +17,8 @@ on the lane rebuilt in runs/r24), and after the kit update taken as
 an ECO on it, `SIGNOFF PASS pru_lane_eco` (runs/r16). The top is not. Its
 RTL changed at commit 678dfb6 (a STATUS read right after a ring reset
 read 0), and the top of that RTL is being laid out again by `make
-signoff`'s chain (runs/r24): its route has 0 violations, its first
-ECO pass routed clean and read setup -129.5 ps at SS (the fill nets into
-lane 3) and hold +0.7 ps at FF in the flow's extraction, and its later
-ECO passes and sign-off run have not been run yet. Every top
+signoff`'s chain (runs/r24), whose later ECO passes and sign-off run
+have not been run yet (figures in the open list below). Every top
 figure below comes from the RTL before that commit. There, the best whole
 sign-off run, on the first tree repeater pass's final stage (runs/r23),
 met setup (+0.5 ps at SS) and hold (+7.6 ps at FF) and passed LVS, drc,
