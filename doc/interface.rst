@@ -396,12 +396,13 @@ lane, and its points come out in the order given in `Point computation`_.
 When every stripe row has been read and every point has been transferred, the
 unit sends one end-of-frame word (``pt_last`` 1, ``pt_count`` 0, ``pt_data``
 0). A frame without points gives only this word. The frame count in the
-core increments one ``core_clk`` cycle after the end-of-frame word
-transfers, and STATUS shows it after the crossing. The next armed frame may
+core increments, and busy clears when no frame is armed, at the second
+``core_clk`` edge after the one at which the end-of-frame word transfers,
+and STATUS shows them after the crossing. The next armed frame may
 start once the word has transferred, and its reads begin only then.
 
-STATUS core busy reads 1 from the apply that arms a frame until the last
-frame's end-of-frame word has transferred and no frame is armed.
+STATUS core busy reads 1 from the apply that arms a frame until it clears
+after the end-of-frame word of the last armed frame, at the edge given above.
 
 Memory layout
 =============
@@ -670,7 +671,8 @@ the pin is low. Hold each pin low for at least 40 ns, which is 40
 ``core_clk``, 32 ``bus_clk`` and 4 ``ring_clk`` cycles. At power up, assert
 all three.
 
-In ``func`` mode each clock may stop while its reset pin is high. Its domain
+In ``func`` mode each clock may stop while its reset pin is high, except
+that ``core_clk`` must also run while ``ring_rst_n`` is low. Its domain
 holds its state, the other domains go on, and the apply handshake and STATUS
 wait for the stopped clock.
 

@@ -262,13 +262,6 @@ Open (each miss is listed in `signoff/pending`):
   views, would let the top's own checks see it. Flat hold misses by 5.0
   ps at SS and 10.5 ps at FF, from the lanes' `point_data` into the
   merger's queue heads.
-* An apply can be lost when a ring reset comes while `core_clk` is
-  stopped with the core's apply acknowledge high: the first apply after
-  the reset sees the old acknowledge and drops its request, and pending
-  clears once the core clock runs again, with the settings not loaded.
-  The RTL before commit 678dfb6 did the same. Found by reading the RTL,
-  not by a test, and the interface does not yet name this exception to
-  the rule that the apply handshake waits for a stopped clock.
 * The top's scan ports carry a 400 ps outside budget in func mode, which
   the project's sign-off configuration sets (the locked limits set none for
   them). Their paths run from the west edge to the far lanes and stages,
