@@ -122,6 +122,48 @@ beat register ``data_out[531]`` through an ``INVx3`` and a ``BUFx5``
 timing view sets no ``max_transition`` on its pins (the open item on the
 lane ports' slew budget); the lane's setup time at that edge is 210.7 ps.
 
+The second pass, the threshold pass and the repeater pass
+---------------------------------------------------------
+
+The chain went on with ``make final-top NUM_CORES=12``. A session ended
+during the repeater pass's detailed route; the next session ran the same
+command, which found the stamps of the second and threshold passes and
+ran the repeater pass again from its start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - What it changed
+     - Route
+     - After it (extracted): setup at SS; hold at SS / FF; slew pins
+   * - Second ECO pass (route of every signal net)
+     - 562 cells added, 145 resized, 7 removed (155 slew buffers, 6 hold
+       buffers); repair read +20.2 ps, hold +15.7 ps at FF, 47 slew pins
+     - global route with extra iterations, no overflow, 1,233,392 um;
+       detailed route 33,586 violations after pass 0, 0 after pass 8,
+       1,121,531 um, 2 h 6 min, peak 25.0 GB
+     - -74.4 ps (TNS -874.8 ps); +3.6 / +1.7 ps; 88
+   * - Threshold pass
+     - 175 cells swapped to the low threshold, none back for hold; no wire
+       changed
+     - none
+     - -27.9 ps (TNS -46.3 ps); +3.6 / +1.7 ps; 56
+   * - Repeater pass (touched nets routed)
+     - 182 nets over the slew limit planned (409 loads, worst 1,574.6 ps),
+       195 buffers added and one cell resized, one of them on a setup wire;
+       17 nets found no site and keep their wires; 993 nets routed
+     - global route of the touched nets with 21 extra iterations, no
+       overflow; detailed route 9,481 violations after pass 0, 0 after
+       pass 7, 1,122,967 um, 57 min 51 s, peak 26.4 GB
+     - -18.8 ps (TNS -19.6 ps, ``gen_lane[4].u_lane/scan_in[2]``); +3.6 /
+       -0.6 ps (TNS -2.4 ps, ``pass_in`` into the first passing-bus stage's
+       ``data_out[586]``); 31
+   * - Threshold pass on the repeater pass
+     - 2 cells swapped; no wire changed
+     - none
+     - -18.8 ps; +3.6 / -0.6 ps; 30
+
 Progress
 --------
 
@@ -149,12 +191,10 @@ Progress
    * - Top ECO, first pass
      - 0 violations; setup -129.5 ps, hold +0.7 ps at FF, 154 slew pins
        in the flow's extraction
-   * - Top ECO, second pass (``make final-top NUM_CORES=12``)
-     - repair: setup +20.2 ps, hold +15.7 ps at FF, 47 slew pins (155
-       slew buffers, 6 hold buffers); global route: no overflow after
-       extra iterations, setup -45.7 ps, hold -47.8 ps at FF (TNS
-       -4,603.5 ps), 49 slew pins; detailed route running (33,586
-       violations after pass 0) when this record was written
+   * - Top ECO, second pass, threshold pass, repeater pass and threshold
+       pass again
+     - 0 violations after each route; setup -18.8 ps, hold -0.6 ps at FF,
+       30 slew pins after the last (table above)
    * - Later ECO passes, final stage, sign-off run, flat timing, project
        checks
      - not run yet
