@@ -130,11 +130,15 @@ TOP_ECO_TREE2_KEY := $(call key,,$(TOP_ECO_VT2_KEY) tree2 $(TOP_ECO_BUFFER_LANE_
 TOP_ECO_TREE3_KEY := $(call key,flow/pru_top/eco_tree_again.tcl,$(TOP_ECO_TREE2_KEY) tree3)
 TOP_ECO_FIX_HOLD_MARGIN ?= 8
 TOP_ECO_FIX_SETUP_MARGIN ?= 8
-TOP_ECO_FIX_KEY := $(call key,flow/pru_top/eco_fix.tcl,$(TOP_ECO_TREE3_KEY) fix $(TOP_ECO_FIX_HOLD_MARGIN) $(TOP_ECO_FIX_SETUP_MARGIN))
+TOP_ECO_FIX_KEY := $(call key,flow/pru_top/eco_fix.tcl,$(TOP_ECO_TREE2_KEY) fix $(TOP_ECO_FIX_HOLD_MARGIN) $(TOP_ECO_FIX_SETUP_MARGIN))
 # The top's final stage takes the database of the last pass (eco_fix), which
-# mends the hold and setup misses left by the third tree repeater pass; with
-# eco_tree3 that pass, which scales each net's estimates to its extracted
-# slew; with eco_tree2 the second, on the threshold pass's repeater-pass top; with
+# mends the hold and setup misses left by the second tree repeater pass; with
+# eco_tree2 that pass, on the threshold pass's repeater-pass top; with
+# eco_tree3 a third tree pass on the second's, which scales each net's
+# estimates to its extracted slew and which no other stage takes (the chain
+# ran it before eco_fix up to commit c371a56: on runs/r23 it took the slew
+# pins from 13 to 11, and the second tree pass on runs/r24's top, whose
+# estimates read 10 pins, left the extracted 30 as they were); with
 # eco_vt2 the threshold pass on the repeater pass itself. With TOP_FINAL_SOURCE=route it takes the routed
 # database instead, to sign off a route before its ECO, without the grid
 # split; with eco, eco_second or eco_third that of the first, second or
@@ -160,7 +164,7 @@ TOP_FINAL_WHAT_eco_vt2 := the ECO's threshold pass on the repeater pass
 TOP_FINAL_WHAT_eco_buffer3 := the repeater pass again on the threshold pass
 TOP_FINAL_WHAT_eco_tree2 := the tree repeater pass again on the threshold pass
 TOP_FINAL_WHAT_eco_tree3 := the third tree repeater pass
-TOP_FINAL_WHAT_eco_fix := the hold and setup pass on the third tree repeater pass
+TOP_FINAL_WHAT_eco_fix := the hold and setup pass on the second tree repeater pass
 ifeq ($(TOP_FINAL_SOURCE),route)
 TOP_FINAL_KEY := $(call key,,$(TOP_ROUTE_KEY) $(LANE_ABSTRACT_KEY) route)
 else
@@ -480,18 +484,20 @@ $(TOP)/stamps/eco_tree3.$(TOP_ECO_TREE3_KEY): $(TOP)/stamps/eco_tree2.$(TOP_ECO_
 	$(call top_eco_pass,$(TOP_ECO_TREE3),$(TOP_ECO_TREE3_FLOW),$(TOP_ECO_TREE2),$(ROOT)/flow/pru_top/eco_tree_again.tcl,ECO_SLEW_BLOCK_LIMIT=$(TOP_ECO_BUFFER_LANE_SLEW))
 	@touch $@
 
-# Hold buffers and an upsized buffer where the tree passes leave hold or
-# setup under the margins (flow/pru_top/eco_fix.tcl): the second tree pass
-# missed hold by up to 2.7 ps at sign-off on a passing-bus port net that it
-# had routed over a lane, and setup by 0.035 ps on a scan port's path
+# Hold buffers and an upsized buffer where the second tree pass leaves hold
+# or setup under the margins (flow/pru_top/eco_fix.tcl): on runs/r23 that
+# pass missed hold by up to 2.7 ps at sign-off on a passing-bus port net
+# that it had routed over a lane, and setup by 0.035 ps on a scan port's
+# path; on runs/r24 it reads hold -0.6 ps at FF on a pass_in port net and
+# setup -19.0 ps on a scan port's path into a lane
 TOP_ECO_FIX := $(TOP)/eco_fix
 TOP_ECO_FIX_RESULTS := $(TOP_ECO_FIX)/results/asap7/pru_top/base
 TOP_ECO_FIX_FLOW = $(subst WORK_HOME=$(TOP) ,WORK_HOME=$(TOP_ECO_FIX) ,$(TOP_FLOW))
 
-$(TOP)/stamps/eco_fix.$(TOP_ECO_FIX_KEY): $(TOP)/stamps/eco_tree3.$(TOP_ECO_TREE3_KEY)
-	@echo "eco-top: hold and setup pass on the third tree repeater pass"
+$(TOP)/stamps/eco_fix.$(TOP_ECO_FIX_KEY): $(TOP)/stamps/eco_tree2.$(TOP_ECO_TREE2_KEY)
+	@echo "eco-top: hold and setup pass on the second tree repeater pass"
 	@rm -f $(TOP)/stamps/eco_fix.*
-	$(call top_eco_pass,$(TOP_ECO_FIX),$(TOP_ECO_FIX_FLOW),$(TOP_ECO_TREE3),$(ROOT)/flow/pru_top/eco_fix.tcl,ECO_SLEW_BLOCK_LIMIT=$(TOP_ECO_BUFFER_LANE_SLEW) ECO_FIX_HOLD_MARGIN=$(TOP_ECO_FIX_HOLD_MARGIN) ECO_FIX_SETUP_MARGIN=$(TOP_ECO_FIX_SETUP_MARGIN))
+	$(call top_eco_pass,$(TOP_ECO_FIX),$(TOP_ECO_FIX_FLOW),$(TOP_ECO_TREE2),$(ROOT)/flow/pru_top/eco_fix.tcl,ECO_SLEW_BLOCK_LIMIT=$(TOP_ECO_BUFFER_LANE_SLEW) ECO_FIX_HOLD_MARGIN=$(TOP_ECO_FIX_HOLD_MARGIN) ECO_FIX_SETUP_MARGIN=$(TOP_ECO_FIX_SETUP_MARGIN))
 	@touch $@
 
 ifeq ($(TOP_FINAL_SOURCE),route)
