@@ -163,6 +163,34 @@ ran the repeater pass again from its start.
      - 2 cells swapped; no wire changed
      - none
      - -18.8 ps; +3.6 / -0.6 ps; 30
+   * - Second tree repeater pass
+     - 51 nets over the slew limit planned (77 loads, worst 996.1 ps), 40
+       buffers added; 23 nets still over on its estimates, 6 left for a
+       route over the lanes; its estimates read 10 slew pins after it
+     - 68 halves of buffered nets and 147 other nets routed again on
+       guides from their old wires; detailed route 3,485 violations after
+       pass 0, 0 after pass 6, 1,123,321 um, 51 min 20 s, peak 28.7 GB
+     - -19.0 ps (TNS -19.9 ps); +3.6 / -0.6 ps; 30
+
+The second tree pass left the extracted slew pins at 30 where its
+estimates read 10, and the misses that sign-off would fail on are the
+setup of a scan port's path into a lane and the hold of a ``pass_in``
+port net, which the hold and setup pass mends. The third tree pass, the
+same method with each net's estimates scaled to its extracted slew, took
+the slew pins from 13 to 11 on runs/r23. The chain's hold and setup pass
+therefore takes the second tree pass's top from commit 70655b7, and the
+third tree pass, started after the second, was stopped before its
+route.
+
+The setup path after the threshold pass on the repeater pass, read in a
+session of its own on that pass's database and extracted wires (slow
+corner, ``report_checks -format full_clock_expanded``, not a project
+script): ``scan_in[18]`` with its 400 ps outside budget, its port buffer
+(``BUFx4``, 25.1 fF), a ``BUFx5`` of the scan-in tree (28.2 fF) and a
+``BUFx4`` into lane 4's ``scan_in[2]``, all low-threshold; the two wires
+take 43.2 and 43.9 ps and reach the next buffer with 141 and 144 ps
+edges, and the lane's setup time at its pin is 219.3 ps. The next, -0.8
+ps, is ``scan_in[7]`` into lane 1.
 
 Progress
 --------
