@@ -580,13 +580,43 @@ says otherwise; hold is at FF.
      - Top laid out again on the ring reset change
    * - First ECO pass on the ring reset change's top
      - pru_top
-     - ECO, routed; second pass running, no final stage or sign-off run
+     - ECO, routed
      - -129.5 in the flow's extraction (fill nets into lane 3)
      - -2,250.0 in the flow's extraction
      - +0.7 in the flow's extraction
      - 0 after 21 extra iterations
      - 0 after the detailed route (1 h 48 min)
      - 2,918 hold buffers, 364 slew buffers; 154 slew pins over
+     - Top laid out again on the ring reset change
+   * - Second ECO pass, threshold pass, repeater pass and threshold pass again on the ring reset change's top
+     - pru_top
+     - ECO, routed
+     - -18.8 in the flow's extraction (``scan_in[18]`` into lane 4)
+     - -19.6 in the flow's extraction
+     - -0.6 in the flow's extraction (a ``pass_in`` port net)
+     - 0
+     - 0 after each detailed route
+     - 30 slew pins over
+     - Top laid out again on the ring reset change
+   * - Second tree repeater pass on the ring reset change's top
+     - pru_top
+     - ECO, routed
+     - -19.0 in the flow's extraction
+     - -19.9 in the flow's extraction
+     - -0.6 in the flow's extraction
+     - 0 (global route not used for the touched nets)
+     - 0 after the detailed route (51 min)
+     - 40 buffers; 30 slew pins over
+     - Top laid out again on the ring reset change
+   * - Hold and setup pass on the second tree pass (ring reset change's top)
+     - pru_top
+     - ECO, routed, final stage
+     - -0.9 in the flow's extraction (``scan_in[18]`` into lane 4)
+     - -0.9 in the flow's extraction
+     - +8.0 in the flow's extraction
+     - 0 (global route not used for the touched nets)
+     - 0 after the detailed route (39 min)
+     - 11 hold buffers, 2 buffers upsized; 30 slew pins over
      - Top laid out again on the ring reset change
    * - Lane sign-off on the rebuilt lane
      - pru_lane

@@ -192,6 +192,30 @@ take 43.2 and 43.9 ps and reach the next buffer with 141 and 144 ps
 edges, and the lane's setup time at its pin is 219.3 ps. The next, -0.8
 ps, is ``scan_in[7]`` into lane 1.
 
+The hold and setup pass and the final stage
+-------------------------------------------
+
+The hold and setup pass (``flow/pru_top/eco_fix.tcl``, 8 ps margins) on
+the second tree pass's top, from its log::
+
+    Hold: 11 endpoints under 8.0 ps at FF or SS: 11 buffers inserted, 0 left
+    [WARNING UKN-0022] Setup: no site for a stronger buffer near control_buffer_80
+    Setup: port_buffer_79 (BUFx4_ASAP7_75t_L, a 89.9 ps stage) becomes a BUFx8_ASAP7_75t_L
+    Setup: port_buffer_119 (BUFx4_ASAP7_75t_L, a 84.6 ps stage) becomes a BUFx8_ASAP7_75t_L
+    Setup: 3 paths under 8.0 ps at SS: 2 buffers upsized
+    Routing violations after the ECO: 0, of which 0 lie within 1 um of the route stage's 0 and 0 elsewhere
+    After the ECO, slow: setup WNS -0.9 ps, TNS -0.9 ps; hold WNS 12.8 ps, TNS 0.0 ps
+    After the ECO, fast: setup WNS 184.5 ps, TNS 0.0 ps; hold WNS 8.0 ps, TNS 0.0 ps
+    After the ECO: 30 pins over their slew limit
+
+The eleven hold buffers stand ahead of the first passing-bus stage's
+``pass_in`` endpoints. The scan-in path into lane 4 kept its ``BUFx5``
+(``control_buffer_80``), for which no site of a stronger buffer was free,
+and took its port buffer to ``BUFx8``. The route touched 13 buffered nets
+and 3 others (321 nets to route, on guides from their old wires): 60
+violations after pass 0, 0 after its last, in 38 min 36 s (peak 26.7 GB).
+The final stage (``make final-top NUM_CORES=12``) took that database.
+
 Progress
 --------
 

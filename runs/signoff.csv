@@ -44,20 +44,20 @@ pru_top,bench_lanes,6
 pru_top,bench_latency_bound_checks,6
 pru_top,bench_points_per_cycle,5.953
 pru_top,bench_steady_window_cycles,4128
-pru_top,cell_area_um2,8159.89
+pru_top,cell_area_um2,8217.64
 pru_top,core_area_um2,90051.2
 pru_top,die_area_um2,91442.7
 pru_top,excepted_endpoints,2384
 pru_top,exceptions,16
-pru_top,hold_slack_ns,0.007626
+pru_top,hold_slack_ns,0.009461
 pru_top,max_delays_ns,1
 pru_top,period_ns,1
 pru_top,points_per_lane_cycle,0.992167
-pru_top,power_mw,291.857
-pru_top,setup_slack_ns,0.000533
-pru_top,synth_cells,35931
-pru_top,timed_endpoints,50192
-pru_top,wire_length_um,1.11453e+06
+pru_top,power_mw,291.941
+pru_top,setup_slack_ns,-0.002177
+pru_top,synth_cells,35940
+pru_top,timed_endpoints,50232
+pru_top,wire_length_um,1.12334e+06
 pru_top_eco,bench_cycles,7190
 pru_top_eco,bench_first_point_worst_cycles,27
 pru_top_eco,bench_gap_points_per_cycle,5.931
