@@ -216,6 +216,39 @@ and 3 others (321 nets to route, on guides from their old wires): 60
 violations after pass 0, 0 after its last, in 38 min 36 s (peak 26.7 GB).
 The final stage (``make final-top NUM_CORES=12``) took that database.
 
+The sign-off run
+----------------
+
+Sign-off on the final stage (``make signoff-top SIGNOFF_FLAGS=--record
+SIGNOFF_RUN="signoff run -j 8"`` at commit cc9fd6e, 47 minutes) ends::
+
+    SIGNOFF OPEN pru_top (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+with, from its report::
+
+    fail setup/func/SS: -0.002177 ns (at least 0), scan_in[18] to gen_lane[4].u_lane/scan_in[2]; 2 of 24017 endpoints miss, by 0.003797 ns in all
+    fail slew/func/SS: 31 pins over; worst tree_buffer_922724/A 0.6054 ns (at most 0.32), gen_column[1].u_cfg_stage/tree_buffer_3722752/A 0.4645 ns (at most 0.32)
+    fail slew/func/TT: 21 pins over; ...
+    fail slew/func/FF: 17 pins over; ...
+
+Hold is met at every corner (+9.5 ps, the worst recorded), and lvs,
+drc, routing, clocks, ir, gatesim, power and the bench pass. It renewed
+the pru_top rows of runs/signoff.csv: setup -0.002177 ns, hold 0.009461
+ns, 291.941 mW, 1,123,340 um of wire, 35,940 synthesized cells. Of the 31
+slew pins at SS, 25 are inputs of the repeater and tree passes' own
+buffers (``tree_buffer_*``), 4 are flop inputs of the second passing-bus
+stage and 2 are other buffers.
+
+Flat timing (``make flat-timing``, 32 minutes with its views, beside the sign-off run)
+fails::
+
+    func   slow  setup WNS   -153.3 TNS   -10543.6  hold WNS     -7.4 TNS      -33.9
+    func   fast  setup WNS    119.1 TNS        0.0  hold WNS     -6.1 TNS     -216.5
+
+The worst setup paths are the distributor's fill nets into the lanes and
+the worst hold paths the lanes' ``point_data`` into the merger's queue
+heads, as on the earlier tops.
+
 Progress
 --------
 
@@ -247,9 +280,11 @@ Progress
        pass again
      - 0 violations after each route; setup -18.8 ps, hold -0.6 ps at FF,
        30 slew pins after the last (table above)
-   * - Later ECO passes, final stage, sign-off run, flat timing, project
-       checks
-     - not run yet
-
-The top of this RTL therefore has no sign-off figure yet, and every top
-row of signoff/pending stands on the RTL before the change.
+   * - Second tree pass, hold and setup pass, final stage
+     - 0 violations after each route; setup -0.9 ps, hold +8.0 ps at FF,
+       30 slew pins in the flow's extraction
+   * - Top sign-off run (recorded)
+     - ``SIGNOFF OPEN pru_top``: setup -2.2 ps at SS, 31 slew pins at SS,
+       hold +9.5 ps; 27 checks pass
+   * - Flat timing
+     - fails: setup -153.3 ps at SS, hold -7.4 ps at SS and -6.1 ps at FF

@@ -9,26 +9,21 @@ through two register stages and is configured over a 34-bit register ring.
 It is built hierarchically on ASAP7 at 1.0 GHz: the lane (`pru_lane`, six
 SRAMs) is a hardened partition placed six times under the top (`pru_top`).
 
-![Routed top: six lanes in two rows about the spine, the AXI pins on the north edge and the point pins on the south edge, the passing-bus stages in the two channels (runs/r22: the route of runs/r17, two ECO passes, the threshold pass, the repeater pass and the threshold pass again; no routing violation)](doc/images/pru_top_route.png)
+![Routed top: six lanes in two rows about the spine, the AXI pins on the north edge and the point pins on the south edge, the passing-bus stages in the two channels (runs/r24: the final stage that `make signoff` builds, from the hold and setup pass; no routing violation)](doc/images/pru_top_route.png)
 
 The design is **not signed off**. The lane is: its whole sign-off run
 ends `SIGNOFF PASS pru_lane` (runs/r14, and again with the same figures
 on the lane rebuilt in runs/r24), and after the kit update taken as
 an ECO on it, `SIGNOFF PASS pru_lane_eco` (runs/r16). The top is not. Its
-RTL changed at commit 678dfb6 (a STATUS read right after a ring reset
-read 0), and the top of that RTL is being laid out again by `make
-signoff`'s chain (runs/r24), whose later ECO passes and sign-off run
-have not been run yet (figures in the open list below). Every top
-figure below comes from the RTL before that commit. There, the best whole
-sign-off run, on the first tree repeater pass's final stage (runs/r23),
-met setup (+0.5 ps at SS) and hold (+7.6 ps at FF) and passed LVS, drc,
-routing, clocks and IR drop, with 16 slew pins over at SS. The chain that
-`make signoff` built then, two more tree passes and a hold and setup pass,
-was not seen to its end: the second tree pass's final stage read hold
--2.7 ps at TT on a port net into the passing-bus stages (runs/r23). Flat
-timing failed (-91.5 ps, the fill nets into the lanes). The top's
-kit-update ECO was run only on the top of runs/r20 and failed its sign-off
-on setup (-68.5 ps) and slew. Every miss is listed in `signoff/pending`.
+whole sign-off run on the final stage that `make signoff` builds (runs/r24,
+RTL of commit 678dfb6) ends `SIGNOFF OPEN pru_top (not signed off): 27
+passed; open: slack, electrical`: setup misses by 2.2 ps at SS on one scan
+port's path into a lane, and 31 pins are over the slew limit at SS; hold
+(+9.5 ps), LVS, drc, routing, clocks and IR drop pass. Flat timing fails
+(setup -153.3 ps, the fill nets into the lanes; hold -7.4 ps). The top's
+kit-update ECO was run only on the top of runs/r20, on the RTL before
+commit 678dfb6, and failed its sign-off on setup (-68.5 ps) and slew.
+Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -36,66 +31,43 @@ Lane figures come from runs/r14: the lane's RTL of commit df8cc3f, its
 clock tree on the flow of commit 382fd21 and the ECO stage of commit
 cd5ebc5, whose whole sign-off run (`make signoff-lane
 SIGNOFF_FLAGS=--record` at commit b107d6a) is recorded in
-runs/signoff.csv. The lane's whole sign-off run on the lane rebuilt
-from an empty `build/` (runs/r24, `make signoff-lane SIGNOFF_FLAGS=--record`
-at commit 55d7f7f) passed with the same figures, so the recorded rows did
-not change. Top figures marked runs/r18 come from the same RTL, the
-tree of runs/r14, the route of runs/r17 (commit edd6c88), the two passes
-of the ECO stage (script of commit e04cd93) and the final stage of commit
-ea68a02, whose whole sign-off run (`make signoff-top
-SIGNOFF_FLAGS=--record` at commit ea68a02) is recorded in
-runs/signoff.csv; those marked runs/r17 come from the route alone, runs/r14
-from the flow of commit 93a9c16, runs/r11 from the flow of commit c3cebb9
-and runs/r08 from the flow of commits f0bdcd6 to c5defb9 and the RTL of
-commit 2df38b8. Kit-update figures come from runs/r16 (the ECO scripts of
-commits 0fad77d and 438da6f on the lane of runs/r14, whose whole sign-off
-run is recorded as pru_lane_eco). Figures marked runs/r19 come from the
-third ECO pass (scripts of commit 1d3e8b9, the flow's extraction, no
-sign-off run) and from a trial of the kit ECO on the top of runs/r18
-(commit 1d3e8b9), stopped in its detailed route. Top figures marked
-runs/r20 come from the layout of runs/r18 with the threshold pass and
-final stage of commit 33e0c2b, whose whole sign-off run (`make
-signoff-top SIGNOFF_FLAGS=--record`, with those scripts and the pending
-rows of runs/r18) is recorded in runs/signoff.csv, from flat timing
-and the project's checks on it, and from the top's kit ECO on it (the
-same scripts, recorded as pru_top_eco). Figures marked runs/r21 come from
-the repeater pass in the flow's extraction, with no final stage or
-sign-off run: its third run used the script of commit 51bdb34, and the
-record gives the one setting in which each other run differed. Top
-figures marked runs/r22 come from the repeater pass with its buffers
-beside the nets' own wires and the threshold pass on it, with the final
-stage, of commit 2c8aba4, whose whole sign-off run (`make signoff-top
-SIGNOFF_FLAGS=--record`, with the pending rows of runs/r21) is recorded in
-runs/signoff.csv, from flat timing on it, and from the project's top
-checks run again on it (`make check-slvt-top check-clock-slew-top
-check-ir-top check-scan-top`, each passing). Top figures marked
-runs/r23 come from the tree repeater passes (scripts of commits 103c7fc to
-cf55154) on the top of runs/r20: the first pass's final stage with its
-whole sign-off run (`make signoff-top SIGNOFF_FLAGS=--record`, recorded in
-runs/signoff.csv) and flat timing on it, and the slack and electrical
-checks alone on the second pass's final stage. All top figures come from
-the RTL before commit 678dfb6. Each names the run that made it; the
-records are in `runs/`.
+runs/signoff.csv; the same run on the lane rebuilt from an empty `build/`
+(runs/r24, at commit 55d7f7f) gave the same figures. Top figures marked
+runs/r24 come from the RTL of commit 678dfb6 laid out by the chain that
+`make signoff` builds, with the scripts of commit 70655b7 (route, the
+ECO's two passes, the threshold pass, the repeater pass, the threshold
+pass again, the second tree pass, the hold and setup pass and the final
+stage), whose whole sign-off run (`make signoff-top SIGNOFF_FLAGS=--record`
+at commit cc9fd6e) is recorded in runs/signoff.csv, and from `make
+flat-timing` on the same database. Figures marked with an earlier run come
+from tops of the RTL before commit 678dfb6 and are kept where the current
+top has no figure of its own: runs/r22 (the repeater pass of commit
+2c8aba4, with the project's top checks), runs/r20 (the threshold pass of
+commit 33e0c2b and the top's kit ECO on it, recorded as pru_top_eco),
+runs/r18 (the ECO stage of commit e04cd93), runs/r14 and runs/r11.
+Kit-update figures for the lane come from runs/r16 (the ECO scripts of
+commits 0fad77d and 438da6f, recorded as pru_lane_eco). Each figure names
+the run that made it; the records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | lane +22.9 ps (runs/r14); top +0.5 ps on runs/r23's first tree pass, -0.035 ps on its second (one endpoint: `scan_in[27]` to the read tracker), -1.9 ps on runs/r22 (one endpoint: `scan_in[27]` through the scan-in tree to the read tracker), -5.8 ps on runs/r20 (one endpoint: `scan_in[8]` into lane 2's `scan_in[0]`, whose wire takes 183 ps), -51.6 ps on runs/r18 (33 endpoints), -140.3 ps on the route alone (runs/r17); flat -91.5 ps on runs/r23's first tree pass, -190.4 ps on runs/r22 (the distributor's fill nets into the lanes), -210.4 ps on runs/r20, -276.6 ps on runs/r18 | sign-off runs, `make flat-timing` |
-| Passing bus, ring | 800 MHz, 100 MHz | top on runs/r22 and r20: bus_clk setup and hold pass at every corner (setup -23.7 ps at SS from `scan_in[29]` into stage 2 on runs/r18); ring_clk passes every check | top sign-off run |
-| Hold at FF | 10 ps uncertainty | lane +5.0 ps (runs/r14); top +7.6 ps on runs/r23's first tree pass, but -2.5 ps at FF, -2.7 ps at TT and -1.5 ps at SS on its second (`pass_in[581]` into the first passing-bus stage, a port net routed over a lane); +7.5 ps on runs/r22, +7.7 ps on runs/r20 and r18 (-11.3 ps on runs/r17, -235.0 ps in runs/r08); flat -10.5 ps at FF and -5.0 ps at SS on runs/r23's first tree pass, -10.4 ps and -5.1 ps on runs/r22 (the lanes' `point_data` into the merger's queue heads), -10.3 ps on runs/r20 | sign-off runs, `make flat-timing` |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | lane +22.9 ps (runs/r14); top -2.2 ps at sign-off (runs/r24; 2 endpoints miss, the worst `scan_in[18]` into lane 4's `scan_in[2]`), -0.9 ps on the same path in the flow's extraction; flat -153.3 ps (runs/r24; the distributor's fill nets into the lanes) | sign-off runs, `make flat-timing` |
+| Passing bus, ring | 800 MHz, 100 MHz | top on runs/r24: bus_clk and ring_clk setup and hold pass at every corner | top sign-off run |
+| Hold at FF | 10 ps uncertainty | lane +5.0 ps (runs/r14); top +9.5 ps, worst over the corners (runs/r24); flat -6.1 ps at FF and -7.4 ps at SS (runs/r24; the lanes' `point_data` into the merger's queue heads) | sign-off runs, `make flat-timing` |
 | Port budgets | AXI 400 ps, point 550 ps, passing bus 550 ps, ring 4 ns | in the SDC; the lane's sign-off run passes the sdc, constrained and exceptions checks | lane sign-off run |
-| Clock-path slew | sign-off's 60 ps at TT; the SDCs' 75 ps at every corner | sign-off's clock slew passes at TT at both levels (lane 45.1 ps, runs/r14; top 40.7 ps, runs/r18, r20 and r22); the project's check passes at every corner and mode on the lane (65.4 ps at SS, runs/r14) and on the top (69.1 ps at SS at a read-tracker clock gate, runs/r18, r20 and r22; 80.2 ps at one pin on runs/r14) | sign-off runs, `make check-clock-slew-lane check-clock-slew-top` |
-| Port skew | 5% of the period (ASAP7) | lane 44.3 ps for core_clk at SS (runs/r14); top at SS on runs/r22: core_clk 26.2 ps, bus_clk 41.6 ps (limit 62.5 ps) and ring_clk 18.9 ps, every corner passing (bus_clk 40.3 ps on runs/r18 and r20) (bus_clk 71.2 ps at SS on runs/r14) | sign-off runs |
-| SLVT share | at most 35% at each level | lane 18.92% of 34,496 logic cells (runs/r14), top 0.00% of 55,960 logic cells (runs/r22; 14,098 LVT; 55,829 cells and 13,925 LVT on runs/r20) | `make check-slvt-lane check-slvt-top` |
+| Clock-path slew | sign-off's 60 ps at TT; the SDCs' 75 ps at every corner | sign-off's clock checks pass at both levels (lane 45.1 ps at TT, runs/r14; top on runs/r24, 40.7 ps at TT on runs/r18, r20 and r22); the project's check passes at every corner and mode on the lane (65.4 ps at SS, runs/r14) and on the top (69.1 ps at SS at a merger queue head's clock gate, runs/r24; 80.2 ps at one pin on runs/r14) | sign-off runs, `make check-clock-slew-lane check-clock-slew-top` |
+| Port skew | 5% of the period (ASAP7) | lane 44.3 ps for core_clk at SS (runs/r14); top: sign-off's clock checks pass on runs/r24; at SS on runs/r22: core_clk 26.2 ps, bus_clk 41.6 ps (limit 62.5 ps) and ring_clk 18.9 ps, every corner passing (bus_clk 40.3 ps on runs/r18 and r20) (bus_clk 71.2 ps at SS on runs/r14) | sign-off runs |
+| SLVT share | at most 35% at each level | lane 18.92% of 34,496 logic cells (runs/r14), top 0.00% of 56,618 logic cells (runs/r24; 14,024 LVT) | `make check-slvt-lane check-slvt-top` |
 | Starting utilization | 54% lane, 52% top free area | lane 53.9% of its free area by the floorplan's sum; top 53.9% of its free rows on the placed top, over its 52% since the 981 flops of the RTL changes went into a frozen outline (runs/r11) | floorplan logs, `make check-floorplan-top` |
 | Channels between lanes | at most 12 um | 5.728 um, fixed at RTL freeze, holding the passing-bus stages | floorplan check |
-| Static IR drop | 3% (1% lane, 2% top) | lane: sign-off's ir check reads 0.26% (runs/r14), and the project's check on the bump plan 0.51% (runs/r14); top on runs/r18, r20 and r22, with the lanes' current and the split grid: sign-off's ir check reads 1.53% (VDD) and 1.74% (VSS), and the project's check on the bump plan 1.30% (VDD) and 1.70% (VSS), on runs/r22 too | sign-off's ir check, `make check-ir-top` |
+| Static IR drop | 3% (1% lane, 2% top) | lane: sign-off's ir check reads 0.26% (runs/r14), and the project's check on the bump plan 0.51% (runs/r14); top: sign-off's ir check passes on runs/r24; on runs/r18, r20 and r22, with the lanes' current and the split grid, it read 1.53% (VDD) and 1.74% (VSS), and the project's check on the bump plan 1.30% (VDD) and 1.70% (VSS), on runs/r22 too | sign-off's ir check, `make check-ir-top` |
 | Latency | a near point at the port within 10 core cycles of its line-buffer read | 9 cycles over 16,384 near points (`make check-latency`), also checked by RTL assertions | bench run `workload` |
 | Patch read with bank select | one cycle | one cycle (pipeline cycle 2) | RTL |
 | Throughput | 0.95 points per lane per cycle | 5.953 points per cycle at 6 lanes (0.992 per lane); 5.931 under address-channel gaps | bench runs `workload`, `gaps` |
-| Size | about 192,000 cells | synthesis: lane 26,955 cells with 6,360 flops, top 35,931 cells with 10,153 flops; six lanes and the top 197,661 | synthesis counts (runs/r11) |
+| Size | about 192,000 cells | synthesis: lane 26,955 cells with 6,360 flops, top 35,931 cells with 10,153 flops (35,940 on the RTL of commit 678dfb6, runs/r24); six lanes and the top 197,661 | synthesis counts (runs/r11, r24) |
 | Scan | full scan, chains within a domain | lane 4 chains of 1,565 to 1,566; all 31 chains of the top shift on its final netlists of runs/r14, r17, r18, r20 and r22 with the lanes' (7 of its own: 4 core chains of 2,015 to 2,016, 2 bus of 600, 1 ring of 415) | `make check-scan-lane check-scan-top` |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels; top mutants 29 of 30 with 20 of 20 control | lane sign-off run, mutants run |
-| Power | the workload's activity on the final netlist | lane 45.56 mW at SS (runs/r14); top with its lanes 291.86 mW (runs/r23's first tree pass; 291.85 mW on runs/r22, 291.78 mW on runs/r20; SRAM power from their views only, an estimate) | sign-off runs |
+| Power | the workload's activity on the final netlist | lane 45.56 mW at SS (runs/r14); top with its lanes 291.94 mW (runs/r24; SRAM power from their views only, an estimate) | sign-off runs |
 | Kit update ECO | no banned cells, under 3% changed, sign-off on the updated kit | lane of runs/r14: `SIGNOFF PASS pru_lane_eco` (runs/r16): 0 banned after 3,875 replaced, 0.97% changed beyond them (230 added, 105 reconnected), 0 routing violations, setup +27.2 ps at SS, hold +3.8 ps, no slew pin over; top of runs/r20: 0 banned after 3,545 replaced, 0.53% changed beyond them, 0 routing violations, but `SIGNOFF FAIL pru_top_eco` on setup -68.5 ps at SS and 114 slew pins (runs/r20) | runs/r16 (`make signoff-lane-eco kit-eco-checks-lane`) |
 
 The lane's whole sign-off run (`make signoff-lane SIGNOFF_FLAGS=--record`)
@@ -212,65 +184,49 @@ Made since, each with its reason:
 
 Open (each miss is listed in `signoff/pending`):
 
-* The top of the current RTL (commit 678dfb6) has no sign-off figure:
-  `make signoff`'s chain is laid out again on it (runs/r24). Its route and
-  the ECO's first pass are done (0 violations; after the pass setup
-  -129.5 ps, hold +0.7 ps at FF and 154 slew pins in the flow's
-  extraction); the later ECO passes, the final stage, its sign-off run,
-  flat timing and the project's top checks follow. Its route repair keeps every buffer, since a repair
-  that took buffers off and put them back stopped the incremental router
-  (GRT-0228).
-* The top's hold on the RTL before it: the second tree repeater pass's
-  final stage read -2.5 ps at FF, -2.7 ps at TT and -1.5 ps at SS on
-  `pass_in[581]` into its first passing-bus stage, a port net that the
-  pass routed over a lane on M6, which made it faster, and the third
-  pass's session -4.0 ps at SS on `pass_in[16]`, the same class
-  (runs/r23). The hold and setup pass (`make eco-fix-top`) puts a
-  `BUFx2` ahead of each such endpoint that has setup to spare. Its route
-  was not seen to its end.
-* The top's setup at SS: met on runs/r23's first tree pass (+0.5 ps at
-  sign-off), -0.035 ps on its second (one endpoint: `scan_in[27]` through
-  its port buffer and three `BUFx4` of the scan-in tree, all
-  low-threshold, to the read tracker; each stage drives 28 to 34 fF and
-  takes 111 to 140 ps), -1.9 ps on runs/r22 on the same path. The hold
-  and setup pass upsizes that path's longest buffer stage that finds a
-  site to `BUFx8` or `BUFx6f`. Earlier, every pass that routed every
-  signal net again lost 68 to 237 ps in that route (runs/r18, r19), and a
-  repeater pass with a global route of the touched nets lost 598 ps or
-  stalled (runs/r21), so every later pass guides its touched nets along
-  their old wires. Untried: the scan ports' own func budget below.
-* The top's slew: 16 pins over 320 ps at SS on runs/r23's first tree pass
-  (9 at TT, 6 at FF, worst 435.9 ps), the best figure so far, 13 on its
-  second and 11 in its third pass's session (68 on runs/r22, 42 on
-  runs/r20). The tree repeater pass reads each slew net's routed wire as
-  a graph, estimates each load's slew by Elmore delay with a factor
-  fitted to sign-off's slews, and puts a chain of up to four buffers on
-  free sites beside the wire, off the lanes. What is left are nets behind
-  weak drivers in the passing-bus stages and the merger, whose own input
-  edges are slow, and nets with no free site within 16 um of their wires.
-  Eleven attempts so far (route repair, the ECO passes, the third pass's
-  buffers, the threshold pass, the repeater passes of runs/r21 and r22,
-  and the three tree passes of runs/r23).
-* Flat timing on runs/r23's first tree pass: func setup -91.5 ps at SS
-  (-190.4 ps on runs/r22, -276.6 ps on runs/r18), where the level's own
-  run met setup. The fill nets reach the lane pins with slow edges (1,307
-  lane input pins on 510 nets over 320 ps), which the lane's timing view
-  neither limits (no `max_transition` on its pins) nor times (a single
-  setup value at each pin), while flat timing times the lane's first
-  buffer on that edge (runs/r19). The repeater pass buffers lane pins
-  only over 700 ps. A slew budget on the lane's ports, carried into its
-  views, would let the top's own checks see it. Flat hold misses by 5.0
-  ps at SS and 10.5 ps at FF, from the lanes' `point_data` into the
-  merger's queue heads.
+* The top's setup at SS: -2.2 ps at sign-off on the final stage that
+  `make signoff` builds (runs/r24), 2 endpoints. The worst is
+  `scan_in[18]`, under its 400 ps func budget, through its port buffer
+  (taken to `BUFx8` by the hold and setup pass), a `BUFx5` of the scan-in
+  tree and a `BUFx4`, all low-threshold, into lane 4's `scan_in[2]`, whose
+  setup time at the pin is 219 ps. The hold and setup pass found no free
+  site beside the `BUFx5` for a stronger buffer. The passes on this top
+  read -129.5, -74.4, -27.9, -18.8, -19.0 and -0.9 ps in the flow's
+  extraction (runs/r24). Six attempts so far. Untried: the scan ports'
+  own func budget below. The top's route repair keeps every buffer, since
+  a repair that took buffers off and put them back stopped the incremental
+  router (GRT-0228, runs/r24).
+* The top's slew: 31 pins over 320 ps at SS at sign-off (21 at TT, 17 at
+  FF, worst 605.4 ps at a tree buffer's input, runs/r24). Most are the
+  inputs of the tree repeater passes' own buffers, whose upstream halves
+  the passes' estimates read under the limit: the second tree pass's
+  estimates read 10 pins where the extraction read 30. The rest are
+  passing-bus stage inputs behind weak drivers. The tree passes read each
+  slew net's routed wire as a graph, estimate each load's slew by Elmore
+  delay with a factor fitted to sign-off's slews, and put a chain of up to
+  four buffers on free sites beside the wire, off the lanes. The third
+  tree pass, which scales each net's estimates to its extracted slew, was
+  not run on this top. On the RTL before commit 678dfb6 the best figure
+  was 16 pins (runs/r23). Twelve attempts so far.
+* Flat timing on runs/r24: func setup -153.3 ps at SS (TNS -10,543.6 ps),
+  where the level's own run misses by 2.2 ps. The fill nets reach the
+  lane pins with slow edges, which the lane's timing view neither limits
+  (no `max_transition` on its pins) nor times (a single setup value at
+  each pin), while flat timing times the lane's first buffer on that edge
+  (runs/r19). A slew budget on the lane's ports, carried into its views,
+  would let the top's own checks see it. Flat hold misses by 7.4 ps at SS
+  and 6.1 ps at FF, from the lanes' `point_data` into the merger's queue
+  heads.
 * The top's scan ports carry a 400 ps outside budget in func mode, which
   the project's sign-off configuration sets (the locked limits set none for
   them). Their paths run from the west edge to the far lanes and stages,
-  and `scan_in[27]` leads the setup misses above. A func budget of their
+  and `scan_in[18]` leads the setup misses above. A func budget of their
   own needs the top to be synthesized again, since the SDC keys synthesis.
 * The grid generator draws 6 um M9 straps and ten-row stacks, which the
   final stage splits. Drawing them within the kit's widths in the power
   grid script rebuilds the top from its floorplan. With the split, IR
-  drop reads 1.74% at sign-off against the top's 2%.
+  drop read 1.74% at sign-off against the top's 2% (runs/r22), and the ir
+  check passes on runs/r24.
 * The kit-update ECO at the top (runs/r20), run to the end on the top of
   runs/r20, before the repeater pass and on the RTL before commit 678dfb6;
   it has not been run on a later top (about four and a half hours with
@@ -321,8 +277,8 @@ which runs `signoff run --only lock,design,bench,coverage` at both levels,
 the mutants, the lane flow through placement with its scan chains, `signoff
 run --early` on every level, the floorplan and scan check, the project
 checks' failing cases, and the updated kit's check with the kit and
-banned-cell checks' failing cases. It took 18 minutes on four threads from
-an empty `build/` (clean clone of commit 32d57f6, 1,059 s, with the top's repeater pass routing beside it).
+banned-cell checks' failing cases. It took 25 minutes from an empty `build/` (clean clone of commit
+cc9fd6e, 1,472 s, with the top's hold and setup pass routing beside it).
 
 `make signoff` builds both levels to GDS, runs the sign-off command on the
 lane and then on the top, and then the project's own checks: the scan shift
@@ -357,14 +313,17 @@ wires (about 45 minutes on twelve threads, peak 26 GB, runs/r22); the
 threshold pass then runs again on it (`make eco-vt2-top`, in
 `build/pru_top/eco_vt2`). In its default tree mode the repeater pass plans
 its buffers on each net's routed tree (runs/r23). A second tree pass runs
-on that top (`make eco-tree2-top`), a third with each net's estimates
-scaled to its extracted slew (`make eco-tree3-top`), and a hold and setup
-pass on the third (`make eco-fix-top`, in `build/pru_top/eco_fix`), which
-puts hold buffers ahead of endpoints under 8 ps with setup to spare and
-upsizes the longest buffer stage on paths under 8 ps of setup. The top's
-final stage starts from that pass. `TOP_FINAL_SOURCE=eco_tree3`,
-`eco_tree2` and `eco_vt2` take the earlier passes instead,
-`TOP_FINAL_SOURCE=eco_vt` takes the threshold pass on the second ECO pass
+on that top (`make eco-tree2-top`), and a hold and setup pass on the
+second (`make eco-fix-top`, in `build/pru_top/eco_fix`), which puts hold
+buffers ahead of endpoints under 8 ps with setup to spare and upsizes the
+longest buffer stage that finds a site on paths under 8 ps of setup. The
+top's final stage starts from that pass. `TOP_FINAL_SOURCE=eco_tree2` and
+`eco_vt2` take the earlier passes instead. A third tree pass, with each
+net's estimates scaled to its extracted slew (`make eco-tree3-top`,
+`flow/pru_top/eco_tree_again.tcl`), stays in the tree outside the chain
+and CI; up to commit c371a56 the chain ran it between the second tree
+pass and the hold and setup pass, and `TOP_FINAL_SOURCE=eco_tree3` takes
+it. `TOP_FINAL_SOURCE=eco_vt` takes the threshold pass on the second ECO pass
 instead (runs/r20), `TOP_FINAL_SOURCE=eco_buffer` the repeater pass alone,
 `TOP_FINAL_SOURCE=eco_buffer2` a second repeater pass on the first's
 top (`make eco-buffer2-top`, runs/r22), and `TOP_FINAL_SOURCE=eco_buffer3`
