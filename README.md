@@ -60,12 +60,12 @@ the run that made it; the records are in `runs/`.
 | SLVT share | at most 35% at each level | lane 18.92% of 34,496 logic cells (runs/r14), top 0.00% of 56,618 logic cells (runs/r24; 14,024 LVT) | `make check-slvt-lane check-slvt-top` |
 | Starting utilization | 54% lane, 52% top free area | lane 53.9% of its free area by the floorplan's sum; top 53.9% of its free rows on the placed top, over its 52% since the 981 flops of the RTL changes went into a frozen outline (runs/r11) | floorplan logs, `make check-floorplan-top` |
 | Channels between lanes | at most 12 um | 5.728 um, fixed at RTL freeze, holding the passing-bus stages | floorplan check |
-| Static IR drop | 3% (1% lane, 2% top) | lane: sign-off's ir check reads 0.26% (runs/r14), and the project's check on the bump plan 0.51% (runs/r14); top: sign-off's ir check passes on runs/r24; on runs/r18, r20 and r22, with the lanes' current and the split grid, it read 1.53% (VDD) and 1.74% (VSS), and the project's check on the bump plan 1.30% (VDD) and 1.70% (VSS), on runs/r22 too | sign-off's ir check, `make check-ir-top` |
+| Static IR drop | 3% (1% lane, 2% top) | lane: sign-off's ir check reads 0.26% (runs/r14), and the project's check on the bump plan 0.51% (runs/r14); top: sign-off's ir check passes on runs/r24; on runs/r18, r20 and r22, with the lanes' current and the split grid, it read 1.53% (VDD) and 1.74% (VSS), and the project's check on the bump plan 1.30% (VDD) and 1.70% (VSS), on runs/r22 and r24 too | sign-off's ir check, `make check-ir-top` |
 | Latency | a near point at the port within 10 core cycles of its line-buffer read | 9 cycles over 16,384 near points (`make check-latency`), also checked by RTL assertions | bench run `workload` |
 | Patch read with bank select | one cycle | one cycle (pipeline cycle 2) | RTL |
 | Throughput | 0.95 points per lane per cycle | 5.953 points per cycle at 6 lanes (0.992 per lane); 5.931 under address-channel gaps | bench runs `workload`, `gaps` |
 | Size | about 192,000 cells | synthesis: lane 26,955 cells with 6,360 flops, top 35,931 cells with 10,153 flops (35,940 on the RTL of commit 678dfb6, runs/r24); six lanes and the top 197,661 | synthesis counts (runs/r11, r24) |
-| Scan | full scan, chains within a domain | lane 4 chains of 1,565 to 1,566; all 31 chains of the top shift on its final netlists of runs/r14, r17, r18, r20 and r22 with the lanes' (7 of its own: 4 core chains of 2,015 to 2,016, 2 bus of 600, 1 ring of 415) | `make check-scan-lane check-scan-top` |
+| Scan | full scan, chains within a domain | lane 4 chains of 1,565 to 1,566; all 31 chains of the top shift on its final netlists of runs/r14 to r22 and of runs/r24 with the lanes' (7 of its own: 4 core chains of 2,015 to 2,016, 2 bus of 600, 1 ring of 415) | `make check-scan-lane check-scan-top` |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels; top mutants 29 of 30 with 20 of 20 control | lane sign-off run, mutants run |
 | Power | the workload's activity on the final netlist | lane 45.56 mW at SS (runs/r14); top with its lanes 291.94 mW (runs/r24; SRAM power from their views only, an estimate) | sign-off runs |
 | Kit update ECO | no banned cells, under 3% changed, sign-off on the updated kit | lane of runs/r14: `SIGNOFF PASS pru_lane_eco` (runs/r16): 0 banned after 3,875 replaced, 0.97% changed beyond them (230 added, 105 reconnected), 0 routing violations, setup +27.2 ps at SS, hold +3.8 ps, no slew pin over; top of runs/r20: 0 banned after 3,545 replaced, 0.53% changed beyond them, 0 routing violations, but `SIGNOFF FAIL pru_top_eco` on setup -68.5 ps at SS and 114 slew pins (runs/r20) | runs/r16 (`make signoff-lane-eco kit-eco-checks-lane`) |
