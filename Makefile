@@ -135,10 +135,8 @@ TOP_ECO_FIX_KEY := $(call key,flow/pru_top/eco_fix.tcl,$(TOP_ECO_TREE2_KEY) fix 
 # mends the hold and setup misses left by the second tree repeater pass; with
 # eco_tree2 that pass, on the threshold pass's repeater-pass top; with
 # eco_tree3 a third tree pass on the second's, which scales each net's
-# estimates to its extracted slew and which no other stage takes (the chain
-# ran it before eco_fix up to commit c371a56: on runs/r23 it took the slew
-# pins from 13 to 11, and the second tree pass on runs/r24's top, whose
-# estimates read 10 pins, left the extracted 30 as they were); with
+# estimates to its extracted slew and which no other stage takes (runs/r24);
+# with
 # eco_vt2 the threshold pass on the repeater pass itself. With TOP_FINAL_SOURCE=route it takes the routed
 # database instead, to sign off a route before its ECO, without the grid
 # split; with eco, eco_second or eco_third that of the first, second or

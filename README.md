@@ -197,11 +197,10 @@ Open (each miss is listed in `signoff/pending`):
   a repair that took buffers off and put them back stopped the incremental
   router (GRT-0228, runs/r24).
 * The top's slew: 31 pins over 320 ps at SS at sign-off (21 at TT, 17 at
-  FF, worst 605.4 ps at a tree buffer's input, runs/r24). Most are the
-  inputs of the tree repeater passes' own buffers, whose upstream halves
-  the passes' estimates read under the limit: the second tree pass's
-  estimates read 10 pins where the extraction read 30. The rest are
-  passing-bus stage inputs behind weak drivers. The tree passes read each
+  FF, worst 605.4 ps at a tree buffer's input, runs/r24). 25 are the
+  inputs of the repeater and tree passes' own buffers, 4 are flop inputs
+  of the second passing-bus stage and 2 are other buffers' inputs; the
+  second tree pass's estimates read 10 pins where the extraction read 30. The tree passes read each
   slew net's routed wire as a graph, estimate each load's slew by Elmore
   delay with a factor fitted to sign-off's slews, and put a chain of up to
   four buffers on free sites beside the wire, off the lanes. The third
